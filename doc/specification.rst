@@ -1,0 +1,317 @@
+empoli-pcs specification
+========================
+
+empoli-pcs is the physical coding sublayer of one 4x EDR InfiniBand port. The link layer hands it 64b/66b blocks,
+two per lane-clock cycle. The block stripes them round-robin over four lanes, and each lane transcodes four blocks to
+one 257-bit block, scrambles it, inserts alignment markers, protects 20 such blocks with an RS(528,514) codeword and
+sends the result as a 32-bit SerDes word every cycle. The receive side locks to codewords, corrects up to seven symbol
+errors per codeword, removes the markers, descrambles, rebuilds the 66-bit blocks, deskews the four lanes and hands two
+blocks per cycle back to the link layer.
+
+The design has two hardened levels. ``pcs_lane`` is one lane's transmit and receive path and is placed four times
+(``u_lane0`` to ``u_lane3``). ``empoli_pcs`` is the top: striping, deskew, destriping, the AHB-Lite registers, clock
+and reset control. Port and register details are in the interface document (doc/interface.rst).
+
+The striping rule (a packet starts on lane 0) and the rule that periodic markers leave all lanes in the same cycle are
+taken from the InfiniBand Architecture Specification, Volume 2, physical layer transmit logic (data striping and
+SKIP ordered sets). Its 8b/10b coding is replaced here by 64b/66b.
+
+Clocks and modes
+----------------
+
+=============  ==========  ================  =========================================================
+clock          port        period            domain
+=============  ==========  ================  =========================================================
+``clk_lane``   west        1.2412 ns         SerDes words in both directions, link layer, datapaths
+``clk_fabric`` west        2.5 ns            AHB-Lite registers and counters
+=============  ==========  ================  =========================================================
+
+The two clocks are asynchronous. The SerDes delivers receive words on the transmit word clock. Each partition has one
+clock port, ``clk``, fed from its own clock gate at the top.
+
+Two modes are signed off. In ``func`` both clocks run at the periods above. In ``shift`` both clocks run at 10 ns from
+one tester source and ``scan_en`` is 1. Capture uses the functional clocks.
+
+Full rate is 64 blocks per 33 cycles in each direction: a lane carries 80 blocks per codeword, and a codeword of
+5280 bits takes 165 cycles at 32 bits a cycle.
+
+Block format
+------------
+
+A block has 66 bits. Bits 1:0 are the sync header and bits 65:2 the payload, bit 0 first on the line. Payload bit
+``p`` is block bit ``p + 2``.
+
+============  =====================================================
+``[1:0]``     meaning
+============  =====================================================
+``2'b10``     data block (first bit on the line 0, second 1)
+``2'b01``     control block; its type is payload bits 7:0
+``2'b00``     invalid; also marks blocks of an uncorrectable codeword
+``2'b11``     invalid
+============  =====================================================
+
+The idle block is a control block of type 0x1E with all other payload bits 0, that is ``{56'h0, 8'h1E, 2'b01}``. A
+start block is a control block of type 0x78. A transfer on ``ll_tx`` or ``ll_rx`` carries two blocks, block 0 in bits
+65:0 and first in order.
+
+Transmit path
+-------------
+
+Striping
+~~~~~~~~
+
+The striper (``pcs_tx_stripe``) collects accepted blocks into rows. In 4x (``lane_enable`` = 4'b1111) a row has four
+blocks, and block ``k`` of the stream goes to lane ``k mod 4``. In 1x (``lane_enable`` = 4'b0001) a row has one block
+and every block goes to lane 0.
+
+- A start block always goes to lane 0. If it arrives while the row under construction is partly filled, the rest of
+  that row is filled with idle blocks and the start block opens the next row. This also holds for a start block in
+  block 1 of a transfer.
+- A row leaves the striper, one block to each enabled lane in the same cycle, whenever the lanes can take it. If no
+  complete row is waiting, a partly filled row is completed with idle blocks and sent, or an idle row is sent when the
+  striper holds no block, so that the lanes never starve.
+- The link layer therefore sees idle blocks at ``ll_rx`` that it never sent. They carry no information and a receiver
+  drops them.
+- The striper buffers eight rows. ``ll_tx_ready`` is high while at least two blocks are free.
+- After a retrain, codeword 0 carries the marker and idle rows only. ``ll_tx_ready`` first rises while codeword 0 is
+  sent, early enough that the buffer is full when codeword 1 starts. From then on, as long as ``ll_tx_valid`` stays
+  high, no idle block is inserted, and the line stream of each lane follows from the accepted blocks alone.
+- A retrain drops the blocks held in the striper and in the lanes.
+
+Rows are numbered 0 to 79 within a codeword. Codewords are numbered from 0 after each reset of the transmit path.
+Rows 0 to 3 of codeword ``c`` form the marker row group when ``c mod marker_period`` is 0. Their blocks carry no
+link-layer data (the striper sends idle blocks flagged ``tx_marker``), and each lane replaces the 257-bit block they
+form by its marker. All enabled lanes start from one reset and follow the same schedule, so the markers leave all
+lanes in the same cycle. Codeword 0 starts with a marker, so a receiver can lock soon after a retrain.
+
+Transcoding
+~~~~~~~~~~~
+
+Each lane turns four consecutive blocks (``b0`` to ``b3`` in order of arrival) into one 257-bit block ``x``, bit
+``x[0]`` first on the line.
+
+If all four are data blocks, ``x[0]`` is 1 and ``x[64k+64:64k+1]`` holds the payload of block ``k``.
+
+Otherwise ``x[0]`` is 0 and ``x[1+k]`` is 1 exactly when block ``k`` is a data block. A block with an invalid header is
+sent as a control block. Let ``j`` be the first block that is not a data block. Its type is compressed to
+its upper nibble, ``x[8:5]`` = type bits 7:4. From ``x[9]`` upwards the blocks follow in order: blocks before ``j``
+with their 64 payload bits, block ``j`` with payload bits 63:8 (56 bits), and blocks after ``j`` with all 64 payload
+bits, their own type bytes included. This fills exactly 257 bits.
+
+The receiver restores the type of block ``j`` from its nibble:
+
+======  =====  ======  =====  ======  =====  ======  =====
+nibble  type   nibble  type   nibble  type   nibble  type
+======  =====  ======  =====  ======  =====  ======  =====
+0x1     0x1E   0x5     0x55   0x9     0x99   0xD     0xD2
+0x2     0x2D   0x6     0x66   0xA     0xAA   0xE     0xE1
+0x3     0x33   0x7     0x78   0xB     0xB4   0xF     0xFF
+0x4     0x4B   0x8     0x87   0xC     0xCC   0x0     none
+======  =====  ======  =====  ======  =====  ======  =====
+
+Nibble 0 gives block ``j`` header 2'b00 and type 0x00. A block with ``x[0]`` = 0 whose four flags are all 1 is
+delivered as four blocks with header 2'b00, laid out as in the all-data case. Control blocks after ``j`` keep the
+type byte that they carry.
+
+Transcoding comes before scrambling, so the receiver reads the flags and the compressed type in clear.
+
+Scrambler
+~~~~~~~~~
+
+Bits ``x[256:1]`` of every 257-bit block that is not a marker pass through a self-synchronous scrambler with the
+polynomial 1 + x^39 + x^58, ``x[1]`` first. ``x[0]`` is sent unscrambled.
+
+    s(n) = d(n) xor s(n-39) xor s(n-58)
+
+The state is the last 58 scrambled bits. After reset every state bit is 1. Marker blocks neither pass through the
+scrambler nor advance it. The descrambler computes ``d(n) = s(n) xor s(n-39) xor s(n-58)`` over the same bits of the
+same blocks, with the same reset state.
+
+Marker and BIP
+~~~~~~~~~~~~~~
+
+The marker is a 257-bit block that is sent unscrambled as the first block of its codeword.
+
+==================  ====================================================
+bits                content
+==================  ====================================================
+``x[63:0]``         ``SYNC`` = 64'h9C6B_3A51_E2D4_7F08
+``x[65:64]``        logical lane number (``lane_id`` of the lane)
+``x[71:66]``        0
+``x[79:72]``        ``BIP``
+``x[87:80]``        ``~BIP``
+``x[151:88]``       ``~SYNC``
+``x[215:152]``      ``SYNC``
+``x[256:216]``      ``~SYNC[40:0]``
+==================  ====================================================
+
+``BIP`` bit ``i`` is the even parity over every bit ``x[m]`` with ``m mod 8`` = ``i`` of every 257-bit block sent
+after scrambling since the previous marker, or since reset for the first marker. Markers are not included. The
+receiver computes the same over the corrected blocks ahead of its descrambler and compares it with the next marker's
+``BIP``. A mismatch is a BIP error event. The comparison is skipped for the first marker after marker lock is
+gained, for a marker in an uncorrectable codeword, and for a marker whose interval held an uncorrectable codeword
+(those codewords are counted as uncorrected instead).
+
+RS(528,514) encoder
+~~~~~~~~~~~~~~~~~~~
+
+The code is over GF(2^10) with the primitive polynomial x^10 + x^3 + 1. A field element is a 10-bit vector whose bit
+``i`` is the coefficient of alpha^i. The generator polynomial is
+
+    g(x) = (x - alpha^0)(x - alpha^1) ... (x - alpha^13)
+
+Twenty 257-bit blocks (a marker, if any, first) make the 5140-bit message. Message bit ``10k + b`` is bit ``b`` of
+message symbol ``k``, for ``k`` = 0 to 513. The codeword is
+
+    c(x) = m(x) x^14 + (m(x) x^14 mod g(x)),   m(x) = sum of symbol k times x^(513-k)
+
+so symbol 0 is the highest coefficient. The codeword is sent as 528 symbols, the message first and then the 14 parity
+symbols from the coefficient of x^13 down to that of x^0, each symbol with bit 0 first. The encoder takes four
+symbols (40 bits) per beat, 132 beats per codeword.
+
+Gearbox and line order
+~~~~~~~~~~~~~~~~~~~~~~
+
+Codewords follow each other with no gap. Bit ``n`` of the lane's line stream (codeword ``n / 5280``, bit
+``n mod 5280``, counted from the first codeword after reset) is bit ``n mod 32`` of SerDes word ``n / 32``. Codeword
+boundaries therefore fall on word boundaries at the transmitter. The gearbox takes 40 bits on four cycles of five and
+sends 32 bits every cycle on ``serdes_tx_data``. While a lane is in reset its ``serdes_tx_data`` is 0, and the
+first non-zero word after reset is word 0 of codeword 0, which starts with the marker.
+
+Receive path
+------------
+
+Codeword lock
+~~~~~~~~~~~~~
+
+``pcs_rx_cw_lock`` compares the 64 bits at each of the 32 bit offsets of the incoming stream with ``SYNC`` every
+cycle. The received stream may start at any bit offset.
+
+- Hunt: a match at some bit position ``P`` makes ``P`` the candidate.
+- Verify: if ``SYNC`` is found again exactly ``marker_period * 5280`` bits after the candidate, the lane is in
+  codeword lock. Otherwise the search returns to hunt.
+- Locked: ``SYNC`` is expected every ``marker_period * 5280`` bits. A hit clears the miss count. Three misses in a row
+  drop the lock and the search returns to hunt.
+
+While locked, codewords start every 5280 bits from the locked marker, and the first codeword after every expected
+marker position is flagged as a marker codeword. The receive path passes no data while codeword lock is not held.
+
+RS decoder
+~~~~~~~~~~
+
+The decoder computes the syndromes ``S_j = c'(alpha^j)``, ``j`` = 0 to 13, at four symbols per cycle. A key-equation
+solver (reformulated inversionless Berlekamp-Massey) with ``KES_PE`` processing elements finds the error locator and
+evaluator, then a Chien search and Forney pass at four symbols per cycle writes a list of at most seven error positions
+and values. A symbol error at index ``k`` (0 for the first symbol sent) has the locator alpha^(527-k).
+
+- With all syndromes 0 the codeword is passed unchanged.
+- If the locator has degree ``L`` of 1 to 7 and exactly ``L`` distinct roots among the 528 symbol positions, the
+  ``L`` symbols are corrected and the codeword counts as corrected.
+- Otherwise the codeword is uncorrectable. It is passed uncorrected, every 66-bit block built from it carries header
+  2'b00, and it counts as uncorrected. So do the four blocks of the first 257-bit block after it, because the
+  descrambler state still holds bits of the bad codeword.
+
+Because the search pass ends before the codeword leaves the delay buffer, an uncorrectable codeword is known before its
+first block leaves. A codeword with more than seven symbol errors can also decode to a wrong codeword and count as
+corrected; this is inherent in the code and its probability is small.
+
+The delay buffer holds the codeword-aligned line data in two ``fakeregfile_128x64`` macros used side by side as one
+128-bit wide memory, three 40-bit beats per row, so a codeword takes exactly 44 rows. The read data feeds the correction
+XOR in the cycle after the read, with the error mask prepared in flops.
+
+Marker lock and removal
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``pcs_rx_marker`` removes the first 257-bit block of every marker codeword. A removed block whose ``x[63:0]`` equals
+``SYNC`` is a good marker and its ``x[65:64]`` becomes the lane's logical lane number. Two good markers in a row gain
+marker lock; three bad markers in a row lose it. A marker in an uncorrectable codeword is neither good nor bad.
+
+Descrambler, transcoder and block lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The descrambler and the reverse transcoder mirror the transmit path. The first 66-bit block after each marker is
+flagged to the top.
+
+Block lock counts sync headers of the blocks that leave the lane, leaving out blocks marked as uncorrectable. It is
+gained after 64 valid headers in a row. While it is held, every 64 counted blocks form a window, and 16 or more invalid
+headers in a window lose it. Block lock is reported in the status register; it does not stop the data.
+
+Deskew and destriping
+~~~~~~~~~~~~~~~~~~~~~
+
+``pcs_rx_deskew`` keeps one FIFO per lane in a ``fakeregfile_128x64`` (64-bit payloads) with the two header bits and
+the flag of each entry in flops.
+
+- Unaligned: every FIFO restarts (empties) at each flagged block that it writes, with that block at its head.
+  Alignment is declared when every enabled lane holds a flagged block and the first of these lanes has written at most
+  110 entries since its flagged block. If the first lane passes 110 entries before the last lane's flagged block
+  arrives, the group is discarded and the next is awaited. In 4x the logical lane numbers of the four lanes must also
+  be 0 to 3, each once.
+- Aligned: every enabled FIFO is read in the same cycle, one row per read, whenever each holds a block. Every later
+  flagged block must leave in the same row on every enabled lane. Otherwise, or if a FIFO overflows or a lane loses
+  marker lock or codeword lock, alignment is dropped and the search starts again from the unaligned state.
+
+250 ns of skew is 201.4 cycles, or 97.6 blocks at 80 blocks per 165 cycles, so the 128 entries leave 30 for the burst
+pattern of the decoder output. A marker period of at least 4 codewords (304 blocks a lane after marker removal)
+exceeds twice the skew, so the alignment is unique.
+
+``pcs_rx_destripe`` orders each row by logical lane number and hands two blocks per transfer to ``ll_rx``, the block
+of logical lane 0 first. In 1x two consecutive rows form one transfer. ``ll_rx_link_up`` is high while every enabled
+lane holds marker lock and the deskew is aligned. ``ll_rx_valid`` is high only while ``ll_rx_link_up`` is high.
+
+Registers and crossings
+-----------------------
+
+``pcs_ahb_regs`` is a 32-bit AHB-Lite slave on ``clk_fabric`` with zero wait states. The register map and the outcome
+of every access that meets another event are given in the interface document.
+
+- ``lane_enable`` is 4'b1111 for 4x, 4'b0001 for 1x and 4'b0000 for a disabled port. Any other value disables the port
+  and sets the status error bit. It resets to 0, so a port is dormant until software enables it.
+- ``marker_period`` (reset 4096) counts codewords between markers. Writes below 4 are ignored and set the error bit.
+
+Configuration reaches ``clk_lane`` as a held bus qualified by a synchronized toggle. The lane-side copy is on the
+ungated lane clock, so a write made while the port is dormant is taken. The fabric side sends the whole configuration
+once after its own reset, after every register write to ``CONTROL`` or ``MARKER_PERIOD``, and whenever a synchronized
+"lane out of reset" flag rises. The lanes stay dormant until the first load after a lane reset.
+
+Counter events cross as one toggle per event and counter into ``clk_fabric``. The fabric edge detector loads the
+synchronized toggle without counting while ``ahb_hresetn`` is low and while the synchronized "lane in reset" flag is
+set. The lane side raises that flag eight cycles before it clears its toggles and lowers it eight cycles after they
+are released, so no reset of either domain adds or loses a count.
+
+Clocks, resets and power control
+--------------------------------
+
+``rst_lane_n`` is asynchronous and active low. It passes a three-flop synchronizer of plain flops in the ungated lane
+domain and is then used synchronously, because the kit has no scan flop with an asynchronous reset. ``ahb_hresetn``
+follows the AHB convention: it is asserted and released synchronously to ``clk_fabric`` and used directly, so the slave
+answers an access in the first cycle after it rises.
+
+The clock control at the top holds one clock gate per lane partition and one for the top's own lane datapath, within
+20 um of the ``clk_lane`` root. Five domains are gated: lane 0 to lane 3 and the top datapath (striper, deskew,
+destriper). The always-on part of the lane domain holds the reset synchronizer, the configuration copy, the gate
+enables, the reset sequencer and the counter toggles.
+
+- A retrain starts on release of the synchronized ``rst_lane_n``, on a configuration load that changes
+  ``lane_enable`` or ``marker_period``, and after a lane reset on the first configuration load. Every gated domain then
+  gets a 16-cycle reset pulse with its gate forced on, so every flop sees the reset.
+- After the pulse, an enabled domain has its gate opened and its reset released. All enabled lanes and the top
+  datapath leave reset in the same cycle, so the lanes run in lockstep.
+- A domain that stays disabled has its gate closed while its reset stays asserted, so its outputs hold their reset
+  values. ``ll_tx_ready``, ``ll_rx_valid`` and ``ll_rx_link_up`` are then low, and a port held in reset burns no clock
+  power either.
+- The top datapath is enabled whenever lane 0 is. Lanes 1 to 3 are enabled only in 4x.
+
+No port accepts a transfer while the logic behind it is in reset. ``ll_tx_ready`` is low throughout a reset and a
+retrain and rises no earlier than the second cycle after the top datapath leaves reset. ``ahb_hreadyout`` is 1 and
+``ahb_hresp`` is OKAY during ``ahb_hresetn``.
+
+The target for a dormant port is at most 12% of full-load standard-cell power with ``clk_lane`` running.
+
+Sizing
+------
+
+``KES_PE`` sets the number of processing elements of the key-equation solver; the plan accepts 4 to 22. With ``P``
+elements the solver takes 14 x ceil(22/P) cycles plus its pipeline, at most 84 plus pipeline at ``P`` = 4, always
+inside the 165-cycle codeword time. The value is chosen from the first synthesis so that a lane comes nearest
+24,000 cells.
