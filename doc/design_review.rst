@@ -1,0 +1,96 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reading it from three sides: ordinary
+operation, limits and mode changes, and budgets. Each finding gives the failing case, its severity, the fix now in
+the plan and the specification, and the bench run or flow run that covers it. The recomputed figures that were found
+right are 165 cycles per codeword, 64 blocks per 33 cycles, 250 ns as 201.4 cycles or 97.6 blocks, 14 x ceil(22/P)
+solver cycles, a shortest marker period of 4 codewords against twice the skew, the pin counts per edge, and about
+0.45 ns for a GF(2^10) multiply-add at the slow corner in LVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An uncorrectable codeword found only after its data left: with 8 errors and a degree-7 locator the root count
+       is final after beat 131, but the message blocks have left by beat 128 with valid headers.
+     - high
+     - Chien and Forney run as a pass of their own into an error list before the read. The buffer holds about
+       405 cycles of line data, three beats a row in two macros side by side.
+     - bench run ``fec`` (8 and more symbol errors, errors in parity only, errors in the marker block)
+   * - R2
+     - Deskew paired markers of different periods: lane 0 misses a marker, lane 3 locks first, and the link comes up
+       on misaligned rows.
+     - high
+     - FIFOs restart at each flagged block until aligned, alignment only within 110 entries, and every later flagged
+       block must leave in one row, else realign.
+     - bench run ``skew_max`` (corrupted marker on the early and on the late lane)
+   * - R3
+     - The transcoder saw scrambled control types, so 4 wrong bits became 12 after descrambling in most
+       control-bearing blocks.
+     - high
+     - Transmit order is transcode, scramble, marker, encode, and receive mirrors it.
+     - bench run ``workload`` (every control type in every position, line stream checked against the model)
+   * - R4
+     - A scrambler state without reset makes the line stream differ from the model and read X in four-state
+       simulation.
+     - high
+     - Scrambler states and BIP accumulators reset to seeds given in the specification.
+     - gate simulation from random and all-ones starts; the four-state Icarus run
+   * - R5
+     - Disabling a domain froze its outputs, so ``ll_tx_ready`` stayed 1 on a stopped clock; holding reset with the
+       gate on broke the dormant power target.
+     - high
+     - Every reset of a gated domain is a 16-cycle pulse with the gate forced on, then a disabled domain stays in
+       reset with its gate closed.
+     - bench runs ``retrain`` and ``dormant``; dormant power figure
+   * - R6
+     - Configuration lost across a single-domain reset or while dormant.
+     - high
+     - Lane-side copy on the ungated clock, the fabric resends after its own reset and when the lane leaves reset,
+       and lanes stay dormant until the first load.
+     - bench runs ``reset_lane``, ``reset_fabric`` and ``dormant``
+   * - R7
+     - Counters counted resets: a cleared toggle looked like an event.
+     - high
+     - The fabric edge detector loads without counting during ``ahb_hresetn`` and while the synchronized lane-in-reset
+       flag is set, which rises eight cycles before the toggles clear.
+     - bench runs ``reset_lane`` and ``reset_fabric`` (all twelve counters read before and after)
+   * - R8
+     - An AHB access in the first cycle after reset was answered but lost.
+     - high
+     - ``ahb_hresetn`` is synchronous to ``clk_fabric`` and used directly.
+     - bench runs ``ahb`` and ``reset_fabric``
+   * - R9
+     - The deskew macros (8.36 x 33.6 um, upright for their M4 pins) do not fit a 20 um band.
+     - high
+     - A band of about 38 um with the macros upright and mirrored; partitions near 71 x 110 um.
+     - top floorplan run and the floorplan check in CI
+   * - R10
+     - SRAM power overstated by the kit's placeholder clock-pin energy, which breaks the drop budget.
+     - high
+     - The run-time copy of the view drops that energy, so each macro counts 1.5 mW; drop split 0.75% in a
+       partition and 2.25% at the top.
+     - power and drop checks at both levels
+   * - R11
+     - One uncorrectable codeword drops block lock, marker lock and link-up for up to 1.7 ms.
+     - medium
+     - Blocks of a flagged codeword are left out of block lock's count.
+     - bench run ``fec`` (uncorrectable codeword in mid-traffic, ``ll_rx_link_up`` stays high)
+   * - R12
+     - The kit's simulation model of the macro is single-port with other pin names and ORs writes.
+     - medium
+     - The project's own 1R1W model with the Liberty's pin names serves RTL and netlists.
+     - gate simulation of both netlists
+   * - R13
+     - Hold at the SRAM pins and across the partition boundary would cost about 2,300 hold cells.
+     - medium
+     - Lane outputs are registered at the top beside each FIFO, and partition clock pins are held within 30 ps of the
+       top's registers.
+     - fast-corner hold in the top's run and in the flat timing script; cell counts at each level
