@@ -130,7 +130,8 @@ same blocks, with the same reset state.
 Marker and BIP
 ~~~~~~~~~~~~~~
 
-The marker is a 257-bit block that is sent unscrambled as the first block of its codeword.
+The marker is a 257-bit block that is sent unscrambled as the first block of its codeword. ``SYNC`` appears in it
+only at bit 0, so a search that starts inside a marker cannot lock to a later copy.
 
 ==================  ====================================================
 bits                content
@@ -141,7 +142,7 @@ bits                content
 ``x[79:72]``        ``BIP``
 ``x[87:80]``        ``~BIP``
 ``x[151:88]``       ``~SYNC``
-``x[215:152]``      ``SYNC``
+``x[215:152]``      64'h5A3C_96E1_0FD2_4B87
 ``x[256:216]``      ``~SYNC[40:0]``
 ==================  ====================================================
 
