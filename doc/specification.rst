@@ -226,6 +226,8 @@ Marker lock and removal
 ``pcs_rx_marker`` removes the first 257-bit block of every marker codeword. A removed block whose ``x[63:0]`` equals
 ``SYNC`` is a good marker and its ``x[65:64]`` becomes the lane's logical lane number. Two good markers in a row gain
 marker lock; three bad markers in a row lose it. A marker in an uncorrectable codeword is neither good nor bad.
+While codeword lock is not held, marker lock is cleared and the BIP accumulation starts again, so the first
+comparison after a relock is on a full interval.
 
 Descrambler, transcoder and block lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
