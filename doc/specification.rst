@@ -72,7 +72,8 @@ and every block goes to lane 0.
   striper holds no block, so that the lanes never starve.
 - The link layer therefore sees idle blocks at ``ll_rx`` that it never sent. They carry no information and a receiver
   drops them.
-- The striper buffers eight rows. ``ll_tx_ready`` is high while at least two blocks are free.
+- The striper buffers eight rows. Each transfer can open two rows (two start blocks), so ``ll_tx_ready`` is high
+  while at least two rows stay free after the transfers already taken.
 - After a retrain, codeword 0 carries the marker and idle rows only. ``ll_tx_ready`` first rises while codeword 0 is
   sent, early enough that the buffer is full when codeword 1 starts. From then on, as long as ``ll_tx_valid`` stays
   high, no idle block is inserted, and the line stream of each lane follows from the accepted blocks alone.
