@@ -1,0 +1,109 @@
+{
+  "top": "empoli_pcs",
+  "files": [
+    "rtl/pcs_gf_pkg.sv",
+    "rtl/pcs_tx_transcode.sv",
+    "rtl/pcs_tx_scrambler.sv",
+    "rtl/pcs_tx_marker.sv",
+    "rtl/pcs_rs_encoder.sv",
+    "rtl/pcs_tx_gearbox.sv",
+    "rtl/pcs_rx_cw_lock.sv",
+    "rtl/pcs_rx_gearbox.sv",
+    "rtl/pcs_rs_syndrome.sv",
+    "rtl/pcs_rs_kes.sv",
+    "rtl/pcs_rs_chien_forney.sv",
+    "rtl/pcs_rs_correct.sv",
+    "rtl/pcs_rs_decoder.sv",
+    "rtl/pcs_sram_128x64.sv",
+    "rtl/pcs_rx_marker.sv",
+    "rtl/pcs_rx_descrambler.sv",
+    "rtl/pcs_rx_transcode.sv",
+    "rtl/pcs_rx_block_lock.sv",
+    "rtl/pcs_lane.sv",
+    "rtl/pcs_sync_bit.sv",
+    "rtl/pcs_sync_bus.sv",
+    "rtl/pcs_reset_sync.sv",
+    "rtl/pcs_clock_gate.sv",
+    "rtl/pcs_clock_control.sv",
+    "rtl/pcs_reset_sequencer.sv",
+    "rtl/pcs_event_toggle.sv",
+    "rtl/pcs_ahb_regs.sv",
+    "rtl/pcs_tx_stripe.sv",
+    "rtl/pcs_rx_deskew.sv",
+    "rtl/pcs_rx_destripe.sv",
+    "rtl/empoli_pcs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_lane",
+      "period_ns": 1.2412,
+      "target_ns": 1.2412
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_lane_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "empoli_pcs_tb",
+    "files": [
+      "tb/empoli_pcs_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=fec",
+      "+test=skew_max",
+      "+test=x1",
+      "+test=dormant",
+      "+test=reset_lane",
+      "+test=reset_fabric",
+      "+test=ahb",
+      "+test=relock",
+      "+test=backpressure",
+      "+test=retrain"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pcs_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/empoli_pcs/config.mk",
+    "sdc": [
+      "constraints/empoli_pcs.func.sdc",
+      "constraints/empoli_pcs.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tx_blocks_per_33_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "InfiniBand Architecture Specification, Volume 2, physical layer transmit logic"
+    ]
+  }
+}
