@@ -59,7 +59,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fec",
+      "+test=skew_max",
+      "+test=x1",
+      "+test=dormant",
+      "+test=reset_lane",
+      "+test=reset_fabric",
+      "+test=ahb",
+      "+test=relock",
+      "+test=backpressure",
+      "+test=retrain"
     ]
   },
   "spec": "doc/specification.rst",
