@@ -26,3 +26,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+
+# Partition port budgets. SerDes ports carry the specification's budget; ports to the top are flop to flop
+# across the boundary, and the top's side takes 40% of the period.
+[[timing.port]]
+name = "serdes_*"
+modes = ["func"]
+input_ns = [0.0, 0.435]
+output_ns = [0.0, 0.435]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "serdes_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,108 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DEFAULT_GOAL := help
+MAKEFLAGS += --no-builtin-rules
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 4
+PROJECT_ROOT := $(CURDIR)
+BUILD := build
+STAMP := flow/common/stamp.sh
+STAGE := flow/common/stage.sh
+
+.PHONY: help FORCE
+help:
+	@echo "platform          run-time copy of the kit without SLVT"
+	@echo "pcs_lane-synth    lane synthesis"
+	@echo "pcs_lane-floorplan, pcs_lane-place"
+	@echo "pcs_lane-report   slow-corner timing of the placed lane"
+	@echo "ci-pcs_lane       lane through global placement with its checks"
+FORCE:
+
+# PLATFORM
+PLATFORM_COPY := $(BUILD)/platform/asap7_noslvt
+
+.PHONY: platform
+platform: $(PLATFORM_COPY)/ready
+
+$(BUILD)/platform/inputs.sha: FORCE
+	@$(STAMP) $@ flow/common/platform.sh
+
+$(PLATFORM_COPY)/ready: $(BUILD)/platform/inputs.sha
+	flow/common/platform.sh $(PLATFORM_COPY)
+	cp $< $@
+
+# LANE PARTITION
+# ORFS runs each stage unconditionally (its do- targets). The content hashes of the inputs
+# (flow/common/stamp.sh) decide what is redone, and flow/common/stage.sh keeps concurrent
+# runs on one level apart.
+include flow/pcs_lane/sources.mk
+
+LANE := $(BUILD)/pcs_lane
+LANE_RESULTS := $(LANE)/results/asap7/pcs_lane/base
+LANE_REPORTS := $(LANE)/reports/asap7/pcs_lane/base
+LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/pcs_lane/config.mk WORK_HOME=$(CURDIR)/$(LANE) \
+  FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
+
+LANE_SETTINGS := flow/common/platform.mk flow/common/synth.mk flow/pcs_lane/config.mk \
+  flow/pcs_lane/sources.mk
+LANE_SDC := flow/pcs_lane/flow.sdc constraints/pcs_lane.func.sdc constraints/pcs_lane.shift.sdc
+
+.PHONY: pcs_lane-synth pcs_lane-floorplan pcs_lane-place pcs_lane-report
+pcs_lane-synth: $(LANE)/synth.done
+pcs_lane-floorplan: $(LANE)/floorplan.done
+pcs_lane-place: $(LANE)/place.done
+pcs_lane-report: $(LANE)/report.done
+
+$(LANE)/synth.sha: $(PLATFORM_COPY)/ready FORCE
+	@test -n "$(LANE_RTL)" || { echo "pcs_lane: no RTL found" >&2; exit 1; }
+	@$(STAMP) $@ $(PLATFORM_COPY)/ready $(LANE_SETTINGS) $(LANE_SDC) flow/common/synth.tcl \
+	  $(patsubst $(PROJECT_ROOT)/%,%,$(LANE_RTL))
+
+$(LANE)/synth.done: $(LANE)/synth.sha
+	$(STAGE) $@ $< $(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@grep -E '^ +[0-9]+ +[0-9.E+-]+ +cells$$|Chip area' $(LANE_REPORTS)/synth_stat.txt | tail -2
+
+$(LANE)/floorplan.sha: $(LANE)/synth.done FORCE
+	@$(STAMP) $@ $(LANE)/synth.done $(LANE_RESULTS)/1_2_yosys.v flow/common/scan.tcl \
+	  $(addprefix flow/pcs_lane/,outline.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl)
+
+$(LANE)/floorplan.done: $(LANE)/floorplan.sha
+	$(STAGE) $@ $< $(LANE_ORFS) do-floorplan
+
+$(LANE)/place.sha: $(LANE)/floorplan.done FORCE
+	@$(STAMP) $@ $(LANE)/floorplan.done flow/pcs_lane/scan_stitch.tcl flow/pcs_lane/supplies.tcl
+
+$(LANE)/place.done: $(LANE)/place.sha
+	$(STAGE) $@ $< $(LANE_ORFS) do-place
+
+# Slow-corner timing of the placed lane, and its picture for the runs record
+$(LANE)/report.sha: $(LANE)/place.done FORCE
+	@$(STAMP) $@ $(LANE)/place.done flow/pcs_lane/report_place.tcl flow/pcs_lane/picture.tcl
+
+$(LANE)/report.done: $(LANE)/report.sha
+	$(STAGE) $@ $< bash -c '\
+	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pcs_lane/report_place.tcl RUN_LOG_NAME_STEM=3_report && \
+	  QT_QPA_PLATFORM=offscreen $(LANE_ORFS) run OPENROAD_CMD="openroad -gui -exit" \
+	    RUN_SCRIPT=$(CURDIR)/flow/pcs_lane/picture.tcl RUN_LOG_NAME_STEM=3_picture \
+	    PICTURE=$(CURDIR)/runs/pcs_lane_place.png'
+
+# CI
+# The lane through global placement, then the checks on the placed database: constraints
+# that match nothing, unconstrained endpoints, macro placement and supply connections in each
+# mode, and sign-off's early run on constraints and taps.
+.PHONY: ci-pcs_lane
+ci-pcs_lane: $(LANE)/report.done
+	for mode in flow func shift; do \
+	  $(LANE_ORFS) run CHECK_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/pcs_lane/check_place.tcl \
+	    RUN_LOG_NAME_STEM=3_check_$$mode; \
+	done
+	signoff run signoff/pcs_lane.toml --early $(LANE_RESULTS)/3_place.odb
+
+.PHONY: clean-pcs_lane
+clean-pcs_lane:
+	rm -rf $(LANE)/results $(LANE)/logs $(LANE)/reports $(LANE)/objects $(LANE)/*.sha $(LANE)/*.done
+
+# TOP
+-include flow/empoli_pcs/block.mk
