@@ -80,7 +80,8 @@
       "+test=ahb",
       "+test=relock",
       "+test=backpressure",
-      "+test=retrain"
+      "+test=retrain",
+      "+test=locks"
     ]
   },
   "spec": "doc/specification.rst",

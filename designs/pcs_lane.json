@@ -69,7 +69,8 @@
       "+test=ahb",
       "+test=relock",
       "+test=backpressure",
-      "+test=retrain"
+      "+test=retrain",
+      "+test=locks"
     ]
   },
   "spec": "doc/specification.rst",
@@ -81,8 +82,7 @@
   "flow": {
     "config": "flow/pcs_lane/config.mk",
     "sdc": [
-      "constraints/pcs_lane.func.sdc",
-      "constraints/pcs_lane.shift.sdc"
+      "constraints/pcs_lane.func.sdc"
     ]
   },
   "goal": {

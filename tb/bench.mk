@@ -1,6 +1,6 @@
 # Top-level testbench: make -f tb/bench.mk bench [BENCH_TESTS="fec ahb"] [BENCH_STUB=build/bench/stub/empoli_pcs.sv]
 BENCH_DIR     ?= build/bench
-BENCH_TESTS   ?= workload fec skew_max x1 dormant reset_lane reset_fabric ahb relock backpressure retrain
+BENCH_TESTS   ?= workload fec skew_max x1 dormant reset_lane reset_fabric ahb relock backpressure retrain locks
 BENCH_PERIOD  ?= 1.2412
 BENCH_JOBS    ?= 4
 BENCH_STUB    ?=
