@@ -93,8 +93,7 @@
   "flow": {
     "config": "flow/empoli_pcs/config.mk",
     "sdc": [
-      "constraints/empoli_pcs.func.sdc",
-      "constraints/empoli_pcs.shift.sdc"
+      "constraints/empoli_pcs.func.sdc"
     ]
   },
   "goal": {

@@ -1,6 +1,9 @@
 include = "signoff/empoli_pcs.limits.toml"
 design = "design.json"
 
+[vars]
+lane_views = "build/empoli_pcs/lane_views"
+
 [files]
 synth = "build/empoli_pcs/results/asap7/empoli_pcs/base/1_2_yosys.v"
 odb = "build/empoli_pcs/results/asap7/empoli_pcs/base/6_final.odb"
@@ -26,3 +29,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+
+# The hardened lane, by its views. Until the lane is routed these come from its placed database.
+[[macro]]
+name = "pcs_lane"
+lef = "$lane_views/pcs_lane.lef"
+lib = { slow = "$lane_views/pcs_lane_slow.lib", typical = "$lane_views/pcs_lane_typical.lib", fast = "$lane_views/pcs_lane_fast.lib" }

@@ -1,0 +1,137 @@
+TOP := $(BUILD)/empoli_pcs
+TOP_RESULTS := $(TOP)/results/asap7/empoli_pcs/base
+TOP_REPORTS := $(TOP)/reports/asap7/empoli_pcs/base
+TOP_FLOW := flow/empoli_pcs
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk WORK_HOME=$(CURDIR)/$(TOP) \
+  FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
+
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_SETTINGS := flow/common/platform.mk flow/common/synth.mk $(TOP_FLOW)/config.mk
+TOP_SDC := constraints/empoli_pcs.func.sdc constraints/empoli_pcs.shift.sdc
+
+# The lane's views (LEF abstract and a Liberty view a corner) are the lane flow's hand-off views
+# once it has written them, and until then the top's own from the lane's placed database. The top
+# reads the lane's results as files and never runs the lane's stages itself.
+LANE_PLACED := $(LANE_RESULTS)/3_place.odb
+LANE_NETLIST := $(LANE_RESULTS)/1_2_yosys.v
+ifneq ($(wildcard $(LANE)/views.done),)
+TOP_LANE_VIEWS := $(LANE)/views
+TOP_LANE_VIEWS_DONE :=
+else
+TOP_LANE_VIEWS := $(TOP)/lane_views
+TOP_LANE_VIEWS_DONE := $(TOP)/lane_views.done
+endif
+TOP_LANE_VIEW_FILES := $(addprefix $(TOP_LANE_VIEWS)/,pcs_lane.lef pcs_lane_slow.lib pcs_lane_fast.lib \
+  pcs_lane_typical.lib)
+
+$(LANE_PLACED) $(LANE_NETLIST):
+	@echo "$@ is missing: run make pcs_lane-place first" >&2; exit 1
+
+.PHONY: empoli_pcs-synth empoli_pcs-lane-views empoli_pcs-floorplan empoli_pcs-place \
+  empoli_pcs-report
+empoli_pcs-synth: $(TOP)/synth.done
+empoli_pcs-lane-views: $(TOP)/lane_views.done
+empoli_pcs-floorplan: $(TOP)/floorplan.done
+empoli_pcs-place: $(TOP)/place.done
+empoli_pcs-report: $(TOP)/report.done
+
+# SYNTHESIS
+# The lanes are black boxes here, so the top's netlist does not wait for the lane. The platform
+# copy is read as it stands (make platform builds it).
+$(TOP)/synth.sha: FORCE
+	@$(STAMP) $@ $(PLATFORM_COPY)/ready $(TOP_SETTINGS) flow/common/synth.tcl \
+	  $(TOP_FLOW)/synth_lanes.tcl $(TOP_RTL)
+
+$(TOP)/synth.done: $(TOP)/synth.sha
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	@grep -E '^ +[0-9]+ +[0-9.E+-]+ +cells$$|Chip area' $(TOP_REPORTS)/synth_stat.txt | tail -2
+	cp $< $@
+
+# LANE VIEWS
+# The lane's database is copied only once it has been left alone for a minute, and compared after,
+# so that a lane stage that is writing it is never read half-way. One session for each corner, so
+# that each view keeps its own clock-to-output.
+$(TOP)/lane_views.sha: $(LANE_PLACED) FORCE
+	@$(STAMP) $@ $(LANE_PLACED) $(TOP_FLOW)/lane_views.tcl flow/pcs_lane/views.sdc
+
+$(TOP)/lane_views.done: $(TOP)/lane_views.sha
+	mkdir -p $(TOP)/lane_views
+	test $$(( $$(date +%s) - $$(stat -c %Y $(LANE_PLACED)) )) -gt 60 \
+	  || { echo "$(LANE_PLACED) is being written, try again" >&2; exit 1; }
+	cp $(LANE_PLACED) $(TOP)/lane_views/pcs_lane_placed.odb
+	cmp $(LANE_PLACED) $(TOP)/lane_views/pcs_lane_placed.odb
+	for corner in slow fast typical; do \
+	  $(TOP_ORFS) run VIEW_CORNER=$$corner LANE_ODB=$(CURDIR)/$(TOP)/lane_views/pcs_lane_placed.odb \
+	    LANE_VIEWS=$(CURDIR)/$(TOP)/lane_views RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/lane_views.tcl \
+	    RUN_LOG_NAME_STEM=0_lane_views_$$corner; \
+	done
+	cp $< $@
+
+# FLOORPLAN
+$(TOP)/floorplan.sha: $(TOP)/synth.done $(TOP_LANE_VIEWS_DONE) FORCE
+	@$(STAMP) $@ $(TOP)/synth.done $(TOP_LANE_VIEW_FILES) $(TOP_SDC) flow/common/scan.tcl \
+	  $(addprefix $(TOP_FLOW)/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl clock_gates.tcl \
+	  pdn.tcl)
+
+# Synthesis does not read the SDC, so a change of constraints refreshes the netlist's copy here
+# and redoes the stages from the floorplan on.
+$(TOP)/floorplan.done: $(TOP)/floorplan.sha
+	cp constraints/empoli_pcs.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) LANE_VIEWS=$(CURDIR)/$(TOP_LANE_VIEWS) do-1_synth do-floorplan
+	cp $< $@
+
+# PLACEMENT
+$(TOP)/place.sha: $(TOP)/floorplan.done FORCE
+	@$(STAMP) $@ $(TOP)/floorplan.done $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/supplies.tcl
+
+$(TOP)/place.done: $(TOP)/place.sha
+	$(TOP_ORFS) LANE_VIEWS=$(CURDIR)/$(TOP_LANE_VIEWS) do-place
+	cp $< $@
+
+# REPORT
+# Slow-corner timing of the placed top in both modes, and its picture for the runs record
+$(TOP)/report.sha: $(TOP)/place.done FORCE
+	@$(STAMP) $@ $(TOP)/place.done $(TOP_FLOW)/report_place.tcl $(TOP_FLOW)/picture.tcl
+
+$(TOP)/report.done: $(TOP)/report.sha
+	for mode in func shift; do \
+	  $(TOP_ORFS) LANE_VIEWS=$(CURDIR)/$(TOP_LANE_VIEWS) run REPORT_MODE=$$mode \
+	    RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_report_$$mode; \
+	done
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) LANE_VIEWS=$(CURDIR)/$(TOP_LANE_VIEWS) run \
+	  RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/picture.tcl RUN_LOG_NAME_STEM=3_picture \
+	  PICTURE=$(CURDIR)/runs/empoli_pcs_place.png
+	cp $< $@
+
+# CHECKS
+# The floorplan and scan targets on both placed levels, each under its own flow's settings (the
+# lane's in a folder of the top's, so that the lane's build is only read), the Vt census of the
+# netlists, and the top's constraints in each mode on its placed database.
+.PHONY: check-floorplan vt-census ci-empoli_pcs
+check-floorplan: $(LANE_PLACED) $(TOP)/place.done
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pcs_lane/config.mk \
+	  WORK_HOME=$(CURDIR)/$(TOP)/check_pcs_lane FLOW_VARIANT=base run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_RESULTS=$(CURDIR)/$(LANE_RESULTS)
+	$(TOP_ORFS) LANE_VIEWS=$(CURDIR)/$(TOP_LANE_VIEWS) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_RESULTS=$(CURDIR)/$(TOP_RESULTS)
+
+vt-census: $(LANE_NETLIST) $(TOP)/report.done
+	scripts/vt_census.py $(LANE_RESULTS)/1_2_yosys.v
+	scripts/vt_census.py $(TOP_RESULTS)/1_2_yosys.v
+	scripts/vt_census.py $(TOP_RESULTS)/3_place.v
+	scripts/vt_census.py $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.v
+
+ci-empoli_pcs: $(TOP)/report.done check-floorplan vt-census
+	for mode in func shift; do \
+	  $(TOP_ORFS) LANE_VIEWS=$(CURDIR)/$(TOP_LANE_VIEWS) run CHECK_MODE=$$mode \
+	    RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/check_place.tcl RUN_LOG_NAME_STEM=3_check_$$mode; \
+	done
+
+.PHONY: clean-empoli_pcs
+clean-empoli_pcs:
+	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects $(TOP)/lane_views $(TOP)/*.sha \
+	  $(TOP)/*.done
