@@ -312,6 +312,58 @@ retrain and rises no earlier than the second cycle after the top datapath leaves
 
 The target for a dormant port is at most 12% of full-load standard-cell power with ``clk_lane`` running.
 
+Floorplan
+---------
+
+The die is a 2:1 rectangle. The four partitions stand in a row along the south edge, lane 0 at the west, over a strip
+of port buffers, and the top band above them holds the top's logic and the four deskew macros. The outline follows
+from the lane's synthesized area, and the floorplan scripts compute it from each new synthesis.
+
+- Partition: the cells with every flop costed as a scan flop (4,087 um2 in run ``lane-synth-2``) at 53% utilization,
+  plus the two buffer macros (562 um2), give a core of 8,273 um2. With the height twice the width less the band, the
+  strip and the channels, the partition is 74.7 x 116.6 um.
+- Die: four partitions and three channels of 6.05 um (whole multiples of the 0.432 um site) make 317.1 um, so the die
+  is 317.1 x 158.8 um (50,340 um2). The strip is 4.32 um and the band is the remaining 37.8 um, which holds the
+  33.6 um macros upright with their halos.
+- The partition's SerDes pins are on its south edge (transmit in the west half, receive in the east half), its pins
+  to the top on the north edge and its clock pin at the middle of the north edge. The buffer macros stand upright at
+  the east side of the partition with their pin edge facing west, beside the receive path.
+- The deskew macros stand upright in the band above their lanes, mirrored so that their pin edges face the band's
+  centre. The striper and destriper sit at the centre under the ``ll_`` pins. Registers, crossings, clock control and
+  reset synchronizers sit at the west end under the ``ahb_``, ``clk_`` and ``rst_`` pins.
+- Partitions route on M1 to M5 and bring their supplies out on M5 straps. The top routes to M7, and M8 and M9 carry
+  only power.
+
+Clock tree
+----------
+
+``clk_lane`` enters at the west end of the band. The five lane clock gates sit within 20 um of the root. Each gated
+clock runs along the band to the clock pin of its partition, and the top's tree balances the partition clock pins
+against the partition's own insertion delay and the top's flops. The skew over every ``clk_lane`` register of the
+whole design, partitions included, must stay within 100 ps, and the partition clock pins within 30 ps of the top's
+registers, because every bus between the levels is timed for hold across that difference.
+
+SRAM clock pins are taken off the macro tree and hung on the register tree. The SRAMs have only a typical view and a
+50 ps hold time that also binds at the fast corner, so their inputs need hold buffers. ``clk_fabric`` has its own
+small tree at the west end.
+
+Threshold voltages
+------------------
+
+The mask set has no SLVT implant, so the run-time copy of the kit that every step reads holds only the RVT and LVT
+libraries, and no netlist, tree, hold fix or ECO can pick an SLVT cell. LVT is the first flavour: flops, clock
+buffers, ties and hold buffers come from it. Synthesis and repair pick RVT or LVT for logic by timing. A census of
+every netlist fails on any SLVT cell.
+
+Budgets between the levels
+--------------------------
+
+The buses between a partition and the top run from a flop on one side to a flop on the other. The partition's
+constraints give the top's side 40% of the lane period (496 ps) for its clock-to-output and the route across the
+band, and keep 60% inside the partition. SerDes ports keep the specification's 435 ps at both levels. The static drop
+budget of 3% is split 0.75% inside a partition and 2.25% at the top, since the two add.
+
+
 Sizing
 ------
 
