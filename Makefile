@@ -16,6 +16,10 @@ help:
 	@echo "pcs_lane-synth    lane synthesis"
 	@echo "pcs_lane-floorplan, pcs_lane-place"
 	@echo "pcs_lane-report   slow-corner timing of the placed lane"
+	@echo "pcs_lane-cts, pcs_lane-grt, pcs_lane-route, pcs_lane-final"
+	@echo "pcs_lane-route-report  timing and congestion excerpts and picture of the routed lane"
+	@echo "pcs_lane-views    lane abstract, GDS and Liberty views"
+	@echo "pcs_lane-signoff  sign-off run of the final lane"
 	@echo "ci-pcs_lane       lane through global placement with its checks"
 FORCE:
 
@@ -88,6 +92,75 @@ $(LANE)/report.done: $(LANE)/report.sha
 	    RUN_SCRIPT=$(CURDIR)/flow/pcs_lane/picture.tcl RUN_LOG_NAME_STEM=3_picture \
 	    PICTURE=$(CURDIR)/runs/pcs_lane_place.png'
 
+# Clock tree, routing and finishing read the placement settings and the back-end settings on top.
+LANE_BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/pcs_lane/backend.mk WORK_HOME=$(CURDIR)/$(LANE) \
+  FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
+LANE_VIEWS := $(LANE)/views
+
+.PHONY: pcs_lane-cts pcs_lane-grt pcs_lane-route pcs_lane-final pcs_lane-route-report pcs_lane-views \
+  pcs_lane-signoff
+pcs_lane-cts: $(LANE)/cts.done
+pcs_lane-grt: $(LANE)/grt.done
+pcs_lane-route: $(LANE)/route.done
+pcs_lane-final: $(LANE)/final.done
+pcs_lane-route-report: $(LANE)/route_report.done
+pcs_lane-views: $(LANE)/views.done
+pcs_lane-signoff: $(LANE)/final.done
+	signoff run signoff/pcs_lane.toml -j 4 --out $(BUILD)/signoff/pcs_lane
+
+$(LANE)/cts.sha: $(LANE)/place.done FORCE
+	@$(STAMP) $@ $(LANE)/place.done flow/pcs_lane/backend.mk flow/pcs_lane/cts_prepare.tcl \
+	  flow/pcs_lane/cts_repair.tcl
+
+$(LANE)/cts.done: $(LANE)/cts.sha
+	$(STAGE) $@ $< $(LANE_BACKEND_ORFS) do-cts
+
+# Global route ends the run when it overflows, before any detailed routing.
+$(LANE)/grt.sha: $(LANE)/cts.done FORCE
+	@$(STAMP) $@ $(LANE)/cts.done flow/pcs_lane/route_layers.tcl
+
+$(LANE)/grt.done: $(LANE)/grt.sha
+	$(STAGE) $@ $< $(LANE_BACKEND_ORFS) do-5_1_grt
+
+$(LANE)/route.sha: $(LANE)/grt.done FORCE
+	@$(STAMP) $@ $(LANE)/grt.done
+
+$(LANE)/route.done: $(LANE)/route.sha
+	$(STAGE) $@ $< $(LANE_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist, parasitics and GDS
+$(LANE)/final.sha: $(LANE)/route.done FORCE
+	@$(STAMP) $@ $(LANE)/route.done
+
+$(LANE)/final.done: $(LANE)/final.sha
+	$(STAGE) $@ $< $(LANE_BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Timing and congestion excerpts of the routed lane, and its picture for the runs record
+$(LANE)/route_report.sha: $(LANE)/final.done FORCE
+	@$(STAMP) $@ $(LANE)/final.done flow/pcs_lane/report_route.tcl flow/pcs_lane/picture_route.tcl
+
+$(LANE)/route_report.done: $(LANE)/route_report.sha
+	$(STAGE) $@ $< bash -c '\
+	  $(LANE_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pcs_lane/report_route.tcl RUN_LOG_NAME_STEM=6_route_report && \
+	  QT_QPA_PLATFORM=offscreen $(LANE_BACKEND_ORFS) run OPENROAD_CMD="openroad -gui -exit" \
+	    RUN_SCRIPT=$(CURDIR)/flow/pcs_lane/picture_route.tcl RUN_LOG_NAME_STEM=6_picture \
+	    PICTURE=$(CURDIR)/runs/pcs_lane_route.png && \
+	  head -n 60 $(LANE_REPORTS)/6_route_timing.rpt > runs/pcs_lane_route_paths.txt && \
+	  sed -n "/Routing resources analysis/,/Total wirelength/p" $(LANE)/logs/asap7/pcs_lane/base/5_1_grt.log \
+	    > runs/pcs_lane_route_congestion.txt'
+
+# Hand-off views: abstract, GDS and one Liberty view a corner, each corner in a session of its own
+$(LANE)/views.sha: $(LANE)/final.done FORCE
+	@$(STAMP) $@ $(LANE)/final.done flow/pcs_lane/views.tcl flow/pcs_lane/views.sdc
+
+$(LANE)/views.done: $(LANE)/views.sha
+	$(STAGE) $@ $< bash -c '\
+	  for corner in slow fast typical; do \
+	    $(LANE_BACKEND_ORFS) run VIEW_CORNER=$$corner LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) \
+	      RUN_SCRIPT=$(CURDIR)/flow/pcs_lane/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	  done && cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/pcs_lane.gds'
+
 # CI
 # The lane through global placement, then the checks on the placed database: constraints
 # that match nothing, unconstrained endpoints, macro placement and supply connections in each
@@ -102,7 +175,12 @@ ci-pcs_lane: $(LANE)/report.done
 
 .PHONY: clean-pcs_lane
 clean-pcs_lane:
-	rm -rf $(LANE)/results $(LANE)/logs $(LANE)/reports $(LANE)/objects $(LANE)/*.sha $(LANE)/*.done
+	rm -rf $(LANE)/results $(LANE)/logs $(LANE)/reports $(LANE)/objects $(LANE)/views $(LANE)/*.sha \
+	  $(LANE)/*.done
 
 # TOP
 -include flow/empoli_pcs/block.mk
+
+# MODEL AND CI
+include model/model.mk
+include flow/ci.mk

@@ -27,6 +27,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
 
+# Power on the bench's full-rate run, with the lane's own M5 supply pins as the feed for the drop.
+[power]
+mode = "func"
+workload = "test=workload"
+
 # Partition port budgets. SerDes ports carry the specification's budget; ports to the top are flop to flop
 # across the boundary, and the top's side takes 40% of the period.
 [[timing.port]]

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Runs the CI steps side by side, each with its own log and cores, and prints one line a step.
+set -u
+cd "$(dirname "$0")/.."
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$out/$name.log" 2>&1; then
+    echo "pass $((SECONDS - start))" >"$out/$name.result"
+  else
+    echo "FAIL $((SECONDS - start))" >"$out/$name.result"
+  fi
+}
+
+# FUNCTION
+step model python3 model/selftest.py &
+step function_pcs_lane signoff run signoff/pcs_lane.toml --only lock,design,bench,mutants -j 4 \
+  --out "$out/signoff_pcs_lane" &
+step function_empoli_pcs signoff run signoff/empoli_pcs.toml --only lock,design,bench,mutants -j 4 \
+  --out "$out/signoff_empoli_pcs" &
+
+# FLOW
+# The lane through global placement with its checks, the top placed on the lane's views, the
+# floorplan and scan checks, the Vt census, and sign-off's early run at both levels.
+step flow make --no-print-directory ci-flow &
+
+wait
+
+passed=0
+failed=0
+for result in "$out"/*.result; do
+  name=$(basename "$result" .result)
+  read -r verdict seconds <"$result"
+  printf '%-22s %s %5d s\n' "$name" "$verdict" "$seconds"
+  if [ "$verdict" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -n 25 "$out/$name.log" | sed 's/^/    /'
+  fi
+done
+if [ $((passed + failed)) -ne 4 ]; then
+  echo "a CI step left no result" >&2
+  failed=$((failed + 1))
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,76 @@
+# empoli-pcs
+
+empoli-pcs is the physical coding sublayer of one 4x EDR InfiniBand port on ASAP7 without the SLVT implant, at
+805.66 MHz. It stripes 64b/66b blocks from the link layer over four lanes, and each lane transcodes them to 256b/257b,
+scrambles them, inserts alignment markers, protects them with RS(528,514) and sends a 32-bit SerDes word a cycle. The
+receive side locks to codewords, corrects up to seven symbol errors per codeword, deskews 250 ns between lanes and
+hands the blocks back. Four hardened `pcs_lane` partitions sit in a row along the south edge of the top,
+`empoli_pcs`, which holds the striper, the deskew FIFOs, the destriper, the AHB-Lite registers and the clock and reset
+control.
+
+![placed top](runs/empoli_pcs_place.png)
+
+The picture is the placed top of run `top-place-1` (the partitions drawn as their abstracts).
+
+## Status
+
+The design is **not signed off**. The RTL, the bench, the constraints and both levels through global placement are
+done (the trial netlist). Clock trees, routing, GDS and the full sign-off run are open.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| lane clock | 805.66 MHz, setup uncertainty 35 ps | placed lane setup WNS +216 ps, TNS 0 (slow corner, ideal clock) | `lane-place-2` |
+| | | placed top setup WNS +212 ps, TNS 0 (slow corner, ideal clock) | `top-place-1` |
+| fabric clock | 400 MHz, asynchronous | met at placement | `top-place-1` |
+| throughput | at least 63.9 blocks per 33 cycles each way | 64.000 at `ll_tx`, 64.000 at `ll_rx` | bench `workload` |
+| cells | lane about 24,000, top logic about 12,000 | lane 26,969 synthesized, top 25,044 synthesized | `lane-synth-2`, `top-synth-1` |
+| Vt | RVT and LVT only | no SLVT cell in either netlist | `vt-census` |
+| partition utilization | 53% at the start | 53% (outline 74.7 x 116.6 um) | `lane-place-2` |
+| channels | at most 10 um | 6 um | `top-place-1` |
+| idle power | at most 12% of full load | not measured yet | |
+| lane-domain skew | 100 ps across the hierarchy | not measured yet (no clock tree) | |
+| static IR drop | 3% per rail (0.75% partition, 2.25% top) | not measured yet | |
+| bench | every run passes | 11 of 11 | `signoff run --only bench` |
+| mutants | 26 of 30 and 14 of 20 | lane 27/30 and 16/20, top 26/30 and 16/20 | `signoff run --only mutants` |
+| coverage | 90% lines and branches | passes at both levels | `signoff run --only coverage` |
+
+Figures come from commit `e05cf6b` and the runs named in [runs/README.md](runs/README.md).
+
+Open items:
+- Clock tree, routing, GDS and the full `signoff run` at both levels.
+- The own scripts that sign-off needs besides the `signoff` command: flat timing, skew across the hierarchy, scan
+  shift simulation, four-state start-up, dormant power ratio, drop per level.
+- The top logic is about twice the plan's estimate. Most of it is the striper's eight-row buffer and the deskew's
+  header and flag store, which the specification sets.
+- Mutant survivors listed in runs/ get better tests.
+
+## Using it
+
+The project needs these installed tools: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts in `$FLOW_HOME`, with the ASAP7
+kit of that installation.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,mutants` at both levels, the lane flow through global placement with its checks, `signoff run --early` at both levels, floorplan and scan checks and the Vt census |
+| `make platform` | the run-time copy of the kit without SLVT under `build/` |
+| `make pcs_lane-place`, `make empoli_pcs-place` | each level through global placement |
+| `make -f tb/bench.mk bench` | every bench run, without the sign-off command |
+| `make model-selftest`, `make vectors` | the reference model's self-test and the bench vectors |
+
+`build/` may be a link to a cache folder; nothing in it is committed.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds simulation models of the SRAM and the clock gate cell |
+| `tb/` | the self-checking top-level bench |
+| `model/` | the bit-exact reference model, its self-test and the vector generator |
+| `tests/cases/` | vectors written by the model, bad inputs for the project's own checks |
+| `tests/unit/` | unit benches of the RTL blocks |
+| `constraints/` | SDC by level and mode |
+| `flow/` | the Tcl flow library: common set-up and one folder per level |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `doc/` | specification, interface, design review |
+| `runs/` | run table, run records, layout pictures |
