@@ -181,6 +181,7 @@ clean-pcs_lane:
 # TOP
 -include flow/empoli_pcs/block.mk
 
-# MODEL AND CI
+# MODEL, OWN CHECKS AND CI
 include model/model.mk
+include tests/checks.mk
 include flow/ci.mk

@@ -19,6 +19,7 @@ step() {
 
 # FUNCTION
 step model python3 model/selftest.py &
+step xprop make --no-print-directory check-xprop &
 step function_pcs_lane signoff run signoff/pcs_lane.toml --only lock,design,bench,mutants -j 4 \
   --out "$out/signoff_pcs_lane" &
 step function_empoli_pcs signoff run signoff/empoli_pcs.toml --only lock,design,bench,mutants -j 4 \
@@ -26,7 +27,8 @@ step function_empoli_pcs signoff run signoff/empoli_pcs.toml --only lock,design,
 
 # FLOW
 # The lane through global placement with its checks, the top placed on the lane's views, the
-# floorplan and scan checks, the Vt census, and sign-off's early run at both levels.
+# floorplan and scan checks, the Vt census, sign-off's early run at both levels, and a shift
+# through every scan chain of the placed netlists.
 step flow make --no-print-directory ci-flow &
 
 wait
@@ -44,7 +46,7 @@ for result in "$out"/*.result; do
     tail -n 25 "$out/$name.log" | sed 's/^/    /'
   fi
 done
-if [ $((passed + failed)) -ne 4 ]; then
+if [ $((passed + failed)) -ne 5 ]; then
   echo "a CI step left no result" >&2
   failed=$((failed + 1))
 fi

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+set -uo pipefail
+root=$1
+build=$2
+mkdir -p "$build"
+log=$build/run.log
+: > "$log"
+
+fail() {
+  echo "FAIL $*" | tee -a "$log"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+# ELABORATION
+# Icarus 13 reads neither the packed-array constant of pcs_gf_pkg nor the indexed selects in the loops
+# of pcs_rs_correct, so Yosys elaborates the RTL first, keeping the hierarchy. Each if and case becomes
+# a multiplexer, which passes an unknown select on as X wherever its inputs differ.
+files=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$root") \
+  || fail "design.json: no file list in $root"
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1] + "/design.json"))["top"])' "$root")
+start=$(date +%s)
+timeout 120 yosys -q -l "$build/elaborate.log" -p "read_slang --keep-hierarchy $files $root/rtl/models/*.sv --top $top; \
+  hierarchy -top $top; proc; bwmuxmap; write_verilog -noattr $build/${top}_elaborated.v" > /dev/null 2>&1 \
+  || fail "yosys elaboration (exit $?), see $build/elaborate.log"
+
+# SIMULATION
+timeout 120 iverilog -g2012 -o "$build/xprop.vvp" -s empoli_pcs_xprop_tb "$build/${top}_elaborated.v" \
+  "$(dirname "$0")/empoli_pcs_xprop_tb.sv" > "$build/compile.log" 2>&1 \
+  || fail "iverilog (exit $?), see $build/compile.log"
+timeout 100 vvp -n "$build/xprop.vvp" > "$log" 2>&1
+status=$?
+seconds=$(($(date +%s) - start))
+
+# Anything else the simulator printed (an assertion, an error) is a failure of its own
+grep -E '^(pass|FAIL) ' "$log"
+passed=$(grep -c '^pass ' "$log")
+failed=$(grep -c '^FAIL ' "$log")
+other=$(grep -vE '^(pass|FAIL) |^[0-9]+ passed, [0-9]+ failed$|: \$finish called at ' "$log" | head -3)
+if [ $status -ne 0 ]; then
+  echo "FAIL vvp exit $status$([ $status -eq 124 ] && echo ', time-out after 100 s')"
+  failed=$((failed + 1))
+elif ! grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$log"; then
+  echo "FAIL the bench ended without its summary"
+  failed=$((failed + 1))
+fi
+if [ -n "$other" ]; then
+  echo "FAIL simulator messages: $other"
+  failed=$((failed + 1))
+fi
+echo "elaboration and run: $seconds s"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
