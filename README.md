@@ -33,13 +33,16 @@ done (the trial netlist). Clock trees, routing, GDS and the full sign-off run ar
 | bench | every run passes | 11 of 11 | `signoff run --only bench` |
 | mutants | 26 of 30 and 14 of 20 | lane 27/30 and 16/20, top 26/30 and 16/20 | `signoff run --only mutants` |
 | coverage | 90% lines and branches | passes at both levels | `signoff run --only coverage` |
+| four-state start-up | no control output unknown after reset | 28 passed, 0 failed | `make check-xprop` |
+| scan shift | every chain shifts its length | 4 lane chains of 1,130 and 20 top chains, 24 passed | `make check-scan` (placed netlists) |
+| floorplan and scan targets | utilization, channels, halos, pin sides, orientation, layers, chains | pass at both levels | `make check-floorplan` |
 
 Figures come from commit `e05cf6b` and the runs named in [runs/README.md](runs/README.md).
 
 Open items:
 - Clock tree, routing, GDS and the full `signoff run` at both levels.
-- The own scripts that sign-off needs besides the `signoff` command: flat timing, skew across the hierarchy, scan
-  shift simulation, four-state start-up, dormant power ratio, drop per level.
+- The own scripts that sign-off needs besides the `signoff` command: flat timing, skew across the hierarchy, dormant
+  power ratio and drop per level. The scan shift simulation runs on the placed netlists only, not yet on final ones.
 - The top logic is about twice the plan's estimate. Most of it is the striper's eight-row buffer and the deskew's
   header and flag store, which the specification sets.
 - Mutant survivors listed in runs/ get better tests.
@@ -52,7 +55,7 @@ kit of that installation.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,mutants` at both levels, the lane flow through global placement with its checks, `signoff run --early` at both levels, floorplan and scan checks and the Vt census |
+| `make ci` | the test command: model self-test, four-state start-up check, `signoff run --only lock,design,bench,mutants` at both levels, both levels through global placement with their checks, `signoff run --early` at both levels, floorplan and scan checks, the Vt census and the scan shift simulation; it ends on `N passed, M failed` |
 | `make platform` | the run-time copy of the kit without SLVT under `build/` |
 | `make pcs_lane-place`, `make empoli_pcs-place` | each level through global placement |
 | `make -f tb/bench.mk bench` | every bench run, without the sign-off command |
