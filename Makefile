@@ -90,7 +90,8 @@ $(LANE)/report.done: $(LANE)/report.sha
 	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pcs_lane/report_place.tcl RUN_LOG_NAME_STEM=3_report && \
 	  QT_QPA_PLATFORM=offscreen $(LANE_ORFS) run OPENROAD_CMD="openroad -gui -exit" \
 	    RUN_SCRIPT=$(CURDIR)/flow/pcs_lane/picture.tcl RUN_LOG_NAME_STEM=3_picture \
-	    PICTURE=$(CURDIR)/runs/pcs_lane_place.png'
+	    PICTURE=$(CURDIR)/runs/pcs_lane_place.png && \
+	  flow/common/shrink_picture.sh runs/pcs_lane_place.png'
 
 # Clock tree, routing and finishing read the placement settings and the back-end settings on top.
 LANE_BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -146,6 +147,7 @@ $(LANE)/route_report.done: $(LANE)/route_report.sha
 	  QT_QPA_PLATFORM=offscreen $(LANE_BACKEND_ORFS) run OPENROAD_CMD="openroad -gui -exit" \
 	    RUN_SCRIPT=$(CURDIR)/flow/pcs_lane/picture_route.tcl RUN_LOG_NAME_STEM=6_picture \
 	    PICTURE=$(CURDIR)/runs/pcs_lane_route.png && \
+	  flow/common/shrink_picture.sh runs/pcs_lane_route.png && \
 	  head -n 60 $(LANE_REPORTS)/6_route_timing.rpt > runs/pcs_lane_route_paths.txt && \
 	  sed -n "/Routing resources analysis/,/Total wirelength/p" $(LANE)/logs/asap7/pcs_lane/base/5_1_grt.log \
 	    > runs/pcs_lane_route_congestion.txt'

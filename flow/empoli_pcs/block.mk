@@ -103,6 +103,7 @@ $(TOP)/report.done: $(TOP)/report.sha
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) LANE_VIEWS=$(CURDIR)/$(TOP_LANE_VIEWS) run \
 	  RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/picture.tcl RUN_LOG_NAME_STEM=3_picture \
 	  PICTURE=$(CURDIR)/runs/empoli_pcs_place.png
+	flow/common/shrink_picture.sh runs/empoli_pcs_place.png
 	cp $< $@
 
 # CHECKS

@@ -18,7 +18,7 @@ set cells 0
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if { [$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]] } {
+  if { [$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
     continue
   }
   incr cells
@@ -29,7 +29,7 @@ foreach corner $::env(CORNERS) {
     [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
     [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
 }
-puts $report [format "cells %d (no taps, fill or macros), cell area %.1f um2" $cells $area]
+puts $report [format "cells %d (no taps, fill, decap or macros), cell area %.1f um2" $cells $area]
 close $report
 
 # WORST PATHS
