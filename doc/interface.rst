@@ -2,7 +2,7 @@ empoli-pcs interface
 ====================
 
 This note gives what is seen at the ports and registers of ``empoli_pcs`` and of the ``pcs_lane`` partition. The
-formats on the line and the lock and deskew rules are in the specification (doc/specification.rst).
+formats on the line and the lock and deskew rules are in the specification.
 
 Top-level ports
 ---------------

@@ -10,7 +10,7 @@ blocks per cycle back to the link layer.
 
 The design has two hardened levels. ``pcs_lane`` is one lane's transmit and receive path and is placed four times
 (``u_lane0`` to ``u_lane3``). ``empoli_pcs`` is the top: striping, deskew, destriping, the AHB-Lite registers, clock
-and reset control. Port and register details are in the interface document (doc/interface.rst).
+and reset control. Port and register details are in the interface document.
 
 The striping rule (a packet starts on lane 0) and the rule that periodic markers leave all lanes in the same cycle are
 taken from the InfiniBand Architecture Specification, Volume 2, physical layer transmit logic (data striping and

@@ -15,37 +15,41 @@ The picture is the placed top of run `top-place-1` (the partitions drawn as thei
 ## Status
 
 The design is **not signed off**. The RTL, the bench, the constraints and both levels through global placement are
-done (the trial netlist). Clock trees, routing, GDS and the full sign-off run are open.
+done, and the lane partition is routed to GDS. Its first full sign-off run passes 26 checks and fails two (`rtl`
+and `record`, both in signoff/pending). The top's clock tree, routing and full sign-off are open.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane clock | 805.66 MHz, setup uncertainty 35 ps | placed lane setup WNS +216 ps, TNS 0 (slow corner, ideal clock) | `lane-place-2` |
-| | | placed top setup WNS +212 ps, TNS 0 (slow corner, ideal clock) | `top-place-1` |
-| fabric clock | 400 MHz, asynchronous | met at placement | `top-place-1` |
+| lane clock | 805.66 MHz, setup uncertainty 35 ps | routed lane: setup +157 ps at SS, hold +1.8 ps at FF | `lane-signoff-1` |
+| | | placed top: setup WNS +212 ps, TNS 0 (SS, ideal clock) | `top-place-1` |
+| fabric clock | 400 MHz, asynchronous | met at placement (+634 ps) | `top-place-1` |
 | throughput | at least 63.9 blocks per 33 cycles each way | 64.000 at `ll_tx`, 64.000 at `ll_rx` | bench `workload` |
-| cells | lane about 24,000, top logic about 12,000 | lane 26,969 synthesized, top 25,044 synthesized | `lane-synth-2`, `top-synth-1` |
-| Vt | RVT and LVT only | no SLVT cell in either netlist | `vt-census` |
-| partition utilization | 53% at the start | 53% (outline 74.7 x 116.6 um) | `lane-place-2` |
-| channels | at most 10 um | 6 um | `top-place-1` |
+| cells | lane about 24,000, top logic about 12,000 | lane 26,967 synthesized, 30,284 routed; top 25,044 synthesized | `lane-signoff-1`, `top-synth-1` |
+| Vt | RVT and LVT only | no SLVT cell in any netlist | `make vt-census` |
+| partition utilization | 53% at the start | 53% (outline 74.7 x 116.6 um), 61.7% routed | `lane-place-2`, `lane-signoff-1` |
+| channels | at most 10 um | 6.05 um; die 317.1 x 158.8 um | `top-place-1` |
+| lane-domain skew | 100 ps across the hierarchy | 31.5 ps inside the lane; across the hierarchy not measured | `lane-signoff-1` |
+| static IR drop | 0.75% partition, 2.25% top | lane 0.34%; top not measured | `lane-signoff-1` |
+| DRC, LVS | clean | lane: 0 router markers, deck and LVS pass | `lane-signoff-1` |
 | idle power | at most 12% of full load | not measured yet | |
-| lane-domain skew | 100 ps across the hierarchy | not measured yet (no clock tree) | |
-| static IR drop | 3% per rail (0.75% partition, 2.25% top) | not measured yet | |
-| bench | every run passes | 11 of 11 | `signoff run --only bench` |
-| mutants | 26 of 30 and 14 of 20 | lane 27/30 and 16/20, top 26/30 and 16/20 | `signoff run --only mutants` |
-| coverage | 90% lines and branches | passes at both levels | `signoff run --only coverage` |
+| bench | every run passes | 12 of 12, RTL and lane netlists | `signoff run --only bench`, `lane-signoff-1` |
+| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 27/30 and 19/20 | `signoff run --only mutants` |
+| coverage | 90% lines and branches | lane 99.7% lines, 98.9% branches; top passes | `signoff run --only coverage` |
 | four-state start-up | no control output unknown after reset | 28 passed, 0 failed | `make check-xprop` |
 | scan shift | every chain shifts its length | 4 lane chains of 1,130 and 20 top chains, 24 passed | `make check-scan` (placed netlists) |
 | floorplan and scan targets | utilization, channels, halos, pin sides, orientation, layers, chains | pass at both levels | `make check-floorplan` |
 
-Figures come from commit `e05cf6b` and the runs named in [runs/README.md](runs/README.md).
+Figures come from commit `3de24e1` and the runs named in [runs/README.md](runs/README.md).
 
 Open items:
-- Clock tree, routing, GDS and the full `signoff run` at both levels.
-- The own scripts that sign-off needs besides the `signoff` command: flat timing, skew across the hierarchy, dormant
-  power ratio and drop per level. The scan shift simulation runs on the placed netlists only, not yet on final ones.
+- The top's clock tree, routing, GDS and full `signoff run`, on the routed lane's views.
+- Lane `rtl` check: the registers of the solver's and the search pass's arrays are not paired with the RTL after
+  synthesis (signoff/pending). Lane fast-corner hold margin is 1.8 ps, short of the 4 to 6 ps that flat timing wants.
+- Own scripts still to write: flat timing across the hierarchy, skew over every `clk_lane` register of both levels,
+  dormant-to-full-load power ratio and drop per level. The scan shift simulation runs on placed netlists only.
 - The top logic is about twice the plan's estimate. Most of it is the striper's eight-row buffer and the deskew's
-  header and flag store, which the specification sets.
-- Mutant survivors listed in runs/ get better tests.
+  header and flag store, which the specification sets. The routed lane holds 3,323 hold buffers against 2,000 planned.
+- Mutant survivors without a test are listed in [runs/mutants.rst](runs/mutants.rst).
 
 ## Using it
 
@@ -58,6 +62,8 @@ kit of that installation.
 | `make ci` | the test command: model self-test, four-state start-up check, `signoff run --only lock,design,bench,mutants` at both levels, both levels through global placement with their checks, `signoff run --early` at both levels, floorplan and scan checks, the Vt census and the scan shift simulation; it ends on `N passed, M failed` |
 | `make platform` | the run-time copy of the kit without SLVT under `build/` |
 | `make pcs_lane-place`, `make empoli_pcs-place` | each level through global placement |
+| `make pcs_lane-final`, `make pcs_lane-views`, `make pcs_lane-signoff` | the lane to GDS, its hand-off views, its full sign-off run |
+| `make check-xprop`, `make check-scan`, `make check-floorplan`, `make vt-census` | the project's own checks |
 | `make -f tb/bench.mk bench` | every bench run, without the sign-off command |
 | `make model-selftest`, `make vectors` | the reference model's self-test and the bench vectors |
 
