@@ -38,7 +38,7 @@ clock-to-output. The views include the lane's clock insertion delay and carry no
 views, netlist and GDS are not built yet.
 
 Constraints are in constraints/, one file per level and mode (``func`` and ``shift``). They are written in ps and fF
-and read the budget helpers of the sign-off installation.
+and source the budget procedures of the sign-off installation.
 
 Pins and layers
 ---------------
