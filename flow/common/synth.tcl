@@ -2,6 +2,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# MEMORIES
+# Register arrays become flops word by word before the coarse passes, which would otherwise merge
+# words written together into one wide word and give its flops the first word's name. With one name
+# a word, the netlist's registers pair with the RTL's in the equivalence checks.
+yosys proc
+memory -nowiden -nordff
+
 # COARSE SYNTHESIS
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]

@@ -9,8 +9,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LANE_REPAIR_SDC = $(LANE_FLOW)/flow.sdc
 
 # TIMING REPAIR
-# Hold is repaired 10 ps beyond zero, so that the lane keeps a few picoseconds in flat timing
-# of the whole design after routing.
+# Hold is repaired 10 ps beyond zero. At 20 ps the scan shift paths alone took more hold buffers
+# than repair allows (RSZ-0060 after 5,707 buffers).
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 

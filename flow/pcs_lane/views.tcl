@@ -20,6 +20,25 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 report_clock_latency
 
+# REGISTER CLOCK ARRIVAL
+# The mean late arrival at the lane's flops, which the top's tree balances against the top's own.
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  if { [string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]] } {
+    continue
+  }
+  set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  incr count
+}
+if { $count == 0 } {
+  utl::error FLW 960 "No register clock pin found in the lane."
+}
+set latency_file [open $views/pcs_lane_$corner.latency w]
+puts $latency_file [format "%.1f" [expr { $total / $count }]]
+close $latency_file
+puts [format "Views: mean register clock arrival %.1f ps over %d flops at $corner" [expr { $total / $count }] $count]
+
 # VIEWS
 write_timing_model -library_name pcs_lane_$corner $views/pcs_lane_$corner.lib
 if { $corner eq "slow" } {
