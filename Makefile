@@ -21,6 +21,12 @@ help:
 	@echo "pcs_lane-views    lane abstract, GDS and Liberty views"
 	@echo "pcs_lane-signoff  sign-off run of the final lane"
 	@echo "ci-pcs_lane       lane through global placement with its checks"
+	@echo "empoli_pcs-synth, empoli_pcs-floorplan, empoli_pcs-place, empoli_pcs-report"
+	@echo "empoli_pcs-cts, empoli_pcs-grt, empoli_pcs-route, empoli_pcs-final, empoli_pcs-route-report"
+	@echo "empoli_pcs-signoff  sign-off run of the final top"
+	@echo "ci                the test command (scripts/ci.sh)"
+	@echo "signoff           both levels to GDS, both sign-off runs and the own checks"
+	@echo "own-checks        the project's own checks on the final netlists"
 FORCE:
 
 # PLATFORM
@@ -186,4 +192,6 @@ clean-pcs_lane:
 # MODEL, OWN CHECKS AND CI
 include model/model.mk
 include tests/checks.mk
+include tests/flat/flat.mk
+include tests/power/power.mk
 include flow/ci.mk

@@ -6,5 +6,21 @@ ci: platform
 ci-flow: platform
 	$(MAKE) --no-print-directory ci-pcs_lane
 	$(MAKE) --no-print-directory ci-empoli_pcs
-	signoff run signoff/empoli_pcs.toml --early $(TOP_RESULTS)/3_place.odb --out $(BUILD)/ci/signoff_empoli_pcs_early
+	signoff run signoff/empoli_pcs.toml --early $(TOP_RESULTS)/3_place.odb -D lane_views=$(TOP_LANE_VIEWS) \
+	  --out $(BUILD)/ci/signoff_empoli_pcs_early
 	$(MAKE) --no-print-directory check-scan
+
+# SIGN-OFF
+# Both levels from their RTL to GDS, the lane first, then the full sign-off run of each level
+# and the project's own checks on the final netlists. It takes hours and runs outside CI.
+.PHONY: signoff own-checks
+signoff: platform
+	$(MAKE) --no-print-directory pcs_lane-views
+	$(MAKE) --no-print-directory pcs_lane-signoff
+	$(MAKE) --no-print-directory empoli_pcs-final
+	$(MAKE) --no-print-directory empoli_pcs-signoff
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	$(MAKE) --no-print-directory -k check-xprop check-scan-final vt-census-final check-flat-timing \
+	  check-ir-share check-dormant-power

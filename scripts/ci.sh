@@ -20,9 +20,9 @@ step() {
 # FUNCTION
 step model python3 model/selftest.py &
 step xprop make --no-print-directory check-xprop &
-step function_pcs_lane signoff run signoff/pcs_lane.toml --only lock,design,bench,mutants -j 4 \
+step function_pcs_lane signoff run signoff/pcs_lane.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out "$out/signoff_pcs_lane" &
-step function_empoli_pcs signoff run signoff/empoli_pcs.toml --only lock,design,bench,mutants -j 4 \
+step function_empoli_pcs signoff run signoff/empoli_pcs.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out "$out/signoff_empoli_pcs" &
 
 # FLOW

@@ -4,7 +4,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 
-.PHONY: check-xprop check-scan
+.PHONY: check-xprop check-scan check-scan-final
 
 XPROP_ROOT ?= .
 XPROP_BUILD ?= $(BUILD)/xprop
@@ -18,3 +18,7 @@ SCAN_BUILD ?= $(BUILD)/scan_sim
 
 check-scan:
 	FLOW_HOME=$(FLOW_HOME) tests/scan/run_scan.sh $(SCAN_LANE_RESULTS) $(SCAN_TOP_RESULTS) $(SCAN_BUILD)
+
+# The same shift through the routed netlists of both levels
+check-scan-final:
+	FLOW_HOME=$(FLOW_HOME) tests/scan/run_scan.sh $(SCAN_LANE_RESULTS) $(SCAN_TOP_RESULTS) $(SCAN_BUILD)_final 6_final

@@ -3,6 +3,7 @@ set -uo pipefail
 lane_results=$1
 top_results=$2
 build=$3
+stage=${4:-3_place}
 here=$(dirname "$0")
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 rm -rf "$build/lane" "$build/top"
@@ -22,24 +23,24 @@ finish() {
 }
 
 # NETLISTS
-# The placed netlist of each level, written from its database when the flow has not written it
-# or wrote it before the last placement.
-placed_netlist() {
+# The netlist of each level at the stage given (placed by default, or 6_final), written from its
+# database when the flow has not written it or wrote it before the database.
+stage_netlist() {
   local results=$1 design=$2
-  local odb=$results/3_place.odb netlist=$results/3_place.v
+  local odb=$results/$stage.odb netlist=$results/$stage.v
   if [ -f "$netlist" ] && { [ ! -f "$odb" ] || [ "$netlist" -nt "$odb" ]; }; then
     echo "$netlist"
     return 0
   fi
   [ -f "$odb" ] || return 1
-  echo -e "read_db $odb\nwrite_verilog $build/${design}_3_place.v" > "$build/${design}_write.tcl"
+  echo -e "read_db $odb\nwrite_verilog $build/${design}_$stage.v" > "$build/${design}_write.tcl"
   timeout 300 openroad -no_init -no_splash -exit "$build/${design}_write.tcl" > "$build/${design}_write.log" 2>&1 \
     || return 1
-  echo "$build/${design}_3_place.v"
+  echo "$build/${design}_$stage.v"
 }
 
-lane_netlist=$(placed_netlist "$lane_results" pcs_lane) || { fail "no placed netlist of pcs_lane in $lane_results"; }
-top_netlist=$(placed_netlist "$top_results" empoli_pcs) || { fail "no placed netlist of empoli_pcs in $top_results"; }
+lane_netlist=$(stage_netlist "$lane_results" pcs_lane) || { fail "no $stage netlist of pcs_lane in $lane_results"; }
+top_netlist=$(stage_netlist "$top_results" empoli_pcs) || { fail "no $stage netlist of empoli_pcs in $top_results"; }
 [ "$failed" -eq 0 ] || finish
 
 # CELL MODELS AND CHAINS

@@ -1,0 +1,28 @@
+# FLAT TIMING AND DROP SHARE
+# Timing across the hierarchy in OpenSTA from both levels' sign-off outputs, and the static drop
+# of both levels against the rail's budget. Each ends on 'N passed, M failed'.
+BUILD ?= build
+FLAT_LANE_SIGNOFF ?= $(BUILD)/signoff/pcs_lane
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/empoli_pcs
+FLAT_BUILD ?= $(BUILD)/flat
+
+.PHONY: check-flat-timing check-ir-share flat-dev-top
+
+check-flat-timing:
+	FLAT_LANE=$(FLAT_LANE_SIGNOFF) FLAT_TOP=$(FLAT_TOP_SIGNOFF) FLAT_BUILD=$(FLAT_BUILD) \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+check-ir-share:
+	python3 scripts/ir_share.py $(FLAT_LANE_SIGNOFF) $(FLAT_TOP_SIGNOFF)
+
+# DEVELOPMENT TOP
+# Before the top has a sign-off run, a placed database stands in for it:
+#   make flat-dev-top FLAT_DEV_ODB=PLACED.odb
+#   make check-flat-timing FLAT_TOP_SIGNOFF=$(FLAT_BUILD)/dev/empoli_pcs
+FLAT_DEV_ODB ?=
+FLAT_DEV_TOP ?= $(FLAT_BUILD)/dev/empoli_pcs
+
+flat-dev-top:
+	@test -n "$(FLAT_DEV_ODB)" || { echo "flat-dev-top: FLAT_DEV_ODB names no database" >&2; exit 1; }
+	PLATFORM_DIR=$(BUILD)/platform/asap7_noslvt FLAT_DEV_ODB=$(FLAT_DEV_ODB) FLAT_DEV_TOP=$(FLAT_DEV_TOP) \
+	  openroad -no_init -no_splash -threads 4 -exit tests/flat/dev_top.tcl

@@ -1,0 +1,42 @@
+# LIBRARIES
+# Typical corner of the run-time kit copy, both threshold voltages, and the register file's view.
+set liberty_dir $::env(POWER_LIBERTY_DIR)
+foreach vt {R L} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set found [glob -nocomplain $liberty_dir/asap7sc7p5t_${group}_${vt}VT_TT_nldm_2*.lib*]
+    if { [llength $found] != 1 } {
+      error "expected one ${group} ${vt}VT TT library in $liberty_dir, found [llength $found]"
+    }
+    read_liberty [lindex $found 0]
+  }
+}
+read_liberty $liberty_dir/fakeregfile_128x64_TT.lib
+
+# NETLISTS
+read_verilog $::env(POWER_LANE_NETLIST)
+read_verilog $::env(POWER_TOP_NETLIST)
+link_design empoli_pcs
+set lanes [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
+if { [llength $lanes] != 4 } {
+  error "the top holds [llength $lanes] of the four lane instances"
+}
+
+# CONSTRAINTS
+read_sdc $::env(POWER_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  read_spef -path $lane $::env(POWER_LANE_SPEF)
+}
+read_spef $::env(POWER_TOP_SPEF)
+report_parasitic_annotation
+
+# ACTIVITY
+set results $::env(POWER_RESULTS)
+read_vcd -scope $::env(POWER_VCD_SCOPE) $::env(POWER_VCD)
+report_activity_annotation -report_annotated -report_unannotated > $results/annotation.txt
+
+# POWER
+report_power -digits 6 > $results/power.rpt
+report_power -digits 6 -format json > $results/power.json
