@@ -8,22 +8,24 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SETTINGS := flow/common/platform.mk flow/common/synth.mk $(TOP_FLOW)/config.mk
-TOP_SDC := constraints/empoli_pcs.func.sdc constraints/empoli_pcs.shift.sdc
+TOP_SDC := constraints/empoli_pcs.func.sdc constraints/empoli_pcs.shift.sdc $(TOP_FLOW)/flow.sdc
 
-# The lane's views (LEF abstract and a Liberty view a corner) are the lane flow's hand-off views
-# once it has written them, and until then the top's own from the lane's placed database. The top
-# reads the lane's results as files and never runs the lane's stages itself.
+# The top is floorplanned and placed on views of the lane's placed database, which has the routed
+# lane's outline and pins, so that it does not wait for the lane's routing. From the clock tree on
+# it reads the routed lane's hand-off views, whose clock latency the tree is balanced against. The
+# top reads the lane's results as files and never runs the lane's stages itself.
 LANE_PLACED := $(LANE_RESULTS)/3_place.odb
 LANE_NETLIST := $(LANE_RESULTS)/1_2_yosys.v
-ifneq ($(wildcard $(LANE)/views.done),)
-TOP_LANE_VIEWS := $(LANE)/views
-TOP_LANE_VIEWS_DONE :=
-else
 TOP_LANE_VIEWS := $(TOP)/lane_views
 TOP_LANE_VIEWS_DONE := $(TOP)/lane_views.done
-endif
 TOP_LANE_VIEW_FILES := $(addprefix $(TOP_LANE_VIEWS)/,pcs_lane.lef pcs_lane_slow.lib pcs_lane_fast.lib \
   pcs_lane_typical.lib)
+TOP_ROUTED_VIEWS := $(LANE)/views
+TOP_ROUTED_VIEW_FILES := $(addprefix $(TOP_ROUTED_VIEWS)/,pcs_lane.lef pcs_lane_slow.lib pcs_lane_fast.lib \
+  pcs_lane_typical.lib pcs_lane_slow.latency)
+
+$(TOP_ROUTED_VIEWS)/pcs_lane_slow.latency:
+	@echo "$@ is missing: run make pcs_lane-views first" >&2; exit 1
 
 $(LANE_PLACED) $(LANE_NETLIST):
 	@echo "$@ is missing: run make pcs_lane-place first" >&2; exit 1
@@ -77,7 +79,7 @@ $(TOP)/floorplan.sha: $(TOP)/synth.done $(TOP_LANE_VIEWS_DONE) FORCE
 # Synthesis does not read the SDC, so a change of constraints refreshes the netlist's copy here
 # and redoes the stages from the floorplan on.
 $(TOP)/floorplan.done: $(TOP)/floorplan.sha
-	cp constraints/empoli_pcs.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_FLOW)/flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) LANE_VIEWS=$(CURDIR)/$(TOP_LANE_VIEWS) do-1_synth do-floorplan
 	cp $< $@
 
@@ -106,11 +108,68 @@ $(TOP)/report.done: $(TOP)/report.sha
 	flow/common/shrink_picture.sh runs/empoli_pcs_place.png
 	cp $< $@
 
+# CLOCK TREE, ROUTING AND FINISHING
+# The back-end stages read the placement settings and the back-end settings on top.
+TOP_BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/backend.mk WORK_HOME=$(CURDIR)/$(TOP) \
+  FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) LANE_VIEWS=$(CURDIR)/$(TOP_ROUTED_VIEWS)
+
+.PHONY: empoli_pcs-cts empoli_pcs-grt empoli_pcs-route empoli_pcs-final empoli_pcs-route-report \
+  empoli_pcs-signoff
+empoli_pcs-cts: $(TOP)/cts.done
+empoli_pcs-grt: $(TOP)/grt.done
+empoli_pcs-route: $(TOP)/route.done
+empoli_pcs-final: $(TOP)/final.done
+empoli_pcs-route-report: $(TOP)/route_report.done
+
+$(TOP)/cts.sha: $(TOP)/place.done $(TOP_ROUTED_VIEWS)/pcs_lane_slow.latency FORCE
+	@$(STAMP) $@ $(TOP)/place.done $(TOP_ROUTED_VIEW_FILES) \
+	  $(addprefix $(TOP_FLOW)/,backend.mk flow.sdc cts_prepare.tcl cts_repair.tcl)
+
+$(TOP)/cts.done: $(TOP)/cts.sha
+	$(STAGE) $@ $< $(TOP_BACKEND_ORFS) do-cts
+
+# Global route ends the run when it overflows, before any detailed routing.
+$(TOP)/grt.sha: $(TOP)/cts.done FORCE
+	@$(STAMP) $@ $(TOP)/cts.done $(TOP_FLOW)/route_layers.tcl
+
+$(TOP)/grt.done: $(TOP)/grt.sha
+	$(STAGE) $@ $< $(TOP_BACKEND_ORFS) do-5_1_grt
+
+$(TOP)/route.sha: $(TOP)/grt.done FORCE
+	@$(STAMP) $@ $(TOP)/grt.done
+
+$(TOP)/route.done: $(TOP)/route.sha
+	$(STAGE) $@ $< $(TOP_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist, parasitics and GDS with the lanes' layout merged in
+$(TOP)/final.sha: $(TOP)/route.done FORCE
+	@$(STAMP) $@ $(TOP)/route.done $(TOP_ROUTED_VIEWS)/pcs_lane.gds $(TOP_FLOW)/layer_rc.tcl
+
+$(TOP)/final.done: $(TOP)/final.sha
+	$(STAGE) $@ $< $(TOP_BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Routed picture and report excerpts for the runs record
+$(TOP)/route_report.sha: $(TOP)/final.done FORCE
+	@$(STAMP) $@ $(TOP)/final.done $(TOP_FLOW)/picture_route.tcl
+
+$(TOP)/route_report.done: $(TOP)/route_report.sha
+	$(STAGE) $@ $< bash -c '\
+	  QT_QPA_PLATFORM=offscreen $(TOP_BACKEND_ORFS) run OPENROAD_CMD="openroad -gui -exit" \
+	    RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/picture_route.tcl RUN_LOG_NAME_STEM=6_picture \
+	    PICTURE=$(CURDIR)/runs/empoli_pcs_route.png && \
+	  flow/common/shrink_picture.sh runs/empoli_pcs_route.png && \
+	  sed -n "/Routing resources analysis/,/Total wirelength/p" $(TOP)/logs/asap7/empoli_pcs/base/5_1_grt.log \
+	    > runs/empoli_pcs_route_congestion.txt'
+
+empoli_pcs-signoff: $(TOP)/final.done
+	signoff run signoff/empoli_pcs.toml -j 4 --out $(BUILD)/signoff/empoli_pcs
+
 # CHECKS
 # The floorplan and scan targets on both placed levels, each under its own flow's settings (the
 # lane's in a folder of the top's, so that the lane's build is only read), the Vt census of the
 # netlists, and the top's constraints in each mode on its placed database.
-.PHONY: check-floorplan vt-census ci-empoli_pcs
+.PHONY: check-floorplan vt-census vt-census-final ci-empoli_pcs
 check-floorplan: $(LANE_PLACED) $(TOP)/place.done
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pcs_lane/config.mk \
 	  WORK_HOME=$(CURDIR)/$(TOP)/check_pcs_lane FLOW_VARIANT=base run \
@@ -125,6 +184,10 @@ vt-census: $(LANE_NETLIST) $(TOP)/report.done
 	scripts/vt_census.py $(TOP_RESULTS)/1_2_yosys.v
 	scripts/vt_census.py $(TOP_RESULTS)/3_place.v
 	scripts/vt_census.py $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.v
+
+vt-census-final:
+	scripts/vt_census.py $(LANE_RESULTS)/6_final.v
+	scripts/vt_census.py $(TOP_RESULTS)/6_final.v
 
 ci-empoli_pcs: $(TOP)/report.done check-floorplan vt-census
 	for mode in func shift; do \

@@ -13,6 +13,13 @@ foreach inst [$block getInsts] {
 if { [llength $gates] != 5 } {
   utl::error FLW 935 "Expected five clock gates under u_clock_control, found [llength $gates]."
 }
+# Each gate drives a long wire along the band, to a lane's clock pin or to the datapath's tree,
+# which the wrapper's ICGx1 in RVT would drive with a 100 ps slew.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach gate $gates {
+  [$block findInst $gate] swapMaster $strong_gate
+}
+
 set clock_box [[lindex [[$block findBTerm clk_lane] getBPins] 0] getBBox]
 set y [expr { 0.54 * round(([ord::dbu_to_microns [$clock_box yMin]] - 1.35) / 0.54) }]
 foreach gate [lsort $gates] {

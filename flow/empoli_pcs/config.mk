@@ -13,7 +13,9 @@ TOP_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/models/%,$(TOP_SOURCES)))
 export SYNTH_BLACKBOXES = pcs_lane
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_lanes.tcl
-export SDC_FILE = $(PROJECT_ROOT)/constraints/empoli_pcs.func.sdc
+# The flow's constraints time the functional mode with scan_en released, so that placement
+# buffers its fanout and repair sees the scan shift paths.
+export SDC_FILE = $(TOP_FLOW)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1241.2
 
 # MACROS

@@ -1,0 +1,80 @@
+# CLOCK WIRES
+# The tree is routed on M4 to M7, and M5 stands for it in the estimate. The platform's clock wire
+# estimate (51 ohm/um) would size the tree for wires that it does not have.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# FIFO CLOCKS
+# The tree builder puts macro clock pins on a macro tree of their own, which would clock the
+# deskew FIFOs well before the flops beside them. Their clock pins leave the net here and join the
+# register tree once it is built (cts_repair.tcl).
+set ::top_fifo_clocks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "fakeregfile_128x64" } {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    lappend ::top_fifo_clocks [list [$inst getName] $pin [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+utl::info FLW 940 "Clock tree: [llength $::top_fifo_clocks] FIFO clock pins held back."
+
+# TOP REGISTER ROOT
+# Every load of the clock port other than the four lane gates moves behind one buffer by the root,
+# where cts_repair.tcl adds delay if the top's registers come out earlier than the lanes'.
+set port_net [[$block findBTerm clk_lane] getNet]
+set lane_gates {}
+set top_loads {}
+foreach iterm [$port_net getITerms] {
+  if { [regexp {^u_clock_control\.u_gate_lane[0-3]\.u_cell$} [[$iterm getInst] getName]] } {
+    lappend lane_gates [$iterm getInst]
+  } else {
+    lappend top_loads $iterm
+  }
+}
+if { [llength $lane_gates] != 4 } {
+  utl::error FLW 941 "Expected four lane clock gates on clk_lane, found [llength $lane_gates]."
+}
+
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
+  clk_lane_top_root]
+set gate_box [[lindex $lane_gates 0] getBBox]
+$root_buffer setLocation [expr { [$gate_box xMax] + [ord::microns_to_dbu 2.0] }] [$gate_box yMin]
+$root_buffer setPlacementStatus PLACED
+set top_net [odb::dbNet_create $block clk_lane_top]
+$top_net setSigType CLOCK
+foreach iterm $top_loads {
+  $iterm disconnect
+  $iterm connect $top_net
+}
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm Y] connect $top_net
+utl::info FLW 942 "Clock tree: [llength $top_loads] top clock loads behind clk_lane_top_root."
+
+# LANE CLOCKS
+# The lane pins and the lane gates' clock inputs leave their nets here, so that the tree is built
+# for the top's registers alone. cts_repair.tcl hangs them back on the clock port's net, cuts
+# their long wires and balances the lanes with the top's registers.
+set ::top_lane_clocks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "pcs_lane" } {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend ::top_lane_clocks [list [$inst getName] clk [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+foreach gate $lane_gates {
+  set iterm [$gate findITerm CLK]
+  lappend ::top_lane_clocks [list [$gate getName] CLK [$port_net getName]]
+  $iterm disconnect
+}
+if { [llength $::top_lane_clocks] != 8 } {
+  utl::error FLW 946 "Expected four lane clock pins and four lane gates, found [llength $::top_lane_clocks]."
+}
+
+global_connect
+detailed_placement

@@ -1,0 +1,244 @@
+set block [ord::get_db_block]
+
+# The first net upstream of an instance that a cell other than a buffer or inverter drives
+proc tree_root_net { inst } {
+  while { 1 } {
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return $net
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] } {
+      return $net
+    }
+  }
+}
+
+# FIFO CLOCKS
+# Each FIFO gets a buffer of its own beside its clock pins, driven from the net that feeds the
+# nearest leaf buffer of the tree that its pins were taken from. A clock pin loads 25 fF, so the
+# two pins of a macro do not go onto a leaf net.
+set fifos {}
+foreach held $::top_fifo_clocks {
+  lassign $held name pin net_name
+  dict lappend fifos $name $pin
+  dict set fifo_roots $name $net_name
+}
+dict for {name pins} $fifos {
+  set root_name [dict get $fifo_roots $name]
+  set macro [$block findInst $name]
+  set pin_box [[$macro findITerm [lindex $pins 0]] getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+
+  set nearest ""
+  set best 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set leaf [$driver getInst]
+    if { ![regexp {^BUF} [[$leaf getMaster] getName]] } {
+      continue
+    }
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if { [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+        incr flops
+      }
+    }
+    if { $flops == 0 || [[tree_root_net $leaf] getName] ne $root_name } {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $nearest eq "" || $distance < $best } {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  if { $nearest eq "" } {
+    utl::error FLW 943 "No register leaf buffer under $root_name for $name."
+  }
+  set parent [[$nearest findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_clkbuf]
+  set side [expr { [$macro getOrient] eq "MY" ? -3.0 : 3.0 }]
+  $buffer setLocation [expr { $pin_x - [ord::microns_to_dbu $side] }] $pin_y
+  $buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block ${name}_clk]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf_net
+  foreach pin $pins {
+    [$macro findITerm $pin] connect $leaf_net
+  }
+  utl::info FLW 944 "Clock tree: $name $pins on [$buffer getName], beside leaf [$nearest getName]\
+    on [$parent getName]."
+}
+# LANE CLOCKS
+foreach held $::top_lane_clocks {
+  lassign $held name pin net_name
+  set net [$block findNet $net_name]
+  $net setSigType CLOCK
+  [[$block findInst $name] findITerm $pin] connect $net
+}
+
+global_connect
+detailed_placement
+
+# CONSTRAINTS WITH THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(TOP_REPAIR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# LONG CLOCK WIRES
+# A lane gate's clock runs up to 280 um along the band to its lane's clock pin. Every clock wire
+# is cut to 60 um.
+repair_clock_nets -max_wire_length 60
+estimate_parasitics -placement
+
+# CLOCK BALANCE
+# The tree builder's balance across clock gates leaves the registers behind some gates hundreds of
+# picoseconds early, and the lanes are not in its tree at all. A lane's
+# registers are clocked at its clock pin's arrival plus the lane's own mean register arrival,
+# which its views give at the slow corner without derates. Every group is brought to the latest
+# group's mean late arrival at the slow corner by buffers at its entry: a lane's clock pin, a
+# synthesized clock gate's clock input, or the first pin below the datapath gate or the top root.
+set latency_file [open $::env(LANE_VIEWS)/pcs_lane_slow.latency]
+set lane_latency [expr { 1.05 * [string trim [read $latency_file]] }]
+close $latency_file
+set delay_cell BUFx2_ASAP7_75t_L
+
+# The pin where a register's own part of the tree begins
+proc group_entry { iterm } {
+  while { 1 } {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver eq "NULL" } {
+      return $iterm
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^ICG} $master] } {
+      if { [$inst getName] eq "u_clock_control.u_gate_datapath.u_cell" } {
+        return $iterm
+      }
+      return [$inst findITerm CLK]
+    }
+    if { [$inst getName] eq "clk_lane_top_root" || ![regexp {^(BUF|INV)} $master] } {
+      return $iterm
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+set groups {}
+foreach pin [all_registers -clock clk_lane -clock_pins] {
+  if { [regexp {^(pcs_lane|fakeregfile)} [get_property [get_cells -of_objects $pin] ref_name]] } {
+    continue
+  }
+  set entry [group_entry [sta::sta_to_db_pin $pin]]
+  dict lappend groups [list [[$entry getInst] getName] [[$entry getMTerm] getName]] $pin
+}
+foreach lane {0 1 2 3} {
+  dict set groups [list u_lane$lane clk] lane
+}
+utl::info FLW 947 "Clock balance: [dict size $groups] groups of clk_lane registers, lanes included."
+
+proc group_arrival { entry pins latency } {
+  if { $pins eq "lane" } {
+    set pin [get_pins [lindex $entry 0]/[lindex $entry 1]]
+    return [expr { [get_property $pin arrival_max_rise] + $latency }]
+  }
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+proc report_balance { groups latency } {
+  set earliest ""
+  set latest ""
+  dict for {entry pins} $groups {
+    set arrival [group_arrival $entry $pins $latency]
+    if { $earliest eq "" || $arrival < [lindex $earliest 1] } {
+      set earliest [list $entry $arrival]
+    }
+    if { $latest eq "" || $arrival > [lindex $latest 1] } {
+      set latest [list $entry $arrival]
+    }
+  }
+  puts [format "Balance: earliest group %s at %.1f ps, latest %s at %.1f ps" \
+    [join [lindex $earliest 0] /] [lindex $earliest 1] [join [lindex $latest 0] /] [lindex $latest 1]]
+  return [lindex $latest 1]
+}
+
+# One buffer more in front of a clock pin, at the pin or the given height above it.
+# insert_buffer stops on a hierarchical netlist here, so the buffer is made in the database.
+proc delay_pin { inst_name pin_name cell { rise 0.0 } } {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set name clk_balance_[incr ::clock_balance_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $buffer setLocation [$box xMin] [expr { [$box yMax] + [ord::microns_to_dbu $rise] }]
+  $buffer setPlacementStatus PLACED
+  set delayed_net [odb::dbNet_create $block $name]
+  $delayed_net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed_net
+  $iterm connect $delayed_net
+}
+
+set ::clock_balance_buffers 0
+set target [report_balance $groups $lane_latency]
+set step 0
+while { $step < 60 } {
+  set moved 0
+  dict for {entry pins} $groups {
+    if { $target - [group_arrival $entry $pins $lane_latency] > 8.0 } {
+      delay_pin {*}$entry $delay_cell [expr { $pins eq "lane" ? 1.0 : 0.0 }]
+      set moved 1
+    }
+  }
+  if { !$moved } {
+    break
+  }
+  estimate_parasitics -placement
+  incr step
+}
+if { $step == 60 } {
+  utl::error FLW 945 "The clk_lane groups are still apart after 60 balance steps."
+}
+report_balance $groups $lane_latency
+utl::info FLW 948 "Clock balance: $::clock_balance_buffers buffers in $step steps."
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_latency
+report_clock_skew -setup
+report_clock_skew -hold
+
+# TIMING REPAIR
+# Setup and hold at both corners. The scan enable is free in the flow constraints, so shift
+# paths get hold repair too, and the FIFOs' 50 ps hold binds at the fast corner. Nearly every
+# link of the top's chains needs a hold buffer, which is more than repair's default cap of
+# buffers (a fifth of the instances) allows.
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
