@@ -116,36 +116,71 @@ set lane_latency [expr { 1.05 * [string trim [read $latency_file]] }]
 close $latency_file
 set delay_cell BUFx2_ASAP7_75t_L
 
-# The pin where a register's own part of the tree begins
-proc group_entry { iterm } {
+# The clock pins from a register up to the clock port or the top root buffer, through buffers,
+# inverters and clock gates
+proc clock_path { iterm } {
+  set path [list $iterm]
   while { 1 } {
     set driver [[$iterm getNet] getFirstOutput]
     if { $driver eq "NULL" } {
-      return $iterm
+      return $path
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if { [regexp {^ICG} $master] } {
-      if { [$inst getName] eq "u_clock_control.u_gate_datapath.u_cell" } {
-        return $iterm
-      }
-      return [$inst findITerm CLK]
+    if { [$inst getName] eq "clk_lane_top_root" } {
+      return $path
+    } elseif { [regexp {^ICG} $master] } {
+      set iterm [$inst findITerm CLK]
+    } elseif { [regexp {^(BUF|INV)} $master] } {
+      set iterm [$inst findITerm A]
+    } else {
+      return $path
     }
-    if { [$inst getName] eq "clk_lane_top_root" || ![regexp {^(BUF|INV)} $master] } {
-      return $iterm
-    }
-    set iterm [$inst findITerm A]
+    lappend path $iterm
   }
 }
 
+# GROUPS
+# A group is the registers behind one synthesized clock gate, or those behind the datapath gate
+# alone, or the ungated ones. Its delay goes in at the highest pin above all its registers that
+# no other group's register lies behind.
 set groups {}
+set paths {}
+set users {}
 foreach pin [all_registers -clock clk_lane -clock_pins] {
   if { [regexp {^(pcs_lane|fakeregfile)} [get_property [get_cells -of_objects $pin] ref_name]] } {
     continue
   }
-  set entry [group_entry [sta::sta_to_db_pin $pin]]
-  dict lappend groups [list [[$entry getInst] getName] [[$entry getMTerm] getName]] $pin
+  set path [clock_path [sta::sta_to_db_pin $pin]]
+  set group ungated
+  foreach iterm [lrange $path 1 end] {
+    set gate [[$iterm getInst] getName]
+    if { [regexp {^ICG} [[[$iterm getInst] getMaster] getName]] } {
+      set group [expr { $gate eq "u_clock_control.u_gate_datapath.u_cell" ? "datapath" : $gate }]
+      break
+    }
+  }
+  dict lappend groups $group $pin
+  dict set paths $group $path
+  foreach iterm $path {
+    dict set users $iterm $group [expr { [dict exists $users $iterm $group] ? [dict get $users $iterm $group] + 1 : 1 }]
+  }
 }
+set entries {}
+dict for {group pins} $groups {
+  set entry ""
+  foreach iterm [lreverse [dict get $paths $group]] {
+    if { [dict get $users $iterm] eq [list $group [llength $pins]] } {
+      set entry [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      break
+    }
+  }
+  if { $entry eq "" } {
+    utl::error FLW 949 "Clock balance: no pin of the tree serves the group $group alone."
+  }
+  dict set entries $entry $pins
+}
+set groups $entries
 foreach lane {0 1 2 3} {
   dict set groups [list u_lane$lane clk] lane
 }
@@ -232,8 +267,10 @@ report_clock_skew -hold
 # TIMING REPAIR
 # Setup and hold at both corners. The scan enable is free in the flow constraints, so shift
 # paths get hold repair too, and the FIFOs' 50 ps hold binds at the fast corner. Nearly every
-# link of the top's chains needs a hold buffer, which is more than repair's default cap of
-# buffers (a fifth of the instances) allows.
+# link of the top's chains needs a hold cell: with plain buffers that took 7,855, more than
+# repair's default cap (a fifth of the instances) allows. The kit's hold buffers (HB*xp67) are
+# barred with every other xp cell by the platform's list, and are freed here.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
