@@ -343,14 +343,13 @@ against the partition's own insertion delay and the top's flops. The skew over e
 whole design, partitions included, must stay within 100 ps, and the partition clock pins within 30 ps of the top's
 registers, because every bus between the levels is timed for hold across that difference.
 
-The tree builder would balance the top's gated subtrees against the lanes' insertion delay and spread the top's
-own registers over about 400 ps, so the lane clock pins are held back while the top's tree is built. Every load of
-the clock port other than the four lane gates sits behind one buffer by the root. Once the tree is built, the lane
-pins rejoin their gates, every clock wire is cut to 60 um, and the flow measures at the slow corner the mean late
-arrival at the top's ``clk_lane`` registers and, for each lane, the arrival at its clock pin plus the lane's mean
-register arrival, which the lane's views give. Buffers in front of each lane pin and behind the top's root buffer
-bring the five to the latest of them within about 10 ps. The five gates are ICGx4 in LVT, since each drives a long
-wire along the band.
+Given the lanes' clock pins with their insertion delay, the tree builder spread the top's own registers over 380 ps,
+so the lane pins and the lane gates are held back while the top's tree is built. Once it is built, the lane gates
+rejoin the clock port and the lane pins their gates, and every clock wire is cut to 60 um. The flow then groups the
+top's ``clk_lane`` registers by their nearest clock gate and measures at the slow corner each group's mean late
+arrival and, for each lane, the arrival at its clock pin plus the lane's mean register arrival, which the lane's
+views give. Buffers at the highest pin that serves a group alone bring every group and every lane within 8 ps of
+the latest one. The five gates are ICGx4 in LVT, since each drives a long wire along the band.
 
 SRAM clock pins are taken off the macro tree and hung on the register tree. The SRAMs have only a typical view and a
 50 ps hold time that also binds at the fast corner, so their inputs need hold buffers. ``clk_fabric`` has its own

@@ -58,3 +58,37 @@ Open after this run
   stage, or a larger hold margin from the clock tree on, was not run.
 - The top still reads lane views made from the placed lane, without the clock insertion delay; the routed views in
   build/pcs_lane/views (each corner written in a session of its own) are not yet used there.
+
+Second pass (lane-route-2, lane-signoff-2)
+------------------------------------------
+
+The lane was rebuilt from synthesis at commit ``d7b27a5``, whose synthesis keeps every register's RTL name
+(runs/rtl_pairing.rst). A first attempt raised the hold margin from 10 to 20 ps for more room in flat timing. Hold
+repair after the clock tree then stopped::
+
+    [INFO RSZ-0032] Inserted 5707 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Nearly every link of the four scan chains needs a hold buffer at the fast corner, and 20 ps doubled that count. The
+margin went back to 10 ps. With the new netlist the run reached GDS with 3,057 hold buffers after the tree, no
+overflow in global routing, and no router marker after the sixth detailed-routing iteration.
+
+========================  ==================  ==================
+figure                    lane-signoff-1      lane-signoff-2
+========================  ==================  ==================
+synthesized cells         26,967              27,271
+routed cells              30,284              30,479
+setup slack, func SS      +157 ps             +126 ps
+hold slack, func FF       +1.8 ps             +5.5 ps
+clock latency, skew       263 ps, 31.5 ps     255 ps, 42.3 ps
+static drop               0.34%               0.32%
+power, workload, TT       16.2 mW             16.0 mW
+``rtl``                   fail                pass
+========================  ==================  ==================
+
+``lane-signoff-2`` passed 27 checks. ``record`` failed only because the pending row for the missing record was still
+listed after the run had written runs/signoff.csv; the row was removed and ``lane-signoff-3`` repeats the run on the
+same layout. The worst setup path is the codeword lock's codeword counter (+127 ps in the flow's own report), and the
+worst hold endpoint a scan input in the transmit transcoder (+5.5 ps).
+
+``lane-signoff-3`` (same layout, commit ``c37da5b``) gave SIGNOFF PASS: 28 checks passed and 6 had nothing to judge.

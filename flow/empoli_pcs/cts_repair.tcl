@@ -265,12 +265,10 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # TIMING REPAIR
-# Setup and hold at both corners. The scan enable is free in the flow constraints, so shift
+# Setup and hold at both corners. The scan inputs are timed in the flow constraints, so shift
 # paths get hold repair too, and the FIFOs' 50 ps hold binds at the fast corner. Nearly every
-# link of the top's chains needs a hold cell: with plain buffers that took 7,855, more than
-# repair's default cap (a fifth of the instances) allows. The kit's hold buffers (HB*xp67) are
-# barred with every other xp cell by the platform's list, and are freed here.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+# link of the top's chains needs a hold buffer, which can pass repair's default cap of buffers
+# (a fifth of the instances).
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -1,10 +1,11 @@
 source constraints/empoli_pcs.func.sdc
 
 # SCAN ENABLE
-# The flow times the functional mode with scan_en released, so that repair sees the scan shift
-# paths as well. The tester holds it for whole shift and capture phases, so it has the full
-# period from the clock's edge at the port, not from the registers' mean arrival, which would
-# leave the clock gates by the root almost no time.
+# The flow releases scan_en, so that the scan inputs' paths are timed and get hold repair. Its own
+# paths to the scan flops and clock gates are not timed: it is static in functional operation and
+# held for whole phases in shift, where sign-off holds it by case analysis in each mode. Timed
+# from the clock's edge, its hold against registers clocked 700 ps later took 7,606 hold
+# buffers; timed from the mean arrival, its setup to the gates by the root failed by 846 ps.
 unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk_lane -max 0 [get_ports scan_en]
-set_input_delay -clock clk_lane -min 0 [get_ports scan_en]
+set_input_delay -clock clk_lane 0 [get_ports scan_en]
+set_false_path -from [get_ports scan_en]

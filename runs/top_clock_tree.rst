@@ -1,0 +1,66 @@
+Top clock tree
+==============
+
+The top's ``clk_lane`` tree must bring the registers of four hardened lanes and the top's own registers to one
+arrival: the lanes' registers sit about 235 ps behind their clock pins at the slow corner (the routed lane's views),
+the five clock gates stand at the west end of the band, and the top's registers lie behind the datapath gate and 52
+clock gates from synthesis. Seven runs of the clock-tree stage on the placed top decided the scripts in
+flow/empoli_pcs (cts_prepare.tcl, cts_repair.tcl, flow.sdc). The trials read the lane views of ``lane-route-1``; the final run
+reads those of ``lane-route-2``.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - set-up
+     - what the reports showed
+   * - ``top-cts-1``
+     - stock tree builder, the lanes' clock pins as sinks with their insertion delay
+     - Lanes and the top's registers balanced on average (707 ps against 708 to 732 ps), but a first balance loop
+       of ours, which raised its target each step, pushed all of them to 936 ps. The gates (ICGx1 in RVT) drove
+       their wires with a 105 ps slew, and lane 3's clock pin saw 243 ps after the last 130 um of wire on one
+       driver. Setup failed by 40 ns on ``scan_en``, which placement had timed as a constant and left unbuffered
+       (13 ns slew).
+   * - ``top-cts-4``
+     - lane pins held back from the tree builder
+     - The builder still delayed the lane gates to the top's tree, and the top's own registers spread from 317 to
+       700 ps (``report_clock_latency``).
+   * - ``top-cts-5``
+     - tree builder with ``-no_insertion_delay``
+     - No balance across clock gates at all: register groups from 224 to 872 ps.
+   * - ``top-cts-6``
+     - builder's balance on, lane pins and lane gates held back, our balance by group
+     - Group means 668 to 730 ps after 103 buffers: the delay for the datapath gate's own registers went in above
+       the synthesized gates' inputs and moved those groups too. Setup failed by 846 ps at clock gates' ``SE``
+       pins, because ``scan_en``'s input delay counted from the registers' mean arrival (about 700 ps). Hold repair
+       took 7,855 buffers and left -13 ps.
+   * - replay of the hook on the trial's database
+     - delay at the highest pin that serves a group alone
+     - Group means 686 to 713 ps, lanes 704 to 715 ps, 119 buffers. Registers from 670 to 742 ps, except one
+       synchronizer's first stage at 801 ps.
+
+   * - ``top-cts-7``, the first run through make
+     - as above, ``scan_en`` timed from the clock's edge at the port
+     - Groups from 337 to 670 ps before the balance and 662 to 689 ps after it (111 buffers in 17 steps). Setup
+       failed by 545 ps from ``scan_en``, launched by ``clk_lane``, to the scan enables of ``clk_fabric``
+       registers, and hold repair put 7,606 buffers into ``scan_en``'s tree and still left -109.5 ps, since an
+       input timed from the clock's edge must reach registers that are clocked about 700 ps later. The run was
+       stopped in global routing.
+
+Implementation
+--------------
+
+- The five root gates are ICGx4 in LVT (clock_gates.tcl).
+- Before the tree, the FIFOs' clock pins, the lanes' clock pins and the lane gates' clock inputs leave their nets,
+  and every other load of the clock port moves behind one root buffer. The tree builder then builds and balances
+  the top's registers alone.
+- After the tree, the FIFOs hang on the register tree, the lane gates rejoin the clock port's net and the lane pins
+  their gates, and every clock wire is cut to 60 um. Registers are grouped by their nearest clock gate, and each
+  group and each lane (pin arrival plus the lane's mean register arrival) is delayed with BUFx2 at the highest pin
+  that serves it alone, until it lies within 8 ps of the latest group's mean at the slow corner.
+- The flow's constraints release ``scan_en``, so that the scan inputs' paths are timed and repaired, and set a false
+  path from it: it is static in functional operation and held for whole phases in shift, and sign-off holds it by
+  case analysis in both modes.
