@@ -34,8 +34,10 @@ Views
 
 ``make pcs_lane-views`` writes the lane's LEF abstract, GDS and one Liberty view a corner (slow, typical, fast), each
 corner in an OpenROAD session of its own and from constraints without a driving cell, so that each view keeps its own
-clock-to-output. The views include the lane's clock insertion delay and carry no derate or uncertainty. The top's
-views, netlist and GDS are not built yet.
+clock-to-output. The views include the lane's clock insertion delay and carry no derate or uncertainty, and a small
+file a corner gives the lane's mean register clock arrival (234.5 ps at the slow corner in ``lane-route-2``), which
+the top's clock tree is balanced against. ``make empoli_pcs-final`` builds the top's netlist, parasitics and GDS with
+the lanes' layout merged in.
 
 Constraints are in constraints/, one file per level and mode (``func`` and ``shift``). They are written in ps and fF
 and source the budget procedures of the sign-off installation.
@@ -51,8 +53,8 @@ Scan
 ----
 
 Twenty chains shift at 100 MHz with ``scan_en`` high. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's own
-chains: chain 0 on ``clk_fabric`` (480 flops), chains 1 to 3 on ``clk_lane`` (1,633, 1,633 and 1,634 flops). Chains 4
-to 19 run through the lanes in lane order, four chains of 1,130 flops each. The kit's scan flop has only an inverted
+chains: chain 0 on ``clk_fabric`` (480 flops), chains 1 to 3 on ``clk_lane`` (1,632, 1,632 and 1,633 flops). Chains 4
+to 19 run through the lanes in lane order, four chains of 1,127, 1,127, 1,127 and 1,128 flops in each lane. The kit's scan flop has only an inverted
 output, so a chain of odd length inverts. Every clock gate's test enable is ``scan_en``. Chain lengths are those of
 the placed netlists of this release and change with the layout.
 

@@ -58,3 +58,39 @@ Each check of the bench failed in a throwaway copy with one fault planted: a fli
 and a duplicated scoreboard entry, a missing uncorrectable block, a wrong marker period, a shifted start block, a lane
 out of lockstep, outputs left enabled while dormant, skew beyond 250 ns, a throughput figure below 63.9, wrong block
 lock and marker lock patterns, and a relock run without its BIP injections.
+
+Flat timing and lane-domain skew
+--------------------------------
+
+``make check-flat-timing`` (scripts/flat_timing.tcl) reads both levels' final netlists and parasitics from their
+sign-off folders, one sta session for each mode and corner. During its development the top had only a placed
+database, so the top's parasitics came from the placement. It failed on each bad input that we tried:
+
+- a missing input folder: ``FAIL missing input build/flat/cases/none/layout/final.v`` and ``0 passed, 6 failed``;
+- a stub lane netlist (tests/cases/flat_lane_stub.v): ``FAIL u_lane0 is not the routed pcs_lane netlist (0 cells
+  inside)``;
+- constraints that leave lane 2 unclocked (tests/cases/flat_lane2_unclocked): ``FAIL check_setup: Warning: There
+  are 4522 unclocked register/latch pins.`` and ``no registers in u_lane2`` in the skew line;
+- a top SPEF with every thousandth net removed: ``FAIL unannotated loaded net at _25034_/Y``;
+- a session that crashed on a script error: ``skew func SS FAIL no result from the session``.
+
+Drop of both levels on one rail
+-------------------------------
+
+``make check-ir-share`` (scripts/ir_share.py) adds the two levels' static drops from their sign-off reports and
+holds the sum to the specification's 3%. With the top's report replaced by tests/cases/ir_share_top_over (2.8%) it
+printed ``FAIL rail: drop 3.139% against 3.0%``, and with tests/cases/ir_share_no_figure ``FAIL
+tests/cases/ir_share_no_figure/report.json: no ir_drop_pct figure``.
+
+Dormant power
+-------------
+
+``make check-dormant-power`` (tests/power) simulates the bench's ``workload`` and ``dormant`` runs on the final
+netlists in Verilator, dumps a window of 660 cycles of each, and compares standard-cell power at the typical corner
+in sta. ``make check-dormant-power-tied`` runs it on a copy of the top whose four lane gates have their enables tied
+high; with the routed lane of ``lane-route-1`` and the placed top it printed::
+
+    FAIL dormant standard-cell power 25.2703 mW is 39.99% of full load 63.1916 mW (limit 12%)
+
+against 0.45% for the untouched netlists. It also failed on a missing input, an unknown argument, a power report
+without one of its groups, a missing annotation listing, and half the pins without activity.

@@ -64,3 +64,18 @@ Implementation
 - The flow's constraints release ``scan_en``, so that the scan inputs' paths are timed and repaired, and set a false
   path from it: it is static in functional operation and held for whole phases in shift, and sign-off holds it by
   case analysis in both modes.
+
+Run through make
+----------------
+
+``top-cts-8`` (commit ``0817732``) ran the stage with the scripts above on the routed lane's views (mean register
+arrival 234.5 ps at the slow corner). Before the balance the groups and lanes spread from 337.2 ps (lane 0) to
+695.5 ps; after it from 687.6 to 706.4 ps, with 170 buffers in 19 steps. Repair then left hold at -12.9 ps after 9,125
+hold buffers, and setup at -546 ps on AHB inputs to ``clk_fabric`` registers, which the flow's copy of the constraints
+bounds to one lane period (see runs/README.md). Global routing of that database (``top-grt-1``) overflowed, and the
+stage ended there.
+
+The balance named each buffer and its output net alike (``clk_balance_N``), which Verilator refuses in the netlist
+written from that database; the flow now names the nets ``clk_balanced_N``. The runs that read ``top-cts-8`` below
+renamed the nets in a copy of the database.
+

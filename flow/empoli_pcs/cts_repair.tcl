@@ -222,11 +222,11 @@ proc delay_pin { inst_name pin_name cell { rise 0.0 } } {
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set net [$iterm getNet]
   set box [$iterm getBBox]
-  set name clk_balance_[incr ::clock_balance_buffers]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set index [incr ::clock_balance_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clk_balance_$index]
   $buffer setLocation [$box xMin] [expr { [$box yMax] + [ord::microns_to_dbu $rise] }]
   $buffer setPlacementStatus PLACED
-  set delayed_net [odb::dbNet_create $block $name]
+  set delayed_net [odb::dbNet_create $block clk_balanced_$index]
   $delayed_net setSigType CLOCK
   $iterm disconnect
   [$buffer findITerm A] connect $net

@@ -2,3 +2,16 @@
 # Signals on M2 to M7, over the lanes on M6 and M7 only, since the lanes take M1 to M5. The
 # clock runs on M4 to M7, and M8 and M9 carry the supply alone.
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# CLOCK RULES
+# The tree's nets carry a rule of double spacing. In the band's centre the router's congestion
+# loop then dropped the rule one net a round, ten iterations each, and did not end, so the top's
+# clock nets take the default rule.
+set rule_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr rule_nets
+  }
+}
+utl::info FLW 951 "Routing: $rule_nets clock nets set to the default rule."

@@ -18,6 +18,22 @@ without taps and macros.
 | `lane-grt-1` | pcs_lane | `3de24e1` | global route and repair | +21 (scan_en to gate) | 0 | +10.0 fast | 0 | | 30,284 | 4,529 |
 | `lane-route-1` | pcs_lane | `3de24e1` | detailed route, fill, GDS | +154 | 0 | -0.2 fast (flow) | 0 | 0 | 30,284 | 4,529 |
 | `lane-signoff-1` | pcs_lane | `3de24e1` | full `signoff run` | +157 | 0 | +1.8 fast | 0 | 0 router, 0 deck | 30,284 | 4,529 |
+| `lane-synth-3` | pcs_lane | `d7b27a5` | synthesis, registers keep RTL names | | | | | | 27,271 | 4,330 with macros |
+| `lane-cts-2` | pcs_lane | `d7b27a5` | clock tree and repair | +40 (scan_en to gate) | 0 | +9.7 fast | | | | |
+| `lane-route-2` | pcs_lane | `d7b27a5` | detailed route, fill, GDS | +127 | 0 | +5.5 fast | 0 | 0 | 30,479 | 4,528 |
+| `lane-signoff-2` | pcs_lane | `d7b27a5` | full `signoff run`, 27 pass, `record` fails on a stale pending row | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
+| `lane-signoff-3` | pcs_lane | `c37da5b`, layout of `lane-route-2` | full `signoff run`: SIGNOFF PASS | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
+| `top-synth-2` | empoli_pcs | `d7b27a5` | synthesis | | | | | | 25,067 | 4,430 with macros |
+| `top-cts-1` to `top-cts-6` | empoli_pcs | `d7b27a5` to `c37da5b` | clock-tree trials on the placed top | see [top_clock_tree.rst](top_clock_tree.rst) | | | | | | |
+| `top-cts-7` | empoli_pcs | `c37da5b` | clock tree; stopped in global route | -545 (fabric paths, see note) | | -109.5 (scan_en) | | | | |
+| `top-place-2` | empoli_pcs | `0817732` | global placement | +170 | 0 | -134 before repair | | | 25,465 | 3,780 |
+| `top-cts-8` | empoli_pcs | `0817732` | clock tree, balance and repair | -546 (fabric paths, see note) | | -12.9 fast | | | 36,055 | |
+| `top-grt-1` | empoli_pcs | `0817732` and the routing settings of the next commit | global route: overflow, stage ends | | | | 674 | | | |
+
+Note on the top's setup figures after the tree: the flow's copy of the constraints loses the endpoints of the
+configuration bus's exception once the scan swap replaces those flops, and the exception then bounds every path from
+`clk_fabric` to one lane period. The failing paths are AHB inputs with their 1.25 ns budget. Sign-off reads the
+constraints afresh.
 
 Records of runs that decided something:
 
@@ -26,7 +42,11 @@ Records of runs that decided something:
 - [marker_sync.rst](marker_sync.rst): the model's self-test found a false codeword lock in the first marker format.
 - [lane_route.rst](lane_route.rst): the lane from placement to GDS and its first full sign-off run.
 - [own_checks.rst](own_checks.rst): the project's own checks, each failing on a bad input.
+- [rtl_pairing.rst](rtl_pairing.rst): the lane's `rtl` check and the synthesis that keeps register names.
+- [top_clock_tree.rst](top_clock_tree.rst): the top's clock tree, balanced against the lanes' insertion delay.
 
 Pictures: [pcs_lane_place.png](pcs_lane_place.png) (`lane-place-2`), [pcs_lane_route.png](pcs_lane_route.png)
-(`lane-route-1`), [empoli_pcs_place.png](empoli_pcs_place.png) (`top-place-1`). Report excerpts of `lane-route-1`:
-[pcs_lane_route_paths.txt](pcs_lane_route_paths.txt), [pcs_lane_route_congestion.txt](pcs_lane_route_congestion.txt).
+(`lane-route-2`), [empoli_pcs_place.png](empoli_pcs_place.png) (`top-place-2`). Report excerpts of `lane-route-2`:
+[pcs_lane_route_paths.txt](pcs_lane_route_paths.txt), [pcs_lane_route_congestion.txt](pcs_lane_route_congestion.txt);
+of `top-grt-1`: [empoli_pcs_grt_congestion.txt](empoli_pcs_grt_congestion.txt). Sign-off record of the lane:
+[signoff.csv](signoff.csv).
