@@ -30,11 +30,11 @@ routing, GDS or full sign-off run yet, and the own checks that read the final to
 | Vt | RVT and LVT only | no SLVT cell: routed lane 75.7% RVT, 24.3% LVT; synthesized and placed top | `make vt-census`, `make vt-census-final` (lane) |
 | partition utilization | 53% at the start | 53% (outline 75.2 x 116.6 um), 61.3% routed | `lane-signoff-3` |
 | channels | at most 10 um | 6.05 um; die 318.8 x 159.8 um | `top-place-2` |
-| lane-domain skew | 100 ps across the hierarchy | 42.3 ps inside the lane; top after the tree: register groups and lanes within 687.6 to 706.4 ps of mean arrival (@FLATSKEW@) | `lane-signoff-3`, `top-cts-8` |
+| lane-domain skew | 100 ps across the hierarchy | 42.3 ps inside the lane; top after the tree: register groups and lanes within 687.6 to 706.4 ps of mean arrival ; flat across both levels on the top's clock-tree database with placement parasitics: 128.6 ps at SS and 142.4 ps at FF over 22,959 clock pins, lanes 6.6 to 28.3 ps ahead of the top at SS and 26.7 to 55.6 ps at FF (estimate) | `lane-signoff-3`, `top-cts-8`, `make check-flat-timing` on `top-cts-8` |
 | static IR drop | 0.75% partition, 2.25% top, 3% together | lane 0.32%; top not measured | `lane-signoff-3` |
 | DRC, LVS | clean | lane: 0 router markers, deck and LVS pass | `lane-signoff-3` |
 | global routing | no overflow | lane 0; top 674 (M6 467, M4 162, M2 44, M5 1) | `lane-route-2`, `top-grt-1` |
-| idle power | at most 12% of full load | @DORMANT@ | `make check-dormant-power` |
+| idle power | at most 12% of full load | 1.58% (1.01 of 64.07 mW, typical corner) on the routed lane with the top's clock-tree database and placement parasitics (estimate) | `make check-dormant-power` on `top-cts-8` |
 | bench | every run passes | 12 of 12, RTL and lane netlists | `lane-signoff-3`, CI |
 | mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 27/30 and 19/20 | CI (`signoff run --only mutants`) |
 | coverage | 90% lines and branches | lane 99.7% lines, 98.9% branches; top passes | CI (`signoff run --only coverage`) |
@@ -71,6 +71,11 @@ The die is 1.995:1, since its width follows from the partitions on whole sites a
   flops after the floorplan, so the flow times every `clk_fabric` path to one lane period (setup -546 ps in
   `top-cts-8`). Sign-off reads the constraints afresh and is not affected; the flow should read them again after the
   swap.
+- Flat timing on the top's clock-tree database (placement parasitics, before any repair after routing) misses hold
+  by 24 ps at SS and 63 ps at FF on 997 endpoints, nearly all lane outputs into the deskew's input registers, and
+  setup by 155 ps on three lane scan outputs in functional mode. The balance is made at the slow corner only, and at
+  the fast corner the lanes come out 27 to 56 ps ahead of the top's registers; the next balance must hold both
+  corners.
 - Full `signoff run` of the top, flat timing and skew across the hierarchy on the final netlists, the rail's drop,
   the dormant ratio on the final top and the scan shift through the final netlists (`make own-checks`) wait for the
   routed top. Figures from the top's clock-tree database with estimated parasitics stand in above and are marked.
