@@ -102,7 +102,8 @@ With no routed top yet, both checks ran on the routed lane (``lane-signoff-3``) 
 (``top-cts-8``, nets renamed as runs/top_clock_tree.rst says), the top's wires estimated from the placement:
 
 - flat timing: ``0 passed, 6 failed``. Setup misses only on three lane scan outputs in functional mode (-154.7 ps at
-  SS), hold by -24.1 ps at SS and -63.0 ps at FF (997 endpoints, lane outputs into the deskew's input registers).
+  SS), hold by -24.1 ps at SS and -63.0 ps at FF (997 endpoints, the worst of them lane outputs into the deskew's input
+  registers, and AHB address inputs at -12.7 ps).
   Skew over 22,959 ``clk_lane`` clock pins 128.6 ps at SS and 142.4 ps at FF, the latest at FIFO 0's write clock.
   Lanes against the top's mean: -6.6 to -28.3 ps at SS, -26.7 to -55.6 ps at FF (limit 30 ps).
 - dormant power: ``PASS dormant standard-cell power 1.0133 mW is 1.58% of full load 64.0662 mW (limit 12%)``, with

@@ -23,14 +23,14 @@ routing, GDS or full sign-off run yet, and the own checks that read the final to
 | target | specification | measured | run |
 |---|---|---|---|
 | lane clock | 805.66 MHz, setup uncertainty 35 ps | routed lane: setup +126 ps at SS, hold +5.5 ps at FF | `lane-signoff-3` |
-| | | top after the clock tree (flow's estimate): hold -12.9 ps at FF; setup -546 ps, all on fabric paths whose exception lost its endpoints in the flow's copy of the constraints | `top-cts-8` |
-| fabric clock | 400 MHz, asynchronous | placed top met (+170 ps on the lane clock, slow corner, ideal clocks) | `top-place-2` |
+| | | placed top: setup WNS +170 ps over both clocks at SS with ideal clocks; after the tree (flow's estimate): hold -12.9 ps at FF, setup -546 ps only on AHB inputs that the flow's copy of the constraints bounds to one lane period | `top-place-2`, `top-cts-8` |
+| fabric clock | 400 MHz, asynchronous | met at the top's placement (within the +170 ps above) | `top-place-2` |
 | throughput | at least 63.9 blocks per 33 cycles each way | 64.000 at `ll_tx`, 64.000 at `ll_rx` | bench `workload`, `lane-signoff-3` |
 | cells | lane about 24,000, top logic about 12,000 | lane 27,271 synthesized, 30,479 routed; top 25,067 synthesized, 36,055 after the tree (9,125 hold buffers) | `lane-signoff-3`, `top-cts-8` |
 | Vt | RVT and LVT only | no SLVT cell: routed lane 75.7% RVT, 24.3% LVT; synthesized and placed top | `make vt-census`, `make vt-census-final` (lane) |
 | partition utilization | 53% at the start | 53% (outline 75.2 x 116.6 um), 61.3% routed | `lane-signoff-3` |
 | channels | at most 10 um | 6.05 um; die 318.8 x 159.8 um | `top-place-2` |
-| lane-domain skew | 100 ps across the hierarchy | 42.3 ps inside the lane; top after the tree: register groups and lanes within 687.6 to 706.4 ps of mean arrival ; flat across both levels on the top's clock-tree database with placement parasitics: 128.6 ps at SS and 142.4 ps at FF over 22,959 clock pins, lanes 6.6 to 28.3 ps ahead of the top at SS and 26.7 to 55.6 ps at FF (estimate) | `lane-signoff-3`, `top-cts-8`, `make check-flat-timing` on `top-cts-8` |
+| lane-domain skew | 100 ps across the hierarchy | 42.3 ps inside the lane; top after the tree: register groups and lanes within 687.6 to 706.4 ps of mean arrival; flat across both levels on the top's clock-tree database with placement parasitics: 128.6 ps at SS and 142.4 ps at FF over 22,959 clock pins, lanes 6.6 to 28.3 ps ahead of the top at SS and 26.7 to 55.6 ps at FF (estimate) | `lane-signoff-3`, `top-cts-8`, `make check-flat-timing` on `top-cts-8` |
 | static IR drop | 0.75% partition, 2.25% top, 3% together | lane 0.32%; top not measured | `lane-signoff-3` |
 | DRC, LVS | clean | lane: 0 router markers, deck and LVS pass | `lane-signoff-3` |
 | global routing | no overflow | lane 0; top 674 (M6 467, M4 162, M2 44, M5 1) | `lane-route-2`, `top-grt-1` |
@@ -42,8 +42,8 @@ routing, GDS or full sign-off run yet, and the own checks that read the final to
 | scan shift | every chain shifts its length | 4 lane chains of 1,127 and 1,128 and 20 top chains on the placed netlists | `make check-scan`, CI |
 | floorplan and scan targets | utilization, channels, halos, pin sides, orientation, layers, chains | pass at both levels | `make check-floorplan`, CI |
 
-Figures come from commit `0817732` and the runs named in [runs/README.md](runs/README.md); `signoff/pending` lists
-every miss of the last full sign-off run with its figure.
+Figures come from commit `0817732` and the runs named in [runs/README.md](runs/README.md). `signoff/pending` is
+empty: the lane's last full run passed, and the top has had no full run yet.
 
 ## RTL freeze
 
@@ -72,7 +72,8 @@ The die is 1.995:1, since its width follows from the partitions on whole sites a
   `top-cts-8`). Sign-off reads the constraints afresh and is not affected; the flow should read them again after the
   swap.
 - Flat timing on the top's clock-tree database (placement parasitics, before any repair after routing) misses hold
-  by 24 ps at SS and 63 ps at FF on 997 endpoints, nearly all lane outputs into the deskew's input registers, and
+  by 24 ps at SS and 63 ps at FF (997 endpoints, the worst of them lane outputs into the deskew's input registers,
+  and AHB address inputs by 13 ps), and
   setup by 155 ps on three lane scan outputs in functional mode. The balance is made at the slow corner only, and at
   the fast corner the lanes come out 27 to 56 ps ahead of the top's registers; the next balance must hold both
   corners.

@@ -28,12 +28,17 @@ without taps and macros.
 | `top-cts-7` | empoli_pcs | `c37da5b` | clock tree; stopped in global route | -545 (fabric paths, see note) | | -109.5 (scan_en) | | | | |
 | `top-place-2` | empoli_pcs | `0817732` | global placement | +170 | 0 | -134 before repair | | | 25,465 | 3,780 |
 | `top-cts-8` | empoli_pcs | `0817732` | clock tree, balance and repair | -546 (fabric paths, see note) | | -12.9 fast | | | 36,055 | |
-| `top-grt-1` | empoli_pcs | `0817732` and the routing settings of the next commit | global route: overflow, stage ends | | | | 674 | | | |
+| `top-grt-1` | empoli_pcs | `0817732`, see note | global route: overflow, stage ends | | | | 674 | | | |
 
 Note on the top's setup figures after the tree: the flow's copy of the constraints loses the endpoints of the
 configuration bus's exception once the scan swap replaces those flops, and the exception then bounds every path from
 `clk_fabric` to one lane period. The failing paths are AHB inputs with their 1.25 ns budget. Sign-off reads the
 constraints afresh.
+
+Note on `top-grt-1`: it ran on the database of `top-cts-8` with routing settings tried in the work tree: ten
+congestion iterations with the overflow allowed, the clock nets at the default rule, and no repair after routing.
+The stage still ended on the overflow, in the incremental route after power recovery (GRT-0116). The committed
+settings (`55bdbee`) keep the ten iterations and the default clock rule and end the stage on the overflow.
 
 Records of runs that decided something:
 
