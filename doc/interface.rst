@@ -103,8 +103,8 @@ two configuration writes in quick succession           the lane domain ends with
                                                        intermediate value may be skipped
 ``MARKER_PERIOD`` written while running                the port retrains with the new period
 configuration write while the port is dormant          taken by the lane-side copy on the ungated clock
-configuration write while ``rst_lane_n`` is low        kept in the registers and loaded when the lane domain leaves
-                                                       reset
+configuration write during a lane reset, up to the     kept in the registers and loaded when the lane-in-reset
+fall of the lane-in-reset flag                         flag falls
 AHB access in the first cycle after ``ahb_hresetn``    accepted and completed with zero wait states
 rises
 ``ll_tx_valid`` in the first cycle after the lane      not taken, because ``ll_tx_ready`` is still low; the link layer
@@ -113,16 +113,17 @@ start block in block 1 of a transfer                   block 0 goes to its lane,
                                                        idle blocks and the start block opens the next row on lane 0
 ``ll_tx`` transfer while a marker row group is due     the marker rows are sent first; ``ll_tx_ready`` is low while the
                                                        buffer is full
-a lane event while the lane-in-reset flag is set       not counted; a lane in reset raises no events
+lane event in the last cycles before a lane reset      counted like any other event, and the reset adds none
 =====================================================  ================================================================
 
 Resets of one domain
 --------------------
 
 ``rst_lane_n`` alone returns every lane-domain flop to its reset value, including the lane-side configuration copy
-and the counter toggles. The port is dormant until the fabric side sends the configuration again, which it does by
-itself when it sees the lane domain leave reset. The counters in the fabric domain keep their values and count no
-event for the reset.
+and the counter toggles. The toggles are cleared only after every event that the lanes raised before the reset has
+been counted. The lane-in-reset flag falls at least 34 lane cycles after the reset starts and 10 after it ends, and
+the port is dormant until then. The fabric side then sends the configuration again by itself. The counters in the
+fabric domain keep their values, count every event raised before the reset and add none for the reset itself.
 
 ``ahb_hresetn`` alone returns the registers and counters to their reset values and sends the reset configuration
 (``lane_enable`` = 0) to the lane domain, so the port goes dormant until software enables it again. The edge

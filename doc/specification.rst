@@ -246,17 +246,20 @@ Deskew and destriping
 ``pcs_rx_deskew`` keeps one FIFO per lane in a ``fakeregfile_128x64`` (64-bit payloads) with the two header bits and
 the flag of each entry in flops.
 
-- Unaligned: every FIFO restarts (empties) at each flagged block that it writes, with that block at its head.
-  Alignment is declared when every enabled lane holds a flagged block and the first of these lanes has written at most
-  110 entries since its flagged block. If the first lane passes 110 entries before the last lane's flagged block
-  arrives, the group is discarded and the next is awaited. In 4x the logical lane numbers of the four lanes must also
-  be 0 to 3, each once.
+- Unaligned: every FIFO restarts (empties) at each flagged block that it writes, with that block at its head, so the
+  newest flagged block of a lane is always its candidate. A candidate expires once its lane has written more than 110
+  entries after it. Alignment is declared as soon as every enabled lane holds a candidate, marker lock and codeword
+  lock. In 4x the logical lane numbers of the four lanes must also be 0 to 3, each once. Candidates expire lane by
+  lane and never as a group, so a lane that regains lock pairs its first flagged block with the next flagged blocks
+  of the other lanes. A lane writes nothing while it is out of codeword lock and its first block after a relock is
+  flagged, so no candidate outlives a loss of lock. When alignment is dropped, the candidates held at that time are
+  cleared.
 - Aligned: every enabled FIFO is read in the same cycle, one row per read, whenever each holds a block. Every later
   flagged block must leave in the same row on every enabled lane. Otherwise, or if a FIFO overflows or a lane loses
   marker lock or codeword lock, alignment is dropped and the search starts again from the unaligned state.
 
 250 ns of skew is 201.4 cycles, or 97.6 blocks at 80 blocks per 165 cycles, so the 128 entries leave 30 for the burst
-pattern of the decoder output. A marker period of at least 4 codewords (304 blocks a lane after marker removal)
+pattern of the decoder output. A marker period of at least 4 codewords (316 blocks a lane after marker removal)
 exceeds twice the skew, so the alignment is unique.
 
 ``pcs_rx_destripe`` orders each row by logical lane number and hands two blocks per transfer to ``ll_rx``, the block
@@ -279,9 +282,38 @@ once after its own reset, after every register write to ``CONTROL`` or ``MARKER_
 "lane out of reset" flag rises. The lanes stay dormant until the first load after a lane reset.
 
 Counter events cross as one toggle per event and counter into ``clk_fabric``. The fabric edge detector loads the
-synchronized toggle without counting while ``ahb_hresetn`` is low and while the synchronized "lane in reset" flag is
-set. The lane side raises that flag eight cycles before it clears its toggles and lowers it eight cycles after they
-are released, so no reset of either domain adds or loses a count.
+synchronized toggle in every cycle and counts a change only while ``ahb_hresetn`` is high and the synchronized "lane
+in reset" flag is clear. A lane reset must neither add nor lose a count, so the lane side first lets every toggle
+change be counted, then raises the flag and only then clears the toggles. In the table, edge 0 is the first
+``clk_lane`` edge at which the reset sequencer sees the synchronized ``rst_lane_n``, and edge r is the last.
+
+=====================  ==================================================================
+edge                   lane side
+=====================  ==================================================================
+0                      the lane partitions and the top datapath are put in reset
+1                      the last event raised by a lane reaches its toggle, and the toggles
+                       are held (they take no event from edge 2)
+17                     the "lane in reset" flag is set
+25 to max(25, r + 1)   the toggles are cleared
+max(34, r + 10)        the flag and the hold are released
+=====================  ==================================================================
+
+- The lanes clear their event flops at edge 1, so the hold drops no event that a lane raised.
+- The 16 cycles (19.9 ns) from edge 1 to edge 17 cover the count of the last toggle change. Its path is bounded to
+  one lane period (1.24 ns). The first synchronizer stage takes it at the next fabric edge, or at the one after if
+  that sample goes metastable. The second stage and the edge detector take one fabric cycle each. The count is
+  therefore complete 1.24 + 4 x 2.5 = 11.24 ns after the change, which leaves 8.6 ns of margin and would still hold
+  for a fabric period of 4.65 ns.
+- The eight cycles (9.9 ns) between the flag and the first clear, and between the last clear and the release,
+  exceed the 6.24 ns in which a change reaches the first stage in the worst case. The fabric therefore sees the flag
+  set whenever a toggle moves to 0.
+- Every reset runs the whole sequence, however short, so the flag lasts at least 17 lane cycles and the fabric always
+  sees it.
+
+The lane side takes no configuration load while the toggles are held. The fabric sends the configuration again when
+the flag falls, so no lane can start and raise an event that the hold would drop. A retrain leaves the toggles as
+they are, because a lane in reset raises no event. While ``ahb_hresetn`` is low the edge detectors load the toggles
+without counting, so a fabric reset adds no count.
 
 Clocks, resets and power control
 --------------------------------
@@ -340,8 +372,13 @@ Clock tree
 ``clk_lane`` enters at the west end of the band. The five lane clock gates sit within 20 um of the root. Each gated
 clock runs along the band to the clock pin of its partition, and the top's tree balances the partition clock pins
 against the partition's own insertion delay and the top's flops. The skew over every ``clk_lane`` register of the
-whole design, partitions included, must stay within 100 ps, and the partition clock pins within 30 ps of the top's
-registers, because every bus between the levels is timed for hold across that difference.
+whole design, partitions included, must stay within 100 ps. Each partition's registers must be clocked within 30 ps
+of the top's registers, at the slow and at the fast corner, because every bus between the levels is timed for hold
+across that difference. The limit applies to the registers, not to the partition clock pins: a partition's mean
+register arrival is its clock pin's arrival plus the partition's own mean insertion delay (about 235 ps at the slow
+corner), and it is compared with the mean arrival at the top's ``clk_lane`` registers. The pin itself therefore lies
+about one partition insertion delay ahead of the top's registers. Flat timing across both levels checks both rules at
+both corners and times the buses between the levels for hold with the real register arrivals.
 
 Given the lanes' clock pins with their insertion delay, the tree builder spread the top's own registers over 380 ps,
 so the lane pins and the lane gates are held back while the top's tree is built. Once it is built, the lane gates
