@@ -94,6 +94,7 @@ module rx_chain_tb;
   pcs_rx_marker u_rx_marker (
     .clk                    (clk),
     .rst                    (rst),
+    .cw_lock                (cw_lock),
     .block_data             (block_data),
     .block_valid            (block_valid),
     .block_marker           (block_marker),
