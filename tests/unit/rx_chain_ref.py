@@ -4,6 +4,7 @@ import os
 import random
 
 SYNC = 0x9C6B3A51E2D47F08
+FILL = 0x5A3C96E10FD24B87
 MASK64 = (1 << 64) - 1
 TYPE_OF_NIBBLE = [0x00, 0x1E, 0x2D, 0x33, 0x4B, 0x55, 0x66, 0x78,
                   0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF]
@@ -106,7 +107,7 @@ def marker_block(lane, bip):
     x |= bip << 72
     x |= (~bip & 0xFF) << 80
     x |= not_sync << 88
-    x |= SYNC << 152
+    x |= FILL << 152
     x |= (not_sync & ((1 << 41) - 1)) << 216
     return x
 
@@ -250,7 +251,17 @@ def receive(args, codewords):
     block_lock = False
     count = 0
     invalid = 0
+    previous_codeword = None
     for c, is_marker_codeword in passed:
+        # relock after a loss
+        if previous_codeword is not None and c != previous_codeword + 1:
+            marker_lock = False
+            good_count = 0
+            bad_count = 0
+            bip = 0
+            interval_bad = False
+            skip = False
+        previous_codeword = c
         bad = c in args.uncorrectable
         for b in range(BLOCKS_PER_CODEWORD):
             x = (codewords[c] >> (BLOCK_BITS * b)) & ((1 << BLOCK_BITS) - 1)
@@ -315,9 +326,9 @@ def receive(args, codewords):
                         elif header not in (1, 2):
                             invalid += 1
                 flag = after_marker and k == 0
-                output.append((block, flag, block_lock, c, b))
+                output.append((block, flag, block_lock, c, b, marker_lock))
             after_marker = False
-    return passed, output, bip_events, lane, marker_lock
+    return passed, output, bip_events, lane
 
 
 def main():
@@ -334,14 +345,15 @@ def main():
     # Scenario, codeword by codeword: lock on markers 0 and 4, marker lock at 8, flips in codewords 6 and
     # 10 that no check sees (lock not yet held, first marker after lock), BIP errors after flips in 17
     # and 33, checks skipped after the uncorrectable codeword 21 and at the uncorrectable marker codeword
-    # 28, invalid headers in 26, and codeword lock lost at 48 and regained at 56.
+    # 28, invalid headers in 26, and codeword lock lost at 48 and regained at 56. The loss clears marker lock,
+    # which returns at 60, so the first comparison after the relock is at 68 and sees the flip in 65.
     args.marker_period = 4
-    args.codewords = 60
-    args.checked_codewords = 58
+    args.codewords = 72
+    args.checked_codewords = 70
     args.uncorrectable = {21, 28}
     args.flips = {6: [2 * BLOCK_BITS + 11], 10: [4 * BLOCK_BITS + 90], 17: [5 * BLOCK_BITS + 100],
                   22: [3 * BLOCK_BITS + 7], 27: [12 * BLOCK_BITS + 1], 33: [9 * BLOCK_BITS + 250],
-                  40: [3], 44: [40], 48: [63]}
+                  40: [3], 44: [40], 48: [63], 65: [6 * BLOCK_BITS + 20]}
     args.special = {(10, 3): 'nibble0', (30, 2): 'nibble0', (31, 19): 'flags'}
     for b in range(3, 8):
         args.special[(26, b)] = 'flags'
@@ -350,7 +362,7 @@ def main():
         args.flips = {}
 
     codewords, sent_blocks = build_line(args, rng)
-    passed, output, bip_events, lane, marker_lock = receive(args, codewords)
+    passed, output, bip_events, lane = receive(args, codewords)
 
     # Transmit and receive models must mirror each other on clean codewords.
     clean = [o for o in output if 12 <= o[3] <= 15]
@@ -373,17 +385,18 @@ def main():
             f.write('%08x\n' % ((line >> (32 * w)) & 0xFFFFFFFF))
     checked = [o for o in output if o[3] < args.checked_codewords]
     with open(os.path.join(args.out, 'expected_blocks.hex'), 'w') as f:
-        for block, flag, lock, c, b in checked:
-            f.write('%017x\n' % ((int(lock) << 67) | (int(flag) << 66) | block))
+        for block, flag, lock, c, b, marker in checked:
+            f.write('%018x\n' % ((int(marker) << 68) | (int(lock) << 67) | (int(flag) << 66) | block))
     bip_count = len([c for c in bip_events if c < args.checked_codewords])
     first_passed = passed[0][0]
     lock_losses = len([1 for i in range(1, len(passed)) if passed[i][0] != passed[i - 1][0] + 1])
+    final_marker_lock = int(checked[-1][5])
     with open(os.path.join(args.out, 'expected_summary.hex'), 'w') as f:
-        for value in (words, len(checked), bip_count, lane, int(marker_lock), lock_losses):
+        for value in (words, len(checked), bip_count, lane, final_marker_lock, lock_losses):
             f.write('%08x\n' % value)
     print('words %d, first codeword passed %d, blocks checked %d, BIP events at %s, lane %d, '
           'marker lock %d, codeword lock losses %d' % (words, first_passed, len(checked), bip_events,
-                                                       lane, marker_lock, lock_losses))
+                                                       lane, final_marker_lock, lock_losses))
 
 
 if __name__ == '__main__':

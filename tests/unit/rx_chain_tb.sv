@@ -145,7 +145,7 @@ module rx_chain_tb;
 
   // EXPECTED DATA
   logic [31:0] line_words [20000];
-  logic [67:0] expected_blocks [8000];
+  logic [68:0] expected_blocks [8000];
   logic [31:0] summary [6];
   string case_folder;
   int errors = 0;
@@ -194,6 +194,11 @@ module rx_chain_tb;
           errors++;
           if (errors < 10) $display("block %0d: got %b %h, expected %b %h", received, rx_after_marker, rx_block,
                                     expected_blocks[received][66], expected_blocks[received][65:0]);
+        end
+        if (expected_blocks[received][66] && marker_lock !== expected_blocks[received][68]) begin
+          errors++;
+          if (errors < 10) $display("marker lock %b, expected %b at block %0d", marker_lock,
+                                    expected_blocks[received][68], received);
         end
         expected_lock = expected_blocks[received][67];
         received++;
