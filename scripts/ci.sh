@@ -20,6 +20,7 @@ step() {
 # FUNCTION
 step model python3 model/selftest.py &
 step xprop make --no-print-directory check-xprop &
+step unit tests/unit/run_all.sh &
 step function_pcs_lane signoff run signoff/pcs_lane.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out "$out/signoff_pcs_lane" &
 step function_empoli_pcs signoff run signoff/empoli_pcs.toml --only lock,design,bench,coverage,mutants -j 4 \
@@ -46,7 +47,7 @@ for result in "$out"/*.result; do
     tail -n 25 "$out/$name.log" | sed 's/^/    /'
   fi
 done
-if [ $((passed + failed)) -ne 5 ]; then
+if [ $((passed + failed)) -ne 6 ]; then
   echo "a CI step left no result" >&2
   failed=$((failed + 1))
 fi
