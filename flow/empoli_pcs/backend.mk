@@ -14,12 +14,13 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
-# Global routing gives up after ten congestion iterations and the stage ends on the overflow, before
-# any detailed routing. In top-grt-1 the band's centre stayed one track over capacity in about 570
-# routing cells on the horizontal layers, and with thirty iterations a round the router's loop ran
-# past 45 minutes.
+# Global routing ends the stage on any overflow, before detailed routing. In top-grt-1 the band's
+# centre stayed one track over capacity in about 570 routing cells, and with thirty iterations a
+# round the router's loop ran past 45 minutes. With the band's M6 freed (pdn.tcl) and the upper
+# layers' reserve cut (route_layers.tcl), ten iterations left 4 cells over at FIFO 1's pin edge,
+# so the router gets thirty again.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 
 # FINISHING
 # The register file has no layout in the kit. The lanes' layout comes from their own GDS.

@@ -22,7 +22,7 @@ TOP_LANE_VIEW_FILES := $(addprefix $(TOP_LANE_VIEWS)/,pcs_lane.lef pcs_lane_slow
   pcs_lane_typical.lib)
 TOP_ROUTED_VIEWS := $(LANE)/views
 TOP_ROUTED_VIEW_FILES := $(addprefix $(TOP_ROUTED_VIEWS)/,pcs_lane.lef pcs_lane_slow.lib pcs_lane_fast.lib \
-  pcs_lane_typical.lib pcs_lane_slow.latency)
+  pcs_lane_typical.lib pcs_lane_slow.latency pcs_lane_fast.latency)
 
 $(TOP_ROUTED_VIEWS)/pcs_lane_slow.latency:
 	@echo "$@ is missing: run make pcs_lane-views first" >&2; exit 1
@@ -131,7 +131,7 @@ $(TOP)/cts.done: $(TOP)/cts.sha
 
 # Global route ends the run when it overflows, before any detailed routing.
 $(TOP)/grt.sha: $(TOP)/cts.done FORCE
-	@$(STAMP) $@ $(TOP)/cts.done $(TOP_FLOW)/route_layers.tcl
+	@$(STAMP) $@ $(TOP)/cts.done $(TOP_FLOW)/backend.mk $(TOP_FLOW)/route_layers.tcl
 
 $(TOP)/grt.done: $(TOP)/grt.sha
 	$(STAGE) $@ $< $(TOP_BACKEND_ORFS) do-5_1_grt

@@ -22,16 +22,32 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 940 "Clock tree: [llength $::top_fifo_clocks] FIFO clock pins held back."
 
+# SYNTHESIZED CLOCK GATES
+# Synthesis maps its clock gates to ICGx1 in RVT, which took 45 ps and left a 63 ps slew into
+# each gate's subtree in the trial tree. They become ICGx2 in LVT, like the rest of the tree.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set swapped 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" } {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+utl::info FLW 939 "Clock tree: $swapped synthesized clock gates to ICGx2 LVT."
+
 # TOP REGISTER ROOT
-# Every load of the clock port other than the four lane gates moves behind one buffer by the root,
-# where cts_repair.tcl adds delay if the top's registers come out earlier than the lanes'.
+# The ungated loads of the clock port move behind one buffer by the root, where cts_repair.tcl
+# adds delay if those registers come out earlier than the rest. The datapath gate stays on the
+# port's net: behind that buffer, the tree builder routed its clock 90 um east to the ungated
+# registers' centre and back.
 set port_net [[$block findBTerm clk_lane] getNet]
 set lane_gates {}
 set top_loads {}
 foreach iterm [$port_net getITerms] {
-  if { [regexp {^u_clock_control\.u_gate_lane[0-3]\.u_cell$} [[$iterm getInst] getName]] } {
+  set name [[$iterm getInst] getName]
+  if { [regexp {^u_clock_control\.u_gate_lane[0-3]\.u_cell$} $name] } {
     lappend lane_gates [$iterm getInst]
-  } else {
+  } elseif { $name ne "u_clock_control.u_gate_datapath.u_cell" } {
     lappend top_loads $iterm
   }
 }

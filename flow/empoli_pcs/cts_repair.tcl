@@ -106,14 +106,23 @@ estimate_parasitics -placement
 
 # CLOCK BALANCE
 # The tree builder's balance across clock gates leaves the registers behind some gates hundreds of
-# picoseconds early, and the lanes are not in its tree at all. A lane's
-# registers are clocked at its clock pin's arrival plus the lane's own mean register arrival,
-# which its views give at the slow corner without derates. Every group is brought to the latest
-# group's mean late arrival at the slow corner by buffers at its entry: a lane's clock pin, a
-# synthesized clock gate's clock input, or the first pin below the datapath gate or the top root.
-set latency_file [open $::env(LANE_VIEWS)/pcs_lane_slow.latency]
-set lane_latency [expr { 1.05 * [string trim [read $latency_file]] }]
-close $latency_file
+# picoseconds early, and the lanes are not in its tree at all. A lane's registers are clocked at
+# its clock pin's arrival plus the lane's own mean register arrival, which its views give for
+# each corner without derates. The top's groups are brought to the latest one at the slow corner
+# by buffers at their entries: a synthesized clock gate's clock input, or the first pin below the
+# datapath gate or the top root. Their make-up is alike, so they agree at the fast corner too.
+# A lane's path is mostly wire up to its pin and cells inside, so it speeds up less at the fast
+# corner than the top's tree, and in top-cts-8, balanced at the slow corner alone, the lanes came
+# out 27 to 56 ps ahead of the top at the fast corner. Each lane therefore gets the number of
+# buffers that brings it nearest to the top's mean register arrival at both corners.
+proc lane_latency { corner } {
+  set latency_file [open $::env(LANE_VIEWS)/pcs_lane_$corner.latency]
+  set latency [string trim [read $latency_file]]
+  close $latency_file
+  return $latency
+}
+set ::lane_late [expr { 1.05 * [lane_latency slow] }]
+set ::lane_early [expr { 0.95 * [lane_latency fast] }]
 set delay_cell BUFx2_ASAP7_75t_L
 
 # The clock pins from a register up to the clock port or the top root buffer, through buffers,
@@ -186,33 +195,62 @@ foreach lane {0 1 2 3} {
 }
 utl::info FLW 947 "Clock balance: [dict size $groups] groups of clk_lane registers, lanes included."
 
-proc group_arrival { entry pins latency } {
+# Mean late arrival at the slow corner and mean early arrival at the fast corner, with the
+# derates of the constraints, since the repair reads those
+proc group_arrival { entry pins } {
   if { $pins eq "lane" } {
     set pin [get_pins [lindex $entry 0]/[lindex $entry 1]]
-    return [expr { [get_property $pin arrival_max_rise] + $latency }]
+    return [list [expr { [get_property $pin arrival_max_rise] + $::lane_late }] \
+      [expr { [get_property $pin arrival_min_rise] + $::lane_early }]]
   }
-  set total 0.0
+  set late 0.0
+  set early 0.0
   foreach pin $pins {
-    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+    set late [expr { $late + [get_property $pin arrival_max_rise] }]
+    set early [expr { $early + [get_property $pin arrival_min_rise] }]
   }
-  return [expr { $total / [llength $pins] }]
+  return [list [expr { $late / [llength $pins] }] [expr { $early / [llength $pins] }]]
 }
 
-proc report_balance { groups latency } {
-  set earliest ""
+# The arrival of every group, and the latest top group and the top's register mean at each corner
+proc measure_groups { groups } {
+  set arrivals {}
   set latest ""
+  set count 0
+  set late_sum 0.0
+  set early_sum 0.0
   dict for {entry pins} $groups {
-    set arrival [group_arrival $entry $pins $latency]
-    if { $earliest eq "" || $arrival < [lindex $earliest 1] } {
-      set earliest [list $entry $arrival]
+    lassign [group_arrival $entry $pins] late early
+    dict set arrivals $entry [list $late $early]
+    if { $pins eq "lane" } {
+      continue
     }
-    if { $latest eq "" || $arrival > [lindex $latest 1] } {
-      set latest [list $entry $arrival]
+    if { $latest eq "" || $late > $latest } {
+      set latest $late
+    }
+    set weight [llength $pins]
+    incr count $weight
+    set late_sum [expr { $late_sum + $weight * $late }]
+    set early_sum [expr { $early_sum + $weight * $early }]
+  }
+  return [list $arrivals $latest [expr { $late_sum / $count }] [expr { $early_sum / $count }]]
+}
+
+proc report_balance { groups } {
+  lassign [measure_groups $groups] arrivals latest mean_late mean_early
+  set top_late {}
+  dict for {entry pins} $groups {
+    if { $pins ne "lane" } {
+      lappend top_late [lindex [dict get $arrivals $entry] 0]
     }
   }
-  puts [format "Balance: earliest group %s at %.1f ps, latest %s at %.1f ps" \
-    [join [lindex $earliest 0] /] [lindex $earliest 1] [join [lindex $latest 0] /] [lindex $latest 1]]
-  return [lindex $latest 1]
+  puts [format "Balance: top groups from %.1f to %.1f ps at the slow corner, register mean %.1f ps slow, %.1f ps fast" \
+    [tcl::mathfunc::min {*}$top_late] $latest $mean_late $mean_early]
+  foreach lane {0 1 2 3} {
+    lassign [dict get $arrivals [list u_lane$lane clk]] late early
+    puts [format "Balance: u_lane$lane registers %.1f ps slow (%+.1f), %.1f ps fast (%+.1f)" \
+      $late [expr { $late - $mean_late }] $early [expr { $early - $mean_early }]]
+  }
 }
 
 # One buffer more in front of a clock pin, at the pin or the given height above it.
@@ -234,27 +272,74 @@ proc delay_pin { inst_name pin_name cell { rise 0.0 } } {
   $iterm connect $delayed_net
 }
 
+# The worse of a lane's two offsets from the top's register mean
+proc lane_error { late early mean_late mean_early } {
+  return [expr { max(abs($late - $mean_late), abs($early - $mean_early)) }]
+}
+
+# The top's groups are brought within 8 ps of the latest one as it stood before the balance, and
+# each lane to the number of buffers that gives it the smallest worse offset from the top's
+# register mean, which rises to that target as the top's groups move. A buffer's delay at each
+# corner is taken from the last one that went in front of a lane. When nothing else moves and a
+# lane still lies more than 8 ps after the top at both corners, the whole top is delayed at the
+# datapath gate and the root buffer, and its target moves with it.
+report_balance $groups
 set ::clock_balance_buffers 0
-set target [report_balance $groups $lane_latency]
+set buffer_late 15.0
+set buffer_early 8.0
+set target [lindex [measure_groups $groups] 1]
 set step 0
-while { $step < 60 } {
-  set moved 0
+while { $step < 80 } {
+  lassign [measure_groups $groups] arrivals latest mean_late mean_early
+  set moved {}
+  set delayed_lanes {}
   dict for {entry pins} $groups {
-    if { $target - [group_arrival $entry $pins $lane_latency] > 8.0 } {
-      delay_pin {*}$entry $delay_cell [expr { $pins eq "lane" ? 1.0 : 0.0 }]
-      set moved 1
+    lassign [dict get $arrivals $entry] late early
+    if { $pins ne "lane" } {
+      if { $target - $late > 8.0 } {
+        delay_pin {*}$entry $delay_cell
+        lappend moved [join $entry /]
+      }
+      continue
+    }
+    set now [lane_error $late $early $mean_late $mean_early]
+    set next [lane_error [expr { $late + $buffer_late }] [expr { $early + $buffer_early }] $mean_late $mean_early]
+    if { $next < $now } {
+      delay_pin {*}$entry $delay_cell 1.0
+      lappend delayed_lanes $entry
+      lappend moved [join $entry /]
     }
   }
-  if { !$moved } {
+  if { $moved eq "" } {
+    dict for {entry pins} $groups {
+      lassign [dict get $arrivals $entry] late early
+      if { $pins eq "lane" && $late - $mean_late > 8.0 && $early - $mean_early > 8.0 } {
+        delay_pin u_clock_control.u_gate_datapath.u_cell CLK $delay_cell
+        delay_pin clk_lane_top_root A $delay_cell
+        set target [expr { $target + $buffer_late }]
+        lappend moved top
+        break
+      }
+    }
+  }
+  if { $moved eq "" } {
     break
   }
+  puts [format "Balance step %d: target %.1f ps, top mean %.1f ps slow and %.1f ps fast, delayed %s" \
+    $step $target $mean_late $mean_early [join $moved {, }]]
   estimate_parasitics -placement
+  foreach entry $delayed_lanes {
+    lassign [dict get $arrivals $entry] late early
+    lassign [group_arrival $entry lane] new_late new_early
+    set buffer_late [expr { $new_late - $late }]
+    set buffer_early [expr { $new_early - $early }]
+  }
   incr step
 }
-if { $step == 60 } {
-  utl::error FLW 945 "The clk_lane groups are still apart after 60 balance steps."
+if { $step == 80 } {
+  utl::error FLW 945 "The clk_lane groups are still apart after 80 balance steps."
 }
-report_balance $groups $lane_latency
+report_balance $groups
 utl::info FLW 948 "Clock balance: $::clock_balance_buffers buffers in $step steps."
 global_connect
 detailed_placement

@@ -3,6 +3,12 @@
 # clock runs on M4 to M7, and M8 and M9 carry the supply alone.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# CAPACITY
+# M5 to M7 carry a tenth of the band's wiring but the whole crossing of each deskew FIFO, whose
+# macro closes M1 to M4. Their reserve for the detailed router is cut from the platform's 0.25 to
+# 0.15, which leaves M2 to M4, where the pins crowd, as they were.
+set_global_routing_layer_adjustment M5-M7 0.15
+
 # CLOCK RULES
 # The tree's nets carry a rule of double spacing. In the band's centre the router's congestion
 # loop then dropped the rule one net a round, ten iterations each, and did not end, so the top's
