@@ -94,3 +94,63 @@ solver cycles, a shortest marker period of 4 codewords against twice the skew, t
      - Lane outputs are registered at the top beside each FIFO, and partition clock pins are held within 30 ps of the
        top's registers.
      - fast-corner hold in the top's run and in the flat timing script; cell counts at each level
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised five more cases. Each held for the plan as written, and
+each now has a rule in the specification and a test or check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R14
+     - An uncorrectable codeword with an error among its last 58 payload bits corrupts the first 58 payload bits of the
+       next, clean codeword through the self-synchronous descrambler, so up to four wrong blocks would leave with
+       valid headers.
+     - high
+     - Already in the design: the four blocks of the first 257-bit block after an uncorrectable codeword also carry
+       header 2'b00 and stay out of block lock's count.
+     - bench run ``fec`` (four uncorrectable codewords with an error in their last 58 payload bits: the 16 blocks
+       after them arrive with header 2'b00)
+   * - R15
+     - A marker in an uncorrectable codeword with a wrong lane number would give two lanes one logical number and
+       misorder blocks until the next marker; a marker found by content would not be removed.
+     - high
+     - Already in the design: markers are removed and the next block flagged by the position that codeword lock
+       gives, and a marker in an uncorrectable codeword is neither good nor bad, so its lane number and BIP are
+       ignored and the last good lane number stays.
+     - bench run ``locks`` (a marker codeword with more than seven errors reading lane 2: 80 blocks with header
+       2'b00, link and status held, one more uncorrected codeword only)
+   * - R16
+     - Deskew that discards a whole marker group when its spread passes 110 entries never aligns after the leading
+       lane alone relocks at a marker period of 4 codewords: every group it sees spreads over 230 entries.
+     - high
+     - Already in the design: each lane's newest flagged block is its candidate and expires only after its lane has
+       written 110 entries past it, so the relocked lane pairs with the next flagged blocks of the others. The
+       specification now says so.
+     - unit bench ``deskew_relock`` (20 scenarios, both decoder paces); bench run ``skew_max`` (the leading lane
+       relocks alone, and lines restored between the lanes' markers)
+   * - R17
+     - The 30 ps rule on partition clock pins conflicts with balancing the pins against the partition's insertion
+       delay, and lets partition registers run 90 to 150 ps behind the top's.
+     - high
+     - The 30 ps limit applies to each partition's mean register arrival (pin arrival plus the partition's own
+       insertion delay) against the top's, at the slow and the fast corner, and the tree is balanced that way.
+     - flow's balance report (``top-cts-11``: lanes -8.9 to +9.0 ps slow, -2.2 to +5.7 ps fast); flat timing and
+       skew script at both corners
+   * - R18
+     - A lane reset one cycle after a counter event raises the lane-in-reset flag before the fabric has counted the
+       toggle, so about half such events are lost, as is any event between the flag and the clearing of the toggles.
+     - high
+     - The toggles are held from the second reset cycle, the flag rises 16 lane cycles after the last toggle change
+       (the count takes at most 11.2 ns), the toggles clear 8 cycles later, and configuration loads wait until the
+       flag falls.
+     - unit bench ``counter_reset`` (112 scenarios at eight fabric phases; 212 misses before the fix, none after),
+       bench runs ``reset_lane`` and ``retrain`` (an event on the last edge before each of 15 resets)

@@ -79,3 +79,71 @@ The balance named each buffer and its output net alike (``clk_balance_N``), whic
 written from that database; the flow now names the nets ``clk_balanced_N``. The runs that read ``top-cts-8`` below
 renamed the nets in a copy of the database.
 
+
+Second round
+------------
+
+The top held 9,125 hold buffers after ``top-cts-8`` and its global routing overflowed. Reading the tree of the
+placed top (RTL of commit ``48056de``, placed lane views) with the scripts of ``top-cts-8`` showed three causes of
+its latency, which the balance then raised to the latest group:
+
+- The datapath gate hung behind the top root buffer with the ungated registers. The tree builder put that net's
+  first buffer at the registers' centre, 90 um east, and brought the clock back to the gate at the west end: the gate
+  saw the clock at 155 ps. Its output then ran 164 um to the band's centre unbuffered (74 ps slew).
+- The builder balanced the ungated branch against the gated one with a chain of 17 delay buffers (``delaybuf_47`` to
+  ``delaybuf_63``, 26 ps each).
+- Synthesis maps its 62 clock gates to ICGx1 in RVT (45 ps, 63 ps slew into each subtree).
+
+The top's registers arrived between 500 and 650 ps there. The lanes' registers, at the routed lane's 234.5 ps (slow)
+and 149.4 ps (fast) behind their pins, arrived between 336 and 518 ps, since the path to a lane pin is mostly wire
+and the lane's own tree mostly cells.
+
+Changes: the datapath gate stays on the port's net, and only the ungated loads move behind the root buffer; the
+synthesized gates become ICGx2 in LVT; and each lane gets the number of buffers that brings it nearest to the top's
+register mean at both corners (the fast corner from the lane's fast view and the constraints' early derate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what happened
+   * - ``top-cts-9``
+     - Before the balance the top's groups spread from 454 to 559 ps (mean 481 ps slow, 255 ps fast) and the lanes
+       from 337 to 518 ps. The loop stopped on ``[ERROR FLW-0945] The clk_lane groups are still apart after 80
+       balance steps``: it took the latest group as its target in every step, and a group one buffer (about 20 ps)
+       short of it overshot and became the new target.
+   * - ``top-cts-10``
+     - Target fixed at the latest group before the balance. 200 buffers in 11 steps, top's groups 551 to 568 ps, lanes
+       -6.9 to +3.3 ps (slow) and -4.4 to +3.2 ps (fast) from the top's mean. Hold repair: 7,880 buffers, -12.7 ps
+       left. Setup -504 ps: ``set_max_delay -ignore_clock_latency -from [get_clocks {clk_fabric}] 1241.2002`` in the
+       flow's constraints, the configuration bus's exception after the scan swap had removed every pin of its
+       ``-to`` list. Reading the constraints again had added a correct copy but left this one.
+   * - ``top-grt-2``
+     - Global routing of ``top-cts-10`` (trial copy) with the band's new grid: 4 over capacity (M2 1, M6 3), all at
+       x 136.2 um, at FIFO 1's pin edge, against 674 in ``top-grt-1``. M6's capacity rose from 562,949 to 650,079.
+   * - ``top-cts-11``
+     - Exceptions from both clocks cleared before the constraints are read again at the scan swap. Top's groups 539
+       to 558 ps, register mean 551.4 ps slow and 288.6 ps fast; lanes -8.9 to +9.0 ps slow, -2.2 to +5.7 ps fast.
+       Hold repair 7,889 buffers; setup +69.3 ps, hold +5.7 ps, TNS 0 (flow's estimate with placement parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-cts-8``
+     - ``top-cts-11``
+   * - top register arrival, slow
+     - 687.6 to 706.4 ps
+     - 539.2 to 557.6 ps
+   * - lanes against the top, slow / fast
+     - balanced at slow only; -26.7 to -55.6 ps fast (flat timing)
+     - -8.9 to +9.0 ps / -2.2 to +5.7 ps
+   * - balance buffers
+     - 170
+     - 202
+   * - hold buffers
+     - 9,125
+     - 7,889
+   * - setup / hold after repair
+     - -546 ps / -12.9 ps
+     - +69.3 ps / +5.7 ps
