@@ -153,4 +153,5 @@ each now has a rule in the specification and a test or check.
        (the count takes at most 11.2 ns), the toggles clear 8 cycles later, and configuration loads wait until the
        flag falls.
      - unit bench ``counter_reset`` (112 scenarios at eight fabric phases; 212 misses before the fix, none after),
-       bench runs ``reset_lane`` and ``retrain`` (an event on the last edge before each of 15 resets)
+       whose lane stand-in places each event on the last edge before the reset, which the top-level bench, kept
+       outside the design, cannot; bench runs ``reset_lane`` and ``reset_fabric`` (all counters read around each reset)

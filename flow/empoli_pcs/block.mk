@@ -115,7 +115,8 @@ TOP_BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) LANE_VIEWS=$(CURDIR)/$(TOP_ROUTED_VIEWS)
 
 .PHONY: empoli_pcs-cts empoli_pcs-grt empoli_pcs-route empoli_pcs-final empoli_pcs-route-report \
-  empoli_pcs-signoff
+  empoli_pcs-eco empoli_pcs-signoff
+empoli_pcs-eco: $(TOP)/eco.done
 empoli_pcs-cts: $(TOP)/cts.done
 empoli_pcs-grt: $(TOP)/grt.done
 empoli_pcs-route: $(TOP)/route.done
@@ -139,8 +140,10 @@ $(TOP)/grt.done: $(TOP)/grt.sha
 $(TOP)/route.sha: $(TOP)/grt.done FORCE
 	@$(STAMP) $@ $(TOP)/grt.done
 
+# Detailed routing is most of the top's run time and the machine is otherwise idle then, so it
+# takes eight threads, pinned like every other stage's four.
 $(TOP)/route.done: $(TOP)/route.sha
-	$(STAGE) $@ $< $(TOP_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) $@ $< $(TOP_BACKEND_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist, parasitics and GDS with the lanes' layout merged in
 $(TOP)/final.sha: $(TOP)/route.done FORCE
@@ -162,7 +165,21 @@ $(TOP)/route_report.done: $(TOP)/route_report.sha
 	  sed -n "/Routing resources analysis/,/Total wirelength/p" $(TOP)/logs/asap7/empoli_pcs/base/5_1_grt.log \
 	    > runs/empoli_pcs_route_congestion.txt'
 
-empoli_pcs-signoff: $(TOP)/final.done
+# ECO
+# The last slew and hold misses are mended on the routed database in a variant of its own, which
+# then gets its own final report and GDS. Sign-off reads that variant.
+TOP_ECO_RESULTS := $(TOP)/results/asap7/empoli_pcs/eco
+
+$(TOP)/eco.sha: $(TOP)/final.done FORCE
+	@$(STAMP) $@ $(TOP)/final.done $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/route_layers.tcl
+
+$(TOP)/eco.done: $(TOP)/eco.sha
+	$(STAGE) $@ $< bash -c '\
+	  $(TOP_BACKEND_ORFS) FLOW_VARIANT=eco ECO_BASE=$(CURDIR)/$(TOP_RESULTS) run \
+	    RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
+	  $(TOP_BACKEND_ORFS) FLOW_VARIANT=eco do-6_report do-gds'
+
+empoli_pcs-signoff: $(TOP)/eco.done
 	signoff run signoff/empoli_pcs.toml -j 4 --out $(BUILD)/signoff/empoli_pcs
 
 # CHECKS

@@ -1,0 +1,64 @@
+Top power grid
+==============
+
+The first full sign-off run of the top (``top-signoff-1``, layout of ``top-route-1``) failed its drop check and its
+deck on the grid that ``pdn.tcl`` builds: M5 straps in the band, M8 straps 0.8 um wide (VDD and VSS in turn every
+5.4 um) and M9 straps 1.6 um wide under the bumps, 50 um apart.
+
+::
+
+    FAIL  ir           0 of 2 items passed, 1017 s
+            fail drop/VDD: 7.4826 % (at most 2.25), 52.4 mV at u_lane0 (37.836, 62.64)
+            fail drop/VSS: 6.2376 % (at most 2.25), 43.7 mV at u_lane1 (118.884, 62.64)
+    FAIL  drc          3 of 4 items passed, 2902 s
+            fail rule/M6.W.2: 330 of 'Max. vertical width of M6 : 640nm' at (141.90, 132.54) in empoli_pcs, ...
+
+Drop
+----
+
+Sign-off takes 0.401 ohm a square for M8 and M9 and 82.3 mW on VDD from the workload run, and it draws each lane's
+current at a node at the lane's centre (y 62.64 um). We reran its drop script on the same layout with one layer's
+resistance set near zero at a time, and then with wider straps drawn over the existing ones and with the sources
+spread over each bump's pad (a 16 um pad, fifteen points on the strap under it). These were trials on a copy of the
+database; none of them is in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial on the layout of ``top-route-1``
+     - worst VDD drop
+   * - as signed off
+     - 52.4 mV (7.5%)
+   * - M5 at no resistance
+     - 15.6 mV
+   * - M9 at no resistance
+     - 19.0 mV
+   * - M8 at no resistance
+     - 42.3 mV
+   * - V5 to V7 at no resistance
+     - 46.9 mV
+   * - sources over each bump's pad
+     - 30.2 mV
+   * - M8 1.6 um, M9 4.0 um, pad sources
+     - 20.4 mV
+   * - M8 3.0 um, M9 8.0 um, pad sources (15 points)
+     - 14.6 mV (2.1%); VSS 21.2 mV (3.0%), all of it at the lanes' nodes
+
+The top's own cells saw at most 9.4 mV on VSS in the last trial; the lanes' centre nodes, fed through the lanes' M5
+straps (0.12 um), take the rest. M8 and M9 may be at most 2.0 um wide (M8.W.5, M9.W.5), so wider straps must be
+drawn as several straps side by side, which the grid script has to do before routing.
+
+Deck
+----
+
+M6.W.2 limits the height of an M6 shape to 640 nm. Every stack from an M5 strap to an M8 strap leaves an M6 pad as
+tall as the M8 strap (0.8 um), 330 of them in the windows the deck ran on. The stacks need at most seven rows of
+cuts, or M8 straps no wider than 0.64 um where they meet M5.
+
+Next grid
+---------
+
+The grid script is to draw M8 as pairs of straps up to 2.0 um wide with the M5 stacks limited to seven rows, M9 as
+several 2.0 um straps under each bump, and more stacks onto the lanes' M5 straps near their centres. It changes the
+floorplan stage, so the top is to be placed and routed again; the band's M6 capacity, which the congestion fix of
+this round depends on, is to be checked again at global routing.

@@ -29,6 +29,16 @@ without taps and macros.
 | `top-place-2` | empoli_pcs | `0817732` | global placement | +170 | 0 | -134 before repair | | | 25,465 | 3,780 |
 | `top-cts-8` | empoli_pcs | `0817732` | clock tree, balance and repair | -546 (fabric paths, see note) | | -12.9 fast | | | 36,055 | |
 | `top-grt-1` | empoli_pcs | `0817732`, see note | global route: overflow, stage ends | | | | 674 | | | |
+| `lane-route-3` | pcs_lane | `fead710` (lane unchanged since `d7b27a5`), empty cache | detailed route, fill, GDS | +127 | 0 | +5.5 fast | 0 | 0 | 30,479 | 4,528 |
+| `lane-signoff-4` | pcs_lane | same | full `signoff run`: SIGNOFF PASS, same figures as `lane-signoff-3` | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
+| `top-synth-3` | empoli_pcs | `48056de` (counter drain) | synthesis | | | | | | 25,012 | 4,437 with macros |
+| `top-cts-9` | empoli_pcs | `5cc6e3c` and the work tree | clock tree; balance loop stopped (FLW-0945) | | | | | | | |
+| `top-cts-10` | empoli_pcs | same | clock tree, balance and repair | -504 (fabric paths, see note) | | -12.7 fast | | | | |
+| `top-grt-2` | empoli_pcs | same, new band grid, trial copy of `top-cts-10` | global route | | | | 4 | | | |
+| `top-cts-11` | empoli_pcs | `ec1cfcf` | clock tree, balance and repair | +69.3 | 0 | +5.7 fast | | | | |
+| `top-grt-3` | empoli_pcs | `ec1cfcf` | global route and repair (1,592 hold buffers more) | met with 10 ps margin | 0 | +10.0 fast | 0 | | | |
+| `top-route-1` | empoli_pcs | `ec1cfcf` | detailed route, fill, GDS (8 threads) | +25.9 (flow's extraction) | 0 | -2.3 fast | 0 | 0 | 35,689 | 4,814 |
+| `top-signoff-1` | empoli_pcs | layout of `top-route-1` | full `signoff run`: 23 pass; structure, crossings, ir, drc, slack, electrical, record fail | +25.9 | 0 | -2.3 fast | 0 | 0 router, 330 M6.W.2 | 35,689 | 4,814 |
 
 Note on the top's setup figures after the tree: the flow's copy of the constraints loses the endpoints of the
 configuration bus's exception once the scan swap replaces those flops, and the exception then bounds every path from
@@ -48,7 +58,9 @@ Records of runs that decided something:
 - [lane_route.rst](lane_route.rst): the lane from placement to GDS and its first full sign-off run.
 - [own_checks.rst](own_checks.rst): the project's own checks, each failing on a bad input.
 - [rtl_pairing.rst](rtl_pairing.rst): the lane's `rtl` check and the synthesis that keeps register names.
-- [top_clock_tree.rst](top_clock_tree.rst): the top's clock tree, balanced against the lanes' insertion delay.
+- [top_clock_tree.rst](top_clock_tree.rst): the top's clock tree, balanced against the lanes' insertion delay, and
+  the second round that shortened it and balanced it at both corners.
+- [top_power_grid.rst](top_power_grid.rst): the top's drop and M6 pad misses of the first full run, with trials.
 
 Pictures: [pcs_lane_place.png](pcs_lane_place.png) (`lane-place-2`), [pcs_lane_route.png](pcs_lane_route.png)
 (`lane-route-2`), [empoli_pcs_place.png](empoli_pcs_place.png) (`top-place-2`). Report excerpts of `lane-route-2`:
