@@ -19,6 +19,8 @@ SCAN_BUILD ?= $(BUILD)/scan_sim
 check-scan:
 	FLOW_HOME=$(FLOW_HOME) tests/scan/run_scan.sh $(SCAN_LANE_RESULTS) $(SCAN_TOP_RESULTS) $(SCAN_BUILD)
 
-# The same shift through the routed netlists of both levels
+# The same shift through the final netlists of both levels, the top's after its ECO
+SCAN_TOP_FINAL_RESULTS ?= $(BUILD)/empoli_pcs/results/asap7/empoli_pcs/eco
+
 check-scan-final:
-	FLOW_HOME=$(FLOW_HOME) tests/scan/run_scan.sh $(SCAN_LANE_RESULTS) $(SCAN_TOP_RESULTS) $(SCAN_BUILD)_final 6_final
+	FLOW_HOME=$(FLOW_HOME) tests/scan/run_scan.sh $(SCAN_LANE_RESULTS) $(SCAN_TOP_FINAL_RESULTS) $(SCAN_BUILD)_final 6_final

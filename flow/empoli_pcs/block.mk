@@ -175,7 +175,7 @@ $(TOP)/eco.sha: $(TOP)/final.done FORCE
 
 $(TOP)/eco.done: $(TOP)/eco.sha
 	$(STAGE) $@ $< bash -c '\
-	  $(TOP_BACKEND_ORFS) FLOW_VARIANT=eco ECO_BASE=$(CURDIR)/$(TOP_RESULTS) run \
+	  $(TOP_BACKEND_ORFS) NUM_CORES=8 FLOW_VARIANT=eco ECO_BASE=$(CURDIR)/$(TOP_RESULTS) run \
 	    RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
 	  $(TOP_BACKEND_ORFS) FLOW_VARIANT=eco do-6_report do-gds'
 
@@ -205,6 +205,7 @@ vt-census: $(LANE_NETLIST) $(TOP)/report.done
 vt-census-final:
 	scripts/vt_census.py $(LANE_RESULTS)/6_final.v
 	scripts/vt_census.py $(TOP_RESULTS)/6_final.v
+	scripts/vt_census.py $(TOP_ECO_RESULTS)/6_final.v
 
 ci-empoli_pcs: $(TOP)/report.done check-floorplan vt-census
 	for mode in func shift; do \

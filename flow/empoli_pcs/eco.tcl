@@ -104,14 +104,36 @@ foreach inst $locked {
 }
 
 # WIRES OF THE CHANGED NETS
-# Every net of a new, resized or moved cell loses its wire and is routed again.
-set changed_nets {}
+# Every net of a new, resized or moved cell loses its wire and is routed again, and so does every net
+# of a cell within 5 um of one: in the first try of this stage the router found no access point on a
+# neighbour's pin whose wire had stayed (DRT-1231).
+set tile [ord::microns_to_dbu 5.0]
+set changed_tiles {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
     continue
   }
+  lassign [$inst getLocation] x y
+  dict set changed_tiles [expr { $x / $tile }],[expr { $y / $tile }] 1
+}
+set changed_nets {}
+foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set column [expr { $x / $tile }]
+  set row [expr { $y / $tile }]
+  set near 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if { [dict exists $changed_tiles [expr { $column + $dx }],[expr { $row + $dy }]] } {
+        set near 1
+      }
+    }
+  }
+  if { !$near } {
     continue
   }
   foreach iterm [$inst getITerms] {
