@@ -381,12 +381,15 @@ about one partition insertion delay ahead of the top's registers. Flat timing ac
 both corners and times the buses between the levels for hold with the real register arrivals.
 
 Given the lanes' clock pins with their insertion delay, the tree builder spread the top's own registers over 380 ps,
-so the lane pins and the lane gates are held back while the top's tree is built. Once it is built, the lane gates
+so the lane pins and the lane gates are held back while the top's tree is built. The datapath gate stays on the
+port's net, and the ungated registers hang behind one root buffer beside it. Once the tree is built, the lane gates
 rejoin the clock port and the lane pins their gates, and every clock wire is cut to 60 um. The flow then groups the
-top's ``clk_lane`` registers by their nearest clock gate and measures at the slow corner each group's mean late
-arrival and, for each lane, the arrival at its clock pin plus the lane's mean register arrival, which the lane's
-views give. Buffers at the highest pin that serves a group alone bring every group and every lane within 8 ps of
-the latest one. The five gates are ICGx4 in LVT, since each drives a long wire along the band.
+top's ``clk_lane`` registers by their nearest clock gate and brings every group within 8 ps of the latest one at the
+slow corner, by buffers at the highest pin that serves a group alone. Each lane then gets the number of buffers that
+brings its registers (the arrival at its clock pin plus the lane's mean register arrival, which its views give for
+each corner) nearest to the top's register mean at both corners, since a lane's path is mostly wire up to its pin and
+mostly cells inside, and speeds up less at the fast corner than the top's tree. The five root gates are ICGx4 and the
+clock gates that synthesis inserts are ICGx2, all in LVT.
 
 SRAM clock pins are taken off the macro tree and hung on the register tree. The SRAMs have only a typical view and a
 50 ps hold time that also binds at the fast corner, so their inputs need hold buffers. ``clk_fabric`` has its own

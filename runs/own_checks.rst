@@ -108,3 +108,21 @@ With no routed top yet, both checks ran on the routed lane (``lane-signoff-3``) 
   Lanes against the top's mean: -6.6 to -28.3 ps at SS, -26.7 to -55.6 ps at FF (limit 30 ps).
 - dormant power: ``PASS dormant standard-cell power 1.0133 mW is 1.58% of full load 64.0662 mW (limit 12%)``, with
   the clock network at 0.79 mW of the dormant figure.
+
+On the first routed top
+-----------------------
+
+Every own check ran on the outputs of ``top-signoff-1`` (layout of ``top-route-1``, before its ECO) and
+``lane-signoff-4``:
+
+- flat timing: ``1 passed, 5 failed`` as first printed; the skew verdicts passed but were reported as failed,
+  because a session whose timing check failed also ended with a non-zero status, which the driver took for a break.
+  The session now ends on zero once its CHECK lines are out. Timing: setup -1.1 ps at SS on ``scan_out[18]`` in
+  mode ``func``, hold -10.3 ps at FF on 52 ``ll_tx_data`` inputs into ``u_tx_stripe.in_block*`` (both modes), setup
+  +524.6 ps and hold +5.8 ps at SS in ``shift``. Skew over 22,986 clock pins: 92.8 ps at SS and 87.9 ps at FF. Lanes
+  against the top's register mean: -11.4 to +3.3 ps at SS, -27.7 to -11.6 ps at FF, within 30 ps.
+- drop share: ``FAIL rail: drop 7.807% against 3.0%`` (lane 0.324%, top 7.483%).
+- dormant power: ``PASS dormant standard-cell power 0.8523 mW is 1.32% of full load 64.5519 mW (limit 12%)``.
+- scan shift on the final netlists: 24 passed, 0 failed (the lane's 4 chains and the top's 20).
+- Vt census of both final netlists: no SLVT among 157,597 cells, 23.6% LVT.
+- four-state start-up: 28 passed, 0 failed.

@@ -62,3 +62,11 @@ The grid script is to draw M8 as pairs of straps up to 2.0 um wide with the M5 s
 several 2.0 um straps under each bump, and more stacks onto the lanes' M5 straps near their centres. It changes the
 floorplan stage, so the top is to be placed and routed again; the band's M6 capacity, which the congestion fix of
 this round depends on, is to be checked again at global routing.
+
+After the ECO
+-------------
+
+On the layout of ``top-eco-2`` the sources were set as the plan has them, at the points on each M9 strap under its
+bump's pad: five points 3.2 um apart along the strap (a first try put points 2.4 um to either side of the strap's
+middle, which sign-off refused, since a 1.6 um strap does not reach them). ``top-ir-1`` then read 4.35% on VDD (30.5
+mV at ``u_lane0``'s centre node) and 4.17% on VSS (29.2 mV at ``u_lane1``'s), still above 2.25%.

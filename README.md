@@ -8,46 +8,52 @@ hands the blocks back. Four hardened `pcs_lane` partitions sit in a row along th
 `empoli_pcs`, which holds the striper, the deskew FIFOs, the destriper, the AHB-Lite registers and the clock and reset
 control.
 
-![placed top](runs/empoli_pcs_place.png)
+![routed top](runs/empoli_pcs_route.png)
 
-The picture is the placed top of run `top-place-2` (the partitions drawn as their abstracts). The routed lane is in
-[runs/pcs_lane_route.png](runs/pcs_lane_route.png).
+The picture is the routed top of run `top-route-1` (the partitions drawn as their abstracts, M6 in blue and M7 in
+pink). The routed lane is in [runs/pcs_lane_route.png](runs/pcs_lane_route.png).
 
 ## Status
 
-The design is **not signed off**. The lane partition is routed to GDS and signed off: its full run `lane-signoff-3`
-ends on SIGNOFF PASS (28 checks). The top is placed and has its clock tree, balanced against the routed lane's
-views, but global routing overflows at the centre of the band (674 over capacity), so the top has no detailed
-routing, GDS or full sign-off run yet, and the own checks that read the final top have not run on it.
+The design is **not signed off**. The lane partition is signed off: rebuilt from an empty cache this round, its full
+run `lane-signoff-4` ends on SIGNOFF PASS (28 checks) with the figures of `lane-signoff-3`. The top is routed to GDS
+with no global-routing overflow and no router DRC marker (`top-route-1`). Its first full sign-off run
+(`top-signoff-1`) missed the static drop (7.5% VDD, 6.2% VSS against 2.25%; 4.4% and 4.2% with the sources
+spread over each bump's pad, `top-ir-1`), the deck's M6.W.2 (330 markers at the
+grid's M5-to-M8 stacks), two slew limits and one hold check by 2.3 ps. The ECO stage mended the slew and hold misses
+on the routed database (`top-eco-2`), and the run of the layout checks on its result (`top-signoff-2`, without the
+deck and the function checks, which ran in `top-signoff-1`) passes every timing, slew and structure check. The drop
+and the deck need a new top grid ([runs/top_power_grid.rst](runs/top_power_grid.rst)); `signoff/pending` lists
+them with the own checks that still miss.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane clock | 805.66 MHz, setup uncertainty 35 ps | routed lane: setup +126 ps at SS, hold +5.5 ps at FF | `lane-signoff-3` |
-| | | placed top: setup WNS +170 ps over both clocks at SS with ideal clocks; after the tree (flow's estimate): hold -12.9 ps at FF, setup -546 ps only on AHB inputs that the flow's copy of the constraints bounds to one lane period | `top-place-2`, `top-cts-8` |
-| fabric clock | 400 MHz, asynchronous | met at the top's placement (within the +170 ps above) | `top-place-2` |
-| throughput | at least 63.9 blocks per 33 cycles each way | 64.000 at `ll_tx`, 64.000 at `ll_rx` | bench `workload`, `lane-signoff-3` |
-| cells | lane about 24,000, top logic about 12,000 | lane 27,271 synthesized, 30,479 routed; top 25,067 synthesized, 36,055 after the tree (9,125 hold buffers) | `lane-signoff-3`, `top-cts-8` |
-| Vt | RVT and LVT only | no SLVT cell: routed lane 75.7% RVT, 24.3% LVT; synthesized and placed top | `make vt-census`, `make vt-census-final` (lane) |
-| partition utilization | 53% at the start | 53% (outline 75.2 x 116.6 um), 61.3% routed | `lane-signoff-3` |
-| channels | at most 10 um | 6.05 um; die 318.8 x 159.8 um | `top-place-2` |
-| lane-domain skew | 100 ps across the hierarchy | 42.3 ps inside the lane; top after the tree: register groups and lanes within 687.6 to 706.4 ps of mean arrival; flat across both levels on the top's clock-tree database with placement parasitics: 128.6 ps at SS and 142.4 ps at FF over 22,959 clock pins, lanes 6.6 to 28.3 ps ahead of the top at SS and 26.7 to 55.6 ps at FF (estimate) | `lane-signoff-3`, `top-cts-8`, `make check-flat-timing` on `top-cts-8` |
-| static IR drop | 0.75% partition, 2.25% top, 3% together | lane 0.32%; top not measured | `lane-signoff-3` |
-| DRC, LVS | clean | lane: 0 router markers, deck and LVS pass | `lane-signoff-3` |
-| global routing | no overflow | lane 0; top 674 (M6 467, M4 162, M2 44, M5 1) | `lane-route-2`, `top-grt-1` |
-| idle power | at most 12% of full load | 1.58% (1.01 of 64.07 mW, typical corner) on the routed lane with the top's clock-tree database and placement parasitics (estimate) | `make check-dormant-power` on `top-cts-8` |
-| bench | every run passes | 12 of 12, RTL and lane netlists | `lane-signoff-3`, CI |
-| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 27/30 and 19/20 | CI (`signoff run --only mutants`) |
-| coverage | 90% lines and branches | lane 99.7% lines, 98.9% branches; top passes | CI (`signoff run --only coverage`) |
+| lane clock | 805.66 MHz, setup uncertainty 35 ps | lane: setup +126 ps at SS, hold +5.5 ps at FF; top with the lanes' views after the ECO: setup +14.1 ps at SS, hold +5.0 ps at FF (before it, hold -2.3 ps on one scan link); flat across both levels before the ECO: setup -1.1 ps (`scan_out[18]`, static in `func`), hold -10.3 ps at FF on 52 `ll_tx_data` inputs | `lane-signoff-4`, `top-signoff-2`, `top-signoff-1`, `make check-flat-timing` on `top-signoff-1` |
+| fabric clock | 400 MHz, asynchronous | met | `top-signoff-2` |
+| throughput | at least 63.9 blocks per 33 cycles each way | 64.000 at `ll_tx`, 64.000 at `ll_rx` | bench `workload`, `top-signoff-1` |
+| cells | lane about 24,000, top logic about 12,000 | lane 27,271 synthesized, 30,479 routed; top 25,012 synthesized, 35,983 after the ECO besides the lanes and FIFOs (about 9,800 of them hold buffers) | `lane-signoff-4`, `top-eco-2` |
+| Vt | RVT and LVT only | no SLVT cell in 157,597 cells of both final netlists (23.6% LVT) | `make vt-census-final` |
+| partition utilization | 53% at the start | 53% (outline 75.2 x 116.6 um), 61.3% routed | `lane-signoff-4` |
+| channels | at most 10 um | 6.05 um; die 318.8 x 159.8 um | `top-route-1` |
+| lane-domain skew | 100 ps across the hierarchy | flat over 22,986 clock pins: 92.8 ps at SS, 87.9 ps at FF; lanes' registers against the top's -11.4 to +3.3 ps at SS and -27.7 to -11.6 ps at FF (limit 30 ps) | `make check-flat-timing` on `top-signoff-1` |
+| static IR drop | 0.75% partition, 2.25% top, 3% together | lane 0.32%; top 4.35% VDD, 4.17% VSS with five source points under each bump's pad (7.48% and 6.24% with one point a bump); together 7.81% on the one-point run | `lane-signoff-4`, `top-ir-1`, `top-signoff-1`, `make check-ir-share` |
+| DRC, LVS | clean | lane clean; top: 0 router markers, LVS passes, deck: 330 M6.W.2 at the grid's stacks | `lane-signoff-4`, `top-signoff-1` |
+| global routing | no overflow | lane 0, top 0 | `lane-route-3`, `top-grt-3` |
+| idle power | at most 12% of full load | 1.32% (0.85 of 64.55 mW standard-cell power, typical corner) | `make check-dormant-power` on `top-signoff-1` |
+| bench | every run passes | 12 of 12 on RTL with the second review's cases; on both levels' netlists with the bench before those cases | CI on `4d06a13`, `top-signoff-1`, `lane-signoff-4` |
+| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 27/30 and 19/20 | `lane-signoff-4`, `top-signoff-1`, CI |
+| coverage | 90% lines and branches | lane 99.7% lines, 98.9% branches; top 99.8% lines, 98.8% branches | `lane-signoff-4`, `top-signoff-1`, CI |
 | four-state start-up | no control output unknown after reset | 28 passed, 0 failed | `make check-xprop`, CI |
-| scan shift | every chain shifts its length | 4 lane chains of 1,127 and 1,128 and 20 top chains on the placed netlists | `make check-scan`, CI |
+| scan shift | every chain shifts its length | the top's 20 chains (4 of its own, 16 through the lanes) and the lane's 4 chains of 1,127 and 1,128 flops, on both levels' final netlists | `make check-scan-final` |
 | floorplan and scan targets | utilization, channels, halos, pin sides, orientation, layers, chains | pass at both levels | `make check-floorplan`, CI |
+| unit benches | every bench passes | 6 of 6 (counter drain, deskew relock, top units, receive and transmit chains, RS decoder) | CI |
 
-Figures come from commit `0817732` and the runs named in [runs/README.md](runs/README.md). `signoff/pending` is
-empty: the lane's last full run passed, and the top has had no full run yet.
+Figures come from the runs named in [runs/README.md](runs/README.md), on commit `4d06a13` (the top's layout after its ECO) unless the run
+says otherwise; the own checks read `top-signoff-1`, before the ECO.
 
 ## RTL freeze
 
-The RTL is frozen at commit `d7b27a5`. Later RTL changes need a reason from a report, a review finding or a failing
+The RTL was frozen at commit `d7b27a5`. Later RTL changes need a reason from a report, a review finding or a failing
 test. The outline that the plan's utilization gives from that synthesis:
 
 | item | value |
@@ -58,31 +64,36 @@ test. The outline that the plan's utilization gives from that synthesis:
 
 The die is 1.995:1, since its width follows from the partitions on whole sites and its height from whole row pairs.
 
+Changes after the freeze:
+
+| commit | change | reason |
+|---|---|---|
+| `ad7e8e7` | counter toggles held until the fabric has counted them before a lane reset clears them (top only) | review finding R18; unit bench `counter_reset` failed with 212 lost counts |
+
 ## Open items
 
-- Top routing: global routing overflows by one track in about 570 routing cells at the centre of the band (x 120 to
-  140 um), on the horizontal layers, where FIFO 1's pin edge meets the striper and destriper and 9,125 hold buffers
-  went in after the tree (runs/empoli_pcs_grt_congestion.txt). The next run spreads the band's centre before
-  detailed routing.
-- The hold buffers come from the top's clock latency of about 700 ps at the slow corner: the lanes' and the top's
-  registers meet only at the clock port, so the 5% derates leave about 70 ps of hold pessimism on every path between
-  the levels and on the top's scan links. A shorter top tree is the fix (runs/top_clock_tree.rst).
-- The flow's constraints lose the endpoints of the configuration bus's exception when the scan swap replaces those
-  flops after the floorplan, so the flow times every `clk_fabric` path to one lane period (setup -546 ps in
-  `top-cts-8`). Sign-off reads the constraints afresh and is not affected; the flow should read them again after the
-  swap.
-- Flat timing on the top's clock-tree database (placement parasitics, before any repair after routing) misses hold
-  by 24 ps at SS and 63 ps at FF (997 endpoints, the worst of them lane outputs into the deskew's input registers,
-  and AHB address inputs by 13 ps), and
-  setup by 155 ps on three lane scan outputs in functional mode. The balance is made at the slow corner only, and at
-  the fast corner the lanes come out 27 to 56 ps ahead of the top's registers; the next balance must hold both
-  corners.
-- Full `signoff run` of the top, flat timing and skew across the hierarchy on the final netlists, the rail's drop,
-  the dormant ratio on the final top and the scan shift through the final netlists (`make own-checks`) wait for the
-  routed top. Figures from the top's clock-tree database with estimated parasitics stand in above and are marked.
+- Top power grid: the top misses the drop limit (4.4% VDD, 4.2% VSS against 2.25%, `top-ir-1`) and the
+  deck's M6.W.2 (330 stack pads taller than 640 nm). Trials on that layout with wider M8 and M9 straps reached 2.1%
+  on VDD and 3.0% on VSS, but M8 and M9 may be at most 2 um wide, so the grid script must draw several straps side by
+  side and limit the stacks to seven rows; that means placing and routing the top again
+  ([runs/top_power_grid.rst](runs/top_power_grid.rst)).
+- Top ECO: the ECO stage (`make empoli_pcs-eco`) sizes up the two slew drivers and repairs hold on the routed
+  database. Its first try stopped in detailed routing on DRT-1231 at an untouched neighbour's pin; the stage now
+  routes again every net within 5 um of a changed cell.
+  Its second try (`top-eco-2`) sized the two drivers, added 302 hold buffers and routed 33,666 nets again, and
+  `top-signoff-2` finds no slew or hold miss on it. The deck and the function checks have not run on that layout.
+- Flat timing across both levels misses hold by 10.3 ps at FF on 52 `ll_tx_data` inputs into the striper, and setup
+  by 1.1 ps on `scan_out[18]` in mode `func`, where the output is static. Sign-off of the top alone, with the lanes'
+  views, sees neither.
+- The top still takes about 9,800 hold buffers (7,889 after the tree, 1,592 after global routing, 302 in the ECO),
+  although the tree is now about 550 ps at SS (was 700 ps) and balanced at both corners
+  ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)); where they sit has not been broken down yet.
 - The top logic is about twice the plan's estimate: the striper's eight-row buffer and the deskew's header and flag
   store, which the specification sets.
-- Mutant survivors without a test are listed in [runs/mutants.rst](runs/mutants.rst).
+- Mutant survivors without a test are listed in [runs/mutants.rst](runs/mutants.rst). The bench does not check that
+  the four blocks after an uncorrectable codeword stay out of block lock's count. In the receive-chain unit bench the
+  BIP clear on a loss of codeword lock cannot be observed, since every relock starts at a marker, which clears it too,
+  and the decoder stand-in drives its outputs in the edge it samples on.
 - The locked cell limits (48,000 lane, 24,000 top) look doubled against the requirements' 24,000 and 12,000; the size
   check passes either way.
 
@@ -99,7 +110,7 @@ kit of that installation.
 | `make platform` | the run-time copy of the kit without SLVT under `build/` |
 | `make pcs_lane-place`, `make empoli_pcs-place` | each level through global placement |
 | `make pcs_lane-final`, `make pcs_lane-views`, `make pcs_lane-signoff` | the lane to GDS, its hand-off views, its full sign-off run |
-| `make empoli_pcs-final`, `make empoli_pcs-signoff` | the top to GDS on the lane's views, its full sign-off run |
+| `make empoli_pcs-final`, `make empoli_pcs-eco`, `make empoli_pcs-signoff` | the top to GDS on the lane's views, the ECO on its routed database with its own GDS, and the full sign-off run of that |
 | `make check-flat-timing`, `make check-ir-share`, `make check-dormant-power` | timing and `clk_lane` skew flat across both levels, the drop of both levels on one rail, the dormant power ratio |
 | `make check-xprop`, `make check-scan`, `make check-scan-final`, `make check-floorplan`, `make vt-census`, `make vt-census-final` | the other own checks |
 | `make -f tb/bench.mk bench` | every bench run, without the sign-off command |

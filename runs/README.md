@@ -37,8 +37,12 @@ without taps and macros.
 | `top-grt-2` | empoli_pcs | same, new band grid, trial copy of `top-cts-10` | global route | | | | 4 | | | |
 | `top-cts-11` | empoli_pcs | `ec1cfcf` | clock tree, balance and repair | +69.3 | 0 | +5.7 fast | | | | |
 | `top-grt-3` | empoli_pcs | `ec1cfcf` | global route and repair (1,592 hold buffers more) | met with 10 ps margin | 0 | +10.0 fast | 0 | | | |
-| `top-route-1` | empoli_pcs | `ec1cfcf` | detailed route, fill, GDS (8 threads) | +25.9 (flow's extraction) | 0 | -2.3 fast | 0 | 0 | 35,689 | 4,814 |
-| `top-signoff-1` | empoli_pcs | layout of `top-route-1` | full `signoff run`: 23 pass; structure, crossings, ir, drc, slack, electrical, record fail | +25.9 | 0 | -2.3 fast | 0 | 0 router, 330 M6.W.2 | 35,689 | 4,814 |
+| `top-route-1` | empoli_pcs | `ec1cfcf` | detailed route, fill, GDS (8 threads) | +25.9 (flow's extraction) | 0 | -2.3 fast | 0 | 0 | 35,681 | 4,814 |
+| `top-signoff-1` | empoli_pcs | layout of `top-route-1` | full `signoff run`: 23 pass; structure, crossings, ir, drc, slack, electrical, record fail | +25.9 | 0 | -2.3 fast | 0 | 0 router, 330 M6.W.2 | 35,681 | 4,814 |
+| `top-eco-1` | empoli_pcs | `834dab2` | ECO on the routed top: stopped in detailed routing (DRT-1231 at an untouched neighbour) | | | | | | | |
+| `top-eco-2` | empoli_pcs | `4d06a13` | ECO: 2 drivers sized up, 302 hold buffers, 33,666 nets routed again, fill, GDS | +14.1 (flow's extraction) | 0 | +4.5 fast | 0 | 0 | 35,983 | |
+| `top-signoff-2` | empoli_pcs | layout of `top-eco-2` | `signoff run` of the layout checks (no deck, no function checks): 19 pass; drop fails on source points off the 1.6 um M9 straps | +14.1 | 0 | +5.0 fast | 0 | | 35,983 | 4,836 |
+| `top-ir-1` | empoli_pcs | same, `signoff run --only power,ir` | five source points along the M9 strap under each bump's pad: drop 4.35% VDD, 4.17% VSS | | | | | | | |
 
 Note on the top's setup figures after the tree: the flow's copy of the constraints loses the endpoints of the
 configuration bus's exception once the scan swap replaces those flops, and the exception then bounds every path from
@@ -63,7 +67,9 @@ Records of runs that decided something:
 - [top_power_grid.rst](top_power_grid.rst): the top's drop and M6 pad misses of the first full run, with trials.
 
 Pictures: [pcs_lane_place.png](pcs_lane_place.png) (`lane-place-2`), [pcs_lane_route.png](pcs_lane_route.png)
-(`lane-route-2`), [empoli_pcs_place.png](empoli_pcs_place.png) (`top-place-2`). Report excerpts of `lane-route-2`:
+(`lane-route-2`), [empoli_pcs_place.png](empoli_pcs_place.png) (`top-place-2`),
+[empoli_pcs_route.png](empoli_pcs_route.png) (`top-route-1`). Report excerpts of `lane-route-2`:
 [pcs_lane_route_paths.txt](pcs_lane_route_paths.txt), [pcs_lane_route_congestion.txt](pcs_lane_route_congestion.txt);
-of `top-grt-1`: [empoli_pcs_grt_congestion.txt](empoli_pcs_grt_congestion.txt). Sign-off record of the lane:
+of `top-grt-1`: [empoli_pcs_grt_congestion.txt](empoli_pcs_grt_congestion.txt); of `top-grt-3`:
+[empoli_pcs_route_congestion.txt](empoli_pcs_route_congestion.txt). Sign-off record of the lane:
 [signoff.csv](signoff.csv).
