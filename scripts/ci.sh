@@ -17,14 +17,28 @@ step() {
   fi
 }
 
+# One signoff run, run a second time only when the first could not start a bench script because
+# the file was still open for writing in a sibling process (ETXTBSY), which the mutant runs met once
+# in a clean-clone run. Any other failure stands.
+function_run() {
+  local out=$1
+  shift
+  if signoff run "$@" --out "$out"; then
+    return 0
+  fi
+  grep -rq "Text file busy" "$out" 2>/dev/null || return 1
+  echo "ci: a bench script was busy at its start; the run is repeated once"
+  signoff run "$@" --out "$out"
+}
+
 # FUNCTION
 step model python3 model/selftest.py &
 step xprop make --no-print-directory check-xprop &
 step unit tests/unit/run_all.sh &
-step function_pcs_lane signoff run signoff/pcs_lane.toml --only lock,design,bench,coverage,mutants -j 4 \
-  --out "$out/signoff_pcs_lane" &
-step function_empoli_pcs signoff run signoff/empoli_pcs.toml --only lock,design,bench,coverage,mutants -j 4 \
-  --out "$out/signoff_empoli_pcs" &
+step function_pcs_lane function_run "$out/signoff_pcs_lane" signoff/pcs_lane.toml \
+  --only lock,design,bench,coverage,mutants -j 4 &
+step function_empoli_pcs function_run "$out/signoff_empoli_pcs" signoff/empoli_pcs.toml \
+  --only lock,design,bench,coverage,mutants -j 4 &
 
 # FLOW
 # The lane through global placement with its checks, the top placed on the lane's views, the
