@@ -155,3 +155,50 @@ each now has a rule in the specification and a test or check.
      - unit bench ``counter_reset`` (112 scenarios at eight fabric phases; 212 misses before the fix, none after),
        whose lane stand-in places each event on the last edge before the reset, which the top-level bench, kept
        outside the design, cannot; bench runs ``reset_lane`` and ``reset_fabric`` (all counters read around each reset)
+
+Review of the top power grid
+----------------------------
+
+The top's first grid missed the drop and the M6 pad rule, so the new grid in the specification's power grid section
+was reviewed before its run, by reading the requirements and that section alone and recomputing its budget with a
+resistive model of the straps. The figures found right are the currents (22.9 mA a lane, 26.1 mA for the band),
+the strap widths and spacings against the deck's limits, the nine M9 periods in 50 um with each bump's pad over
+three straps of its net, the 4.0 ohm stack of seven cuts and the 3.9 ohm of 1 um of lane M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R19
+     - The bump columns' x positions were not in the section. With VDD columns at 25 um plus multiples of 50 um, a
+       lane strap 46.5 um from the nearest column of its net drops 15.2 to 16.7 mV, over the top's 15.75 mV, if
+       each strap draws its own share of the lane's current.
+     - high
+     - The columns are stated (VDD at 37.8 um plus multiples of 50, VSS 25 um to the west), so no lane strap is more
+       than 37.3 um from a column of its net. Sign-off joins the middles of all of a lane's straps to one node, so
+       the straps share the current by their feed; the per-strap case is the lane's own analysis, fed over all its
+       pins.
+     - drop check of the top's full run, read per lane and per net
+   * - R20
+     - The parallel stacks along a lane strap were counted as 3.3 ohm without the M5 between them; as a ladder the
+       strap's input resistance is 4.8 ohm, 6.9 mV at 1.4 mA rather than 4.7 mV.
+     - medium
+     - Figure corrected to 4.8 ohm and 6.9 mV, and the section says that this drop belongs to the top's figure.
+     - drop check of the top's full run
+   * - R21
+     - V8 was not in the budget; each M8 and M9 crossing near the lanes' middle carries about 0.9 mA.
+     - low
+     - The 9 x 16 cut array at each crossing (0.04 ohm) is stated and counted.
+     - drop check of the top's full run
+   * - R22
+     - The M6 cost of the stacks over the lanes was not stated: a row of 0.6 um pads every 2 um closes about 30%
+       of the M6 tracks over a lane to runs longer than about 2.5 um.
+     - low
+     - Stated in the section; the top routes across the lanes mostly on M7, and global routing checks both the
+       lanes and the band.
+     - global routing of the top's new pass (overflow)

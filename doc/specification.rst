@@ -366,6 +366,75 @@ from the lane's synthesized area, and the floorplan scripts compute it from each
 - Partitions route on M1 to M5 and bring their supplies out on M5 straps. The top routes to M7, and M8 and M9 carry
   only power.
 
+Power grid
+----------
+
+The chip feeds each supply from a bump array at 50 um pitch, with rows at 25, 75 and 125 um, VDD columns at
+x = 37.8 um plus multiples of 50 um and VSS columns 25 um to the west of them; each bump's pad is about 16 um
+across. M8 and M9 carry only power, so both are meshes over the whole
+die. Sign-off takes 0.463 ohm a square for M5, 0.401 for M8 and M9, and 11.8, 8.2, 8.2 and 6.3 ohm a cut for V5 to
+V8, and it judges the drop at 0.7 V. The drop budget is 0.75% in a partition and 2.25% (15.8 mV) at the top.
+
+Currents at the workload's power (82.3 mW on VDD in run ``top-signoff-1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current at 0.7 V
+   * - each lane (its own run's power, buffer macros included)
+     - 16.0 mW
+     - 22.9 mA
+   * - band, channels and strip (deskew macros at 1.5 mW each)
+     - 18.3 mW
+     - 26.1 mA
+   * - whole die
+     - 82.3 mW
+     - 117.6 mA
+
+Grid:
+
+- M9: straps 1.76 um wide and 5.556 um apart, VDD and VSS in turn, so that 50 um is nine periods and each bump's
+  pad covers three straps of its net, the middle one centred under it. That is 32% of M9 for each net (1.27 ohm a
+  square across the straps).
+- M8: straps 1.0 um wide and 2.0 um apart, VDD and VSS in turn, 25% of M8 for each net (1.6 ohm a square). Both
+  layers keep 1 um between straps (M8.S.8, M9.S.8) and no strap is wider than 2 um (M8.W.5, M9.W.5).
+- V8: a 9 x 16 array of cuts at each crossing of an M8 and an M9 strap of one net (0.04 ohm).
+- Stacks from M8 to every M5 strap of its net that it crosses: seven rows of single cuts on each lane's straps, three
+  on the band's, so that no M6 pad is taller than 640 nm (M6.W.2). The band's stacks are shorter because M6 is its
+  only horizontal signal layer over the deskew macros, and its cells draw about a fifth of the current.
+
+Sign-off draws a lane's current at the middle of each of the lane's M5 pin straps, all at y = 62.64 um. Each lane
+has 16 straps of each net, so each carries about 1.4 mA. The M8 straps are placed so that a VDD strap lies 1.0 um
+below that line and a VSS strap 1.0 um above it. From the middle of a lane strap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - resistance
+   * - 1.0 um of 0.12 um M5 to the nearest stack
+     - 3.9 ohm
+   * - one stack of seven cuts on V5, V6 and V7
+     - 4.0 ohm
+   * - the strap as a ladder of stacks 4 um apart (M5 between them 15.4 ohm), M8 taken as ideal
+     - 4.8 ohm
+
+At 1.4 mA that is 6.9 mV (1.0%), and the nearest stack takes about half of it. This drop lies on the lane's pin
+straps but is part of the top's figure, because sign-off draws the lane's current there in the top's analysis; the
+lane's own 0.75% covers its cells from its pins inward. Sign-off joins every strap's middle to one node of the
+lane, so the straps share the current by their feed, and a strap far from a bump column of its net carries less
+than 1.4 mA. The mesh adds the spread from the bumps to the lane: about 22.9 mA a lane from the three nearest bumps through
+M9 and M8 at 1.3 to 1.6 ohm a square, about 4 mV. The expected top drop is therefore about 11 mV (1.6%) against
+2.25%, and with the lane's own 0.32% (run ``lane-signoff-4``) about 1.9% against the 3% of both levels.
+
+The stacks cost routing. Over a lane, every 2 um in y a row of M6 pads about 0.6 um tall stands on each M5 strap,
+one every 2.7 um along the row, so about 30% of the M6 tracks over a lane take no horizontal run longer than about
+2.5 um. The top routes across the lanes mostly north to south on M7 and uses M6 over them only for short jogs; in the
+band, where M6 carries the horizontal traffic, the three-row stacks close about 14% of its tracks at each M5 strap.
+Global routing of the top checks both.
+
 Clock tree
 ----------
 
