@@ -65,6 +65,7 @@ Records of runs that decided something:
 - [top_clock_tree.rst](top_clock_tree.rst): the top's clock tree, balanced against the lanes' insertion delay, and
   the second round that shortened it and balanced it at both corners.
 - [top_power_grid.rst](top_power_grid.rst): the top's drop and M6 pad misses of the first full run, with trials.
+- [top_m7_bundle.rst](top_m7_bundle.rst): the M7 detour over `u_lane1` around FIFO 1, with global-route trials.
 
 Pictures: [pcs_lane_place.png](pcs_lane_place.png) (`lane-place-2`), [pcs_lane_route.png](pcs_lane_route.png)
 (`lane-route-2`), [empoli_pcs_place.png](empoli_pcs_place.png) (`top-place-2`),
