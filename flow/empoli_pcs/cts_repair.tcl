@@ -345,6 +345,36 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# FIFO CLOCK ADVANCE
+# A FIFO's inputs come straight from registers beside it and need its 50 ps of hold. Hung on the
+# register tree's leaves, the FIFOs were clocked about 110 ps after those registers at the fast
+# corner, and their inputs took about 2,000 hold buffers (top-cts-11). A FIFO clocked 60 ps ahead
+# of the top's registers needs few, and its read data, 218 ps after its clock, gains that time for
+# setup. Each FIFO's buffer moves up the tree one buffer at a time until its clock pins are that
+# far ahead, and never above the datapath gate, which must still stop them.
+set fifo_target [expr { [lindex [measure_groups $groups] 3] - 60.0 }]
+dict for {name pins} $fifos {
+  set buffer [$block findInst ${name}_clkbuf]
+  set levels 0
+  while { 1 } {
+    set arrival [get_property [get_pins $name/[lindex $pins 0]] arrival_min_rise]
+    if { $arrival <= $fifo_target } {
+      break
+    }
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    incr levels
+    estimate_parasitics -placement
+  }
+  utl::info FLW 952 [format "Clock tree: %s clocked at %.1f ps at the fast corner (target %.1f), %d levels up." \
+    $name $arrival $fifo_target $levels]
+}
+
 report_clock_latency
 report_clock_skew -setup
 report_clock_skew -hold

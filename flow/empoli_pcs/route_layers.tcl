@@ -9,6 +9,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # 0.15, which leaves M2 to M4, where the pins crowd, as they were.
 set_global_routing_layer_adjustment M5-M7 0.15
 
+# About 80 nets that cross deskew FIFO 1's column did not fit its M6 with the reserve, and global
+# routing sent them down over u_lane1 on M7 and back (top-route-1). With no reserve on M6 all but
+# four stayed in the band in a trial, without overflow.
+set_global_routing_layer_adjustment M6 0.0
+
 # CLOCK RULES
 # The tree's nets carry a rule of double spacing. In the band's centre the router's congestion
 # loop then dropped the rule one net a round, ten iterations each, and did not end, so the top's

@@ -55,30 +55,63 @@ proc remove_idle_buffers {net} {
   odb::dbNet_destroy $net
 }
 
-# Chains first_chain onward through the flops by location: the flops are cut into as many
-# vertical stripes of equal count as there are chains, and each chain runs down the west half of
-# its stripe and back up the east half.
+# The clock gate, port or other driver of a register's clock net before the tree is built
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Chains first_chain onward through the flops, one clock-gate group after the other. A link
+# between two flops behind different gates crosses two branches of the tree, whose arrivals part
+# by up to 45 ps at the fast corner, and in top-cts-11 nearly every such link took hold buffers.
+# The groups are taken west to east by their centre, and each group in columns 4 um wide, down
+# one column and up the next. The sequence is then cut into chains of equal length.
 proc stitch_domain {flops first_chain chains} {
   set block [ord::get_db_block]
-  set placed {}
+  set members {}
   foreach flop $flops {
     lassign [$flop getLocation] x y
-    lappend placed [list $flop $x $y]
+    dict lappend members [clock_group $flop] [list $flop $x $y]
   }
-  set placed [lsort -integer -index 1 $placed]
-  set count [llength $placed]
 
-  for {set stripe 0} {$stripe < $chains} {incr stripe} {
-    set chain [expr { $first_chain + $stripe }]
-    set members [lrange $placed [expr { $stripe * $count / $chains }] \
-      [expr { ($stripe + 1) * $count / $chains - 1 }]]
-    set half [expr { [llength $members] / 2 }]
-    set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr { $half - 1 }]]]
-    set up [lsort -integer -increasing -index 2 [lrange $members $half end]]
+  set centres {}
+  dict for {group entries} $members {
+    set sum 0.0
+    foreach entry $entries {
+      set sum [expr { $sum + [lindex $entry 1] }]
+    }
+    lappend centres [list $group [expr { $sum / [llength $entries] }]]
+  }
+  set column [ord::microns_to_dbu 4.0]
+  set ordered {}
+  foreach centre [lsort -real -index 1 $centres] {
+    set keyed {}
+    foreach entry [dict get $members [lindex $centre 0]] {
+      lassign $entry flop x y
+      set index [expr { $x / $column }]
+      lappend keyed [list $flop [expr { $index * 1000000000 + ($index % 2 == 0 ? $y : 500000000 - $y) }]]
+    }
+    foreach entry [lsort -integer -index 1 $keyed] {
+      lappend ordered [lindex $entry 0]
+    }
+  }
+  set count [llength $ordered]
+
+  for {set part 0} {$part < $chains} {incr part} {
+    set chain [expr { $first_chain + $part }]
+    set chain_flops [lrange $ordered [expr { $part * $count / $chains }] \
+      [expr { ($part + 1) * $count / $chains - 1 }]]
 
     set previous [scan_port_net "scan_in\[$chain\]"]
-    foreach entry [concat $down $up] {
-      set flop [lindex $entry 0]
+    foreach flop $chain_flops {
       set scan_input [$flop findITerm SI]
       $scan_input disconnect
       $scan_input connect $previous
@@ -93,7 +126,7 @@ proc stitch_domain {flops first_chain chains} {
     $output disconnect
     $output connect $previous
     remove_idle_buffers $tied
-    utl::info FLW 940 "Scan: chain $chain has [llength $members] flops."
+    utl::info FLW 940 "Scan: chain $chain has [llength $chain_flops] flops in [dict size $members] clock groups."
   }
 }
 
