@@ -44,3 +44,23 @@ write_timing_model -library_name pcs_lane_$corner $views/pcs_lane_$corner.lib
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/pcs_lane.lef
 }
+
+# REGISTER CLOCK ARRIVAL AGAINST PIN SLEW
+# The top drives each lane's clock pin with about 60 ps of slew at the slow corner and 30 ps at
+# the fast one, which adds up to 15 ps inside the lane, and flat timing takes every register midway
+# between its early and late arrival. The top's balance therefore looks its lanes up in this
+# table: the mean midpoint arrival with the top's derates, for a range of pin slews.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set table_file [open $views/pcs_lane_$corner.latency_slew w]
+foreach slew {0 10 20 30 40 50 60 70 80 100} {
+  set_input_transition $slew [get_ports clk]
+  set total 0.0
+  foreach pin [all_registers -clock_pins] {
+    if { ![string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      set total [expr { $total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0 }]
+    }
+  }
+  puts $table_file [format "%d %.1f" $slew [expr { $total / $count }]]
+}
+close $table_file
