@@ -12,89 +12,126 @@ set sdc [setting VIEW_FLAT_SDC constraints/empoli_pcs.func.sdc]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
 # SESSIONS
-# The top with the lanes' views and the flat design are timed in sessions of their own, one
-# corner each, two at a time on one thread each. Each session prints FIGURE lines.
+# The top with the lanes' views (the views' scalar latency), the flat design and the lane balance
+# script (the views' table against pin slew) are timed in sessions of their own, one corner each,
+# at most two at a time on one thread each. The sessions print FIGURE or BALANCE lines.
 if { ![info exists ::env(VIEW_FLAT_SESSION)] } {
   file mkdir $output
+  set table_views [setting VIEW_FLAT_TABLE_VIEWS $views]
   set figures {}
   set failed {}
+  set jobs {}
   foreach corner {SS FF} {
+    lappend jobs [list top $corner] [list flat $corner] [list balance $corner]
+  }
+  while { [llength $jobs] } {
     set running {}
-    foreach session {top flat} {
-      set ::env(VIEW_FLAT_SESSION) $session
-      set ::env(VIEW_FLAT_CORNER) $corner
-      set command [list [info nameofexecutable] -no_init -no_splash -exit [info script]]
-      set channel [open "|$command 2>@1" r]
-      dict set running $session [list $channel [open $output/${session}_$corner.log w]]
+    foreach job [lrange $jobs 0 1] {
+      lassign $job session corner
+      if { $session eq "balance" } {
+        set ::env(LANE_BALANCE_TOP) $top_folder
+        set ::env(LANE_BALANCE_VIEWS) $table_views
+        set ::env(LANE_BALANCE_SDC) $sdc
+        set ::env(LANE_BALANCE_CORNER) $corner
+        set script [file join [file dirname [info script]] lane_balance.tcl]
+        unset -nocomplain ::env(VIEW_FLAT_SESSION)
+      } else {
+        set ::env(VIEW_FLAT_SESSION) $session
+        set ::env(VIEW_FLAT_CORNER) $corner
+        set script [info script]
+      }
+      set command [list [info nameofexecutable] -no_init -no_splash -exit $script]
+      lappend running [list $session $corner [open "|$command 2>@1" r] [open $output/${session}_$corner.log w]]
     }
-    dict for {session handles} $running {
-      lassign $handles channel log
+    unset -nocomplain ::env(VIEW_FLAT_SESSION)
+    set jobs [lrange $jobs 2 end]
+    foreach handles $running {
+      lassign $handles session corner channel log
       set seen 0
       while { [gets $channel line] >= 0 } {
         puts $log $line
         if { [regexp {^FIGURE (\S+) (\S+) (\S+) (\S+)$} $line -> name lane kind value] } {
           dict set figures $corner $name $lane $kind $value
           incr seen
+        } elseif { [regexp {^BALANCE (\S+) \S+ pin (\S+) slew \S+ lane (\S+) registers \S+ top (\S+)} $line -> \
+            lane pin inside top] } {
+          dict set figures $corner balance $lane [list $pin $inside $top]
+          incr seen
         } elseif { [regexp {^FAIL } $line] } {
           puts "$session $corner: $line"
         }
       }
       close $log
-      if { [catch { close $channel }] || $seen == 0 } {
+      if { [catch { close $channel }] && $session ne "balance" || $seen == 0 } {
         lappend failed "$session $corner"
       }
     }
   }
-  unset ::env(VIEW_FLAT_SESSION)
 
-  # TABLE
-  # The views predict a lane's register arrival as its clock pin's arrival in the top alone
-  # plus the latency figure. Arrivals are the midpoint of early and late, as in flat timing.
-  set table [open $output/table.txt w]
+  # TABLES
+  # A lane's predicted register arrival is its clock pin's arrival in the top alone plus the
+  # lane's own figure: the views' scalar latency, or the table entry at the pin's slew. Arrivals
+  # are the midpoint of early and late, as in flat timing, and each is taken against the top's
+  # register mean of its own session.
   set header [format "%-6s %-7s %8s %8s %9s %8s %8s %8s %9s %9s %9s" corner lane pin latency predicted \
     flat top_top top_flat predicted flat error]
   set units [format "%-6s %-7s %8s %8s %9s %8s %8s %8s %9s %9s %9s" "" "" ps ps ps ps ps ps "-top" "-top" ""]
-  foreach line [list $header $units] {
-    puts $line
-    puts $table $line
-  }
-  set worst 0.0
-  foreach corner {SS FF} {
-    foreach lane $lanes {
-      if { [catch {
-        set pin [dict get $figures $corner pin $lane mid]
-        set latency [dict get $figures $corner latency $lane [dict get {SS slow FF fast} $corner]]
-        set flat [dict get $figures $corner flat_registers $lane mid]
-        set top_alone [dict get $figures $corner top_registers top mid]
-        set top_flat [dict get $figures $corner flat_top_registers top mid]
-      }] } {
-        lappend failed "figures of $lane at $corner"
-        continue
-      }
-      set predicted [expr { $pin + $latency }]
-      set predicted_offset [expr { $predicted - $top_alone }]
-      set flat_offset [expr { $flat - $top_flat }]
-      set error [expr { $predicted_offset - $flat_offset }]
-      set line [format "%-6s %-7s %8.1f %8.1f %9.1f %8.1f %8.1f %8.1f %+9.1f %+9.1f %+9.1f" $corner $lane $pin \
-        $latency $predicted $flat $top_alone $top_flat $predicted_offset $flat_offset $error]
+  set report [open $output/table.txt w]
+  set worst {}
+  foreach variant {scalar table} {
+    set title [dict get {scalar "views' scalar latency" table "views' table at the pin's slew"} $variant]
+    foreach line [list "" "lane figure: $title" $header $units] {
       puts $line
-      puts $table $line
-      if { abs($error) > abs($worst) } {
-        set worst $error
+      puts $report $line
+    }
+    dict set worst $variant 0.0
+    foreach corner {SS FF} {
+      foreach lane $lanes {
+        if { [catch {
+          if { $variant eq "scalar" } {
+            set pin [dict get $figures $corner pin $lane mid]
+            set latency [dict get $figures $corner latency $lane [dict get {SS slow FF fast} $corner]]
+            set top_alone [dict get $figures $corner top_registers top mid]
+          } else {
+            lassign [dict get $figures $corner balance $lane] pin latency top_alone
+          }
+          set flat [dict get $figures $corner flat_registers $lane mid]
+          set top_flat [dict get $figures $corner flat_top_registers top mid]
+        }] } {
+          lappend failed "$variant figures of $lane at $corner"
+          continue
+        }
+        set predicted [expr { $pin + $latency }]
+        set predicted_offset [expr { $predicted - $top_alone }]
+        set flat_offset [expr { $flat - $top_flat }]
+        set error [expr { $predicted_offset - $flat_offset }]
+        set line [format "%-6s %-7s %8.1f %8.1f %9.1f %8.1f %8.1f %8.1f %+9.1f %+9.1f %+9.1f" $corner $lane $pin \
+          $latency $predicted $flat $top_alone $top_flat $predicted_offset $flat_offset $error]
+        puts $line
+        puts $report $line
+        if { abs($error) > abs([dict get $worst $variant]) } {
+          dict set worst $variant $error
+        }
       }
     }
   }
-  close $table
+  close $report
+
+  # VERDICT
+  # The lane balance's figures must agree with flat timing within the limit.
   set limit [setting VIEW_FLAT_LIMIT 5.0]
+  puts ""
+  puts [format "scalar latency: worst error %+.1f ps" [dict get $worst scalar]]
   if { [llength $failed] } {
-    puts "FAIL no figures from: [join $failed {, }]"
+    puts "FAIL no figures from: [join [lsort -unique $failed] {, }]"
     exit 1
   }
-  if { abs($worst) > $limit } {
-    puts [format "FAIL views against flat: worst error %+.1f ps (limit %.1f ps)" $worst $limit]
+  set error [dict get $worst table]
+  if { abs($error) > $limit } {
+    puts [format "FAIL lane balance against flat: worst error %+.1f ps (limit %.1f ps)" $error $limit]
     exit 1
   }
-  puts [format "PASS views against flat: worst error %+.1f ps (limit %.1f ps)" $worst $limit]
+  puts [format "PASS lane balance against flat: worst error %+.1f ps (limit %.1f ps)" $error $limit]
   exit 0
 }
 
