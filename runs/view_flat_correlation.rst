@@ -337,6 +337,9 @@ from the top, on a slew outside the table and on any missing or unreadable input
    LANE_BALANCE_CORNER=SS LANE_BALANCE_TOP=build/signoff/empoli_pcs LANE_BALANCE_VIEWS=build/pcs_lane/views \
      sta -no_init -no_splash -exit scripts/lane_balance.tcl
 
+``make check-lane-balance`` runs it at both corners on the sign-off folder. The lane's views must be written again
+(``make pcs_lane-views``) before the shared views hold the tables. Until then both targets stop on the missing table.
+
 .. list-table::
    :header-rows: 1
 
@@ -365,12 +368,10 @@ It does not bring the lanes to the top: on top-eco-2 they stay 26.7 ps ahead at 
 stage cannot see the band's detours, so the lanes' balance buffers have to be set again once the top is routed, with
 these figures (the ECO stage is the place), and ``cts_repair.tcl`` should read the same table. Neither is done yet.
 
-The table generator is run as follows, and fails when the table's figures miss flat timing by more than 5 ps:
-
-.. code-block:: sh
-
-   VIEW_FLAT_BUILD=build/view_flat VIEW_FLAT_TABLE_VIEWS=build/pcs_lane/views \
-     sta -no_init -no_splash -exit scripts/view_flat_table.tcl
+The table generator (``make view-flat-table``) fails when the table's figures miss flat timing by more than 5 ps.
+``VIEW_FLAT_TABLE_VIEWS`` names another folder for the tables. With the tables of
+tests/cases/lane_balance_shifted (every entry 10 ps late) it fails, and ``lane_balance.tcl`` stops on the table of
+tests/cases/lane_balance_malformed.
 
 Hold and scan-out misses
 ------------------------

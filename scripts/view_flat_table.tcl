@@ -178,6 +178,10 @@ switch $session {
       lappend inputs $spef
     }
   }
+  default {
+    puts "FAIL VIEW_FLAT_SESSION must be top, flat or estimate, not '$session'"
+    exit 1
+  }
 }
 set missing 0
 foreach file $inputs {

@@ -6,7 +6,7 @@ FLAT_LANE_SIGNOFF ?= $(BUILD)/signoff/pcs_lane
 FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/empoli_pcs
 FLAT_BUILD ?= $(BUILD)/flat
 
-.PHONY: check-flat-timing check-ir-share flat-dev-top
+.PHONY: check-flat-timing check-ir-share check-lane-balance view-flat-table flat-dev-top
 
 check-flat-timing:
 	FLAT_LANE=$(FLAT_LANE_SIGNOFF) FLAT_TOP=$(FLAT_TOP_SIGNOFF) FLAT_BUILD=$(FLAT_BUILD) \
@@ -14,6 +14,21 @@ check-flat-timing:
 
 check-ir-share:
 	python3 scripts/ir_share.py $(FLAT_LANE_SIGNOFF) $(FLAT_TOP_SIGNOFF)
+
+# LANE BALANCE
+# Each lane's register arrival from the top alone and the lane's views, against the top's
+# registers at each corner, and the same figures against flat timing.
+LANE_VIEW_FOLDER ?= $(BUILD)/pcs_lane/views
+
+check-lane-balance:
+	status=0; for corner in SS FF; do \
+	  LANE_BALANCE_CORNER=$$corner LANE_BALANCE_TOP=$(FLAT_TOP_SIGNOFF) LANE_BALANCE_VIEWS=$(LANE_VIEW_FOLDER) \
+	    sta -no_init -no_splash -exit scripts/lane_balance.tcl || status=1; \
+	done; exit $$status
+
+view-flat-table:
+	VIEW_FLAT_TOP=$(FLAT_TOP_SIGNOFF) VIEW_FLAT_LANE=$(FLAT_LANE_SIGNOFF) VIEW_FLAT_VIEWS=$(LANE_VIEW_FOLDER) \
+	  VIEW_FLAT_BUILD=$(BUILD)/view_flat sta -no_init -no_splash -exit scripts/view_flat_table.tcl
 
 # DEVELOPMENT TOP
 # Before the top has a sign-off run, a placed database stands in for it:

@@ -85,6 +85,13 @@ Changes after the freeze:
 - Flat timing across both levels misses hold by 10.3 ps at FF on 52 `ll_tx_data` inputs into the striper, and setup
   by 1.1 ps on `scan_out[18]` in mode `func`, where the output is static. Sign-off of the top alone, with the lanes'
   views, sees neither.
+- The lanes' clock balance from the tree stage does not survive routing. The placement estimate misses the band's
+  detoured clock wires, so on `top-eco-2` the top's registers arrive 25 ps later than estimated while lanes 0 and 1
+  do not move, and the lanes lie 10 to 30 ps ahead of the top at FF. The flat hold misses follow from that offset,
+  since the ports are timed from the register nearest the mean arrival of all registers. The lanes' views now carry their register arrival against the clock pin's slew, and
+  `make check-lane-balance` predicts the flat offsets within 4.2 ps
+  ([runs/view_flat_correlation.rst](runs/view_flat_correlation.rst)). The lanes still need balancing again after
+  routing.
 - The top still takes about 9,800 hold buffers (7,889 after the tree, 1,592 after global routing, 302 in the ECO),
   although the tree is now about 550 ps at SS (was 700 ps) and balanced at both corners
   ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)); where they sit has not been broken down yet.
