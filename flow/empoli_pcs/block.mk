@@ -22,7 +22,8 @@ TOP_LANE_VIEW_FILES := $(addprefix $(TOP_LANE_VIEWS)/,pcs_lane.lef pcs_lane_slow
   pcs_lane_typical.lib)
 TOP_ROUTED_VIEWS := $(LANE)/views
 TOP_ROUTED_VIEW_FILES := $(addprefix $(TOP_ROUTED_VIEWS)/,pcs_lane.lef pcs_lane_slow.lib pcs_lane_fast.lib \
-  pcs_lane_typical.lib pcs_lane_slow.latency pcs_lane_fast.latency)
+  pcs_lane_typical.lib pcs_lane_slow.latency pcs_lane_fast.latency pcs_lane_slow.latency_slew \
+  pcs_lane_fast.latency_slew)
 
 $(TOP_ROUTED_VIEWS)/pcs_lane_slow.latency:
 	@echo "$@ is missing: run make pcs_lane-views first" >&2; exit 1
@@ -125,7 +126,7 @@ empoli_pcs-route-report: $(TOP)/route_report.done
 
 $(TOP)/cts.sha: $(TOP)/place.done $(TOP_ROUTED_VIEWS)/pcs_lane_slow.latency FORCE
 	@$(STAMP) $@ $(TOP)/place.done $(TOP_ROUTED_VIEW_FILES) \
-	  $(addprefix $(TOP_FLOW)/,backend.mk flow.sdc cts_prepare.tcl cts_repair.tcl)
+	  $(addprefix $(TOP_FLOW)/,backend.mk flow.sdc cts_prepare.tcl cts_repair.tcl lane_arrival.tcl)
 
 $(TOP)/cts.done: $(TOP)/cts.sha
 	$(STAGE) $@ $< $(TOP_BACKEND_ORFS) do-cts
@@ -171,7 +172,8 @@ $(TOP)/route_report.done: $(TOP)/route_report.sha
 TOP_ECO_RESULTS := $(TOP)/results/asap7/empoli_pcs/eco
 
 $(TOP)/eco.sha: $(TOP)/final.done FORCE
-	@$(STAMP) $@ $(TOP)/final.done $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/route_layers.tcl
+	@$(STAMP) $@ $(TOP)/final.done $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/lane_arrival.tcl \
+	  $(TOP_ROUTED_VIEW_FILES)
 
 $(TOP)/eco.done: $(TOP)/eco.sha
 	$(STAGE) $@ $< bash -c '\

@@ -107,22 +107,16 @@ estimate_parasitics -placement
 # CLOCK BALANCE
 # The tree builder's balance across clock gates leaves the registers behind some gates hundreds of
 # picoseconds early, and the lanes are not in its tree at all. A lane's registers are clocked at
-# its clock pin's arrival plus the lane's own mean register arrival, which its views give for
-# each corner without derates. The top's groups are brought to the latest one at the slow corner
-# by buffers at their entries: a synthesized clock gate's clock input, or the first pin below the
-# datapath gate or the top root. Their make-up is alike, so they agree at the fast corner too.
-# A lane's path is mostly wire up to its pin and cells inside, so it speeds up less at the fast
-# corner than the top's tree, and in top-cts-8, balanced at the slow corner alone, the lanes came
-# out 27 to 56 ps ahead of the top at the fast corner. Each lane therefore gets the number of
-# buffers that brings it nearest to the top's mean register arrival at both corners.
-proc lane_latency { corner } {
-  set latency_file [open $::env(LANE_VIEWS)/pcs_lane_$corner.latency]
-  set latency [string trim [read $latency_file]]
-  close $latency_file
-  return $latency
-}
-set ::lane_late [expr { 1.05 * [lane_latency slow] }]
-set ::lane_early [expr { 0.95 * [lane_latency fast] }]
+# its clock pin's arrival plus the lane's own mean register arrival, which its views give for each
+# corner and for the slew at the pin. The top's groups are brought to the latest one at the slow
+# corner by buffers at their entries: a synthesized clock gate's clock input, or the first pin
+# below the datapath gate or the top root. Their make-up is alike, so they agree at the fast corner
+# too. A lane's clock runs mostly through cells inside the lane, and the top's through long wires
+# along the band, so a lane speeds up more at the fast corner than the top's tree. In top-cts-8,
+# balanced at the slow corner alone, the lanes came out 27 to 56 ps ahead of the top at the fast
+# corner. Each lane therefore gets the number of buffers that brings it nearest to the top's mean
+# register arrival at both corners.
+source $::env(PROJECT_ROOT)/flow/empoli_pcs/lane_arrival.tcl
 set delay_cell BUFx2_ASAP7_75t_L
 
 # The clock pins from a register up to the clock port or the top root buffer, through buffers,
@@ -195,21 +189,12 @@ foreach lane {0 1 2 3} {
 }
 utl::info FLW 947 "Clock balance: [dict size $groups] groups of clk_lane registers, lanes included."
 
-# Mean late arrival at the slow corner and mean early arrival at the fast corner, with the
-# derates of the constraints, since the repair reads those
+# Mean register arrival of a group at the slow and the fast corner, midway between early and late
 proc group_arrival { entry pins } {
   if { $pins eq "lane" } {
-    set pin [get_pins [lindex $entry 0]/[lindex $entry 1]]
-    return [list [expr { [get_property $pin arrival_max_rise] + $::lane_late }] \
-      [expr { [get_property $pin arrival_min_rise] + $::lane_early }]]
+    return [lane_arrival [lindex $entry 0]]
   }
-  set late 0.0
-  set early 0.0
-  foreach pin $pins {
-    set late [expr { $late + [get_property $pin arrival_max_rise] }]
-    set early [expr { $early + [get_property $pin arrival_min_rise] }]
-  }
-  return [list [expr { $late / [llength $pins] }] [expr { $early / [llength $pins] }]]
+  return [register_arrival $pins]
 }
 
 # The arrival of every group, and the latest top group and the top's register mean at each corner
@@ -357,7 +342,7 @@ dict for {name pins} $fifos {
   set buffer [$block findInst ${name}_clkbuf]
   set levels 0
   while { 1 } {
-    set arrival [get_property [get_pins $name/[lindex $pins 0]] arrival_min_rise]
+    set arrival [expr { [get_property [get_pins $name/[lindex $pins 0]] arrival_min_rise] / 0.95 }]
     if { $arrival <= $fifo_target } {
       break
     }

@@ -83,6 +83,101 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
 }
 
+# LANE CLOCK BALANCE
+# The tree stage balances the lanes against the top's registers on placement estimates, which miss
+# the band's detoured clock wires: on top-eco-2 the top's registers came 25 ps later once routed,
+# while lanes 0 and 1 did not move, and the lanes lay 7 to 27 ps ahead of the top at the fast
+# corner. On the extracted parasitics each lane now gets, or loses, the balance buffers in front of
+# its clock pin that bring it nearest to the top's register mean at both corners. A buffer's delay
+# is the mean of the balance buffers already in front of the lanes, measured here.
+source $::env(PROJECT_ROOT)/flow/empoli_pcs/lane_arrival.tcl
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+
+proc pin_driver { inst_name pin_name } {
+  set net [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+  set driver [[$net getNet] getFirstOutput]
+  return [expr { $driver eq "NULL" ? "" : [$driver getInst] }]
+}
+
+proc lane_buffers { lane } {
+  set buffers {}
+  set inst_name $lane
+  set pin_name clk
+  while { 1 } {
+    set driver [pin_driver $inst_name $pin_name]
+    if { $driver eq "" || ![string match clk_balance_* [$driver getName]] } {
+      return $buffers
+    }
+    lappend buffers $driver
+    set inst_name [$driver getName]
+    set pin_name A
+  }
+}
+
+set delay_slow {}
+set delay_fast {}
+foreach lane $lanes {
+  foreach buffer [lane_buffers $lane] {
+    set input [get_pins [$buffer getName]/A]
+    set output [get_pins [$buffer getName]/Y]
+    lappend delay_slow [expr { ([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]) / 1.05 }]
+    lappend delay_fast [expr { ([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]) / 0.95 }]
+  }
+}
+if { [llength $delay_slow] == 0 } {
+  utl::error FLW 965 "ECO: no balance buffer in front of any lane to measure."
+}
+set buffer_slow [expr { [tcl::mathop::+ {*}$delay_slow] / [llength $delay_slow] }]
+set buffer_fast [expr { [tcl::mathop::+ {*}$delay_fast] / [llength $delay_fast] }]
+lassign [register_arrival [top_register_pins]] top_slow top_fast
+utl::info FLW 966 [format "ECO: top registers %.1f ps slow, %.1f ps fast; a balance buffer %.1f ps slow, %.1f ps fast." \
+  $top_slow $top_fast $buffer_slow $buffer_fast]
+
+set balance_index 0
+set rewired_nets {}
+foreach lane $lanes {
+  lassign [lane_arrival $lane] slow fast
+  set existing [llength [lane_buffers $lane]]
+  set best 0
+  set best_error ""
+  for { set change [expr { -$existing }] } { $change <= 6 } { incr change } {
+    set error [expr { max(abs($slow + $change * $buffer_slow - $top_slow), abs($fast + $change * $buffer_fast - $top_fast)) }]
+    if { $best_error eq "" || $error < $best_error - 0.5 } {
+      set best $change
+      set best_error $error
+    }
+  }
+  utl::info FLW 967 [format "ECO: %s registers %+.1f ps slow, %+.1f ps fast from the top; %+d balance buffers, expected within %.1f ps." \
+    $lane [expr { $slow - $top_slow }] [expr { $fast - $top_fast }] $best $best_error]
+
+  for { set count 0 } { $count < -$best } { incr count } {
+    set buffer [lindex [lane_buffers $lane] 0]
+    set pin [[$block findInst $lane] findITerm clk]
+    set upper [[$buffer findITerm A] getNet]
+    set lower [$pin getNet]
+    $pin disconnect
+    $pin connect $upper
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $lower
+    lappend rewired_nets $upper
+  }
+  for { set count 0 } { $count < $best } { incr count } {
+    set pin [[$block findInst $lane] findITerm clk]
+    set net [$pin getNet]
+    set box [$pin getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
+      clk_balance_eco_[incr balance_index]]
+    $buffer setLocation [$box xMin] [expr { [$box yMax] + [ord::microns_to_dbu 1.0] }]
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block clk_balanced_eco_$balance_index]
+    $delayed setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $pin connect $delayed
+  }
+}
+
 # HOLD
 # Hold repair at the sign-off run's fast-corner parasitics, with the flow's margin.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -142,6 +237,10 @@ foreach inst [$block getInsts] {
       dict set changed_nets [$net getName] $net
     }
   }
+}
+# A lane pin that lost its balance buffers hangs on the net above them, whose wire ends elsewhere.
+foreach net $rewired_nets {
+  dict set changed_nets [$net getName] $net
 }
 dict for {name net} $changed_nets {
   set wire [$net getWire]
