@@ -250,6 +250,7 @@ if { ![info exists ::env(HOLD_CORNER)] } {
       dict set values pessimism $pessimism
       dict set values need_common $need_common
       dict set values need_nominal $need_nominal
+      dict set values need_margin [expr { $need - $margin }]
       dict set values need_offset $need_offset
       dict set entry $corner $values
     }
@@ -258,14 +259,18 @@ if { ![info exists ::env(HOLD_CORNER)] } {
 
   # BUFFER ATTRIBUTION
   # A buffer belongs to the class of the path through it that needs the most delay at either
-  # corner. Its kept share is the largest, over its paths, of the needed delay over the delay of
-  # that path's hold buffers, so that a chain of n buffers on one path keeps about n times it.
+  # corner. A path with k hold buffers of mean delay d that needs a delay N keeps ceil(N / d) of
+  # them, at most k, and each of its buffers a share of that over k. A buffer keeps the largest
+  # share of its paths, so that a chain on one path keeps a whole number of buffers.
   proc kept_share { values need_field } {
     set delay [dict get $values buffer_delay]
-    if { $delay <= 0 } {
+    set count [llength [split [dict get $values hold_list] ,]]
+    set need [dict get $values $need_field]
+    if { $delay <= 0 || $need <= 0 } {
       return 0.0
     }
-    return [expr { min(max([dict get $values $need_field] / $delay, 0.0), 1.0) }]
+    set kept [expr { min(ceil($need / ($delay / $count) - 1e-6), $count) }]
+    return [expr { $kept / $count }]
   }
   set scenarios {
     now {need need}
@@ -275,6 +280,7 @@ if { ![info exists ::env(HOLD_CORNER)] } {
     local {need_local need_local}
     common {need_common need_common}
     nominal {need_nominal need_nominal}
+    margin {need_margin need_margin}
   }
   dict for {key entry} $path_figures {
     set worst ""
@@ -404,7 +410,7 @@ if { ![info exists ::env(HOLD_CORNER)] } {
   }
   out $report ""
   set header [format "%-14s %6s %s %8s %8s %6s %6s %6s %6s %6s %6s %6s" class buffers \
-    [join [lmap stage $stage_order { format %6s $stage }]] "SS ps" "FF ps" endpts FF-bnd now align ffgrp groups local common nomin]
+    [join [lmap stage $stage_order { format %6s $stage }]] "SS ps" "FF ps" endpts FF-bnd now align ffgrp groups local common nomin margin]
   out $report $header
   foreach class $class_order {
     if { ![dict exists $totals $class] } {
@@ -453,6 +459,38 @@ if { ![info exists ::env(HOLD_CORNER)] } {
     }
   }
 
+  # CLASS MEANS
+  # Over the paths that the class's buffers serve, each at the corner that binds it
+  set means {}
+  dict for {name info} $buffers {
+    if { ![dict exists $info path] } {
+      continue
+    }
+    set key [dict get $info path]
+    set values [dict get $path_figures $key [dict get $info binding]]
+    set class [dict get $info class]
+    if { [dict exists $means $class seen $key] } {
+      continue
+    }
+    dict set means $class seen $key 1
+    tally means [list $class paths]
+    foreach field {skew nominal pessimism crpr data_delay library_hold unbuffered} {
+      tally means [list $class $field] [dict get $values $field]
+    }
+  }
+  out $report "Means over each class's buffered paths at their binding corner, ps"
+  out $report [format "%-14s %6s %8s %8s %8s %8s %8s %8s %10s" class paths skew arrivals derates CRPR data hold unbuffered]
+  foreach class $class_order {
+    if { ![dict exists $means $class] } {
+      continue
+    }
+    set row [dict get $means $class]
+    set count [dict get $row paths]
+    out $report [format "%-14s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %10.1f" $class $count \
+      {*}[lmap field {skew nominal pessimism crpr data_delay library_hold unbuffered} { expr { [dict get $row $field] / $count } }]]
+  }
+  out $report ""
+
   # SCAN LINKS
   # Every flop-to-flop link by where its two flops hang on the tree, with the hold buffers that
   # serve it and its raw skew (late capture less early launch, before CRPR).
@@ -463,6 +501,8 @@ if { ![info exists ::env(HOLD_CORNER)] } {
     }
   }
   set link_table {}
+  set leaves_used {}
+  set groups_used {}
   if { [info exists links] } {
     dict for {link info} $links {
       lassign [dict get $info groups] launch_group capture_group
@@ -474,6 +514,8 @@ if { ![info exists ::env(HOLD_CORNER)] } {
       } else {
         set place across
       }
+      dict set leaves_used $capture_leaf 1
+      dict set groups_used $capture_group 1
       set count [expr { [dict exists $link_buffers [lindex $link 1]/SI] ? [dict get $link_buffers [lindex $link 1]/SI] : 0 }]
       tally link_table [list $place links]
       tally link_table [list $place buffers] $count
@@ -501,6 +543,7 @@ if { ![info exists ::env(HOLD_CORNER)] } {
         [expr { ([dict exists $row buffers] ? [dict get $row buffers] : 0) / double($count) }] \
         [expr { [dict get $row skew_SS] / $count }] [expr { [dict get $row skew_FF] / $count }]]
     }
+    out $report "The chains' flops hang on [dict size $leaves_used] leaves in [dict size $groups_used] clock gate groups."
     out $report ""
   }
   close $report
