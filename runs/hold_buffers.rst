@@ -1,0 +1,211 @@
+Hold buffers of both levels
+===========================
+
+The top after its ECO (``top-eco-2``) holds 9,783 hold buffers and the routed lane (``lane-route-3``) 3,328. We
+traced every one of them to the endpoints it delays with ``scripts/hold_breakdown.tcl`` (commit ``3ba7819``) to find
+out which paths need them and why. Nearly all of them make up for clock skew: the capture register's clock arrives
+later than the launch register's, mostly between registers that share little of the tree. Scan links that cross
+clock gate groups are the largest share at both levels.
+
+Method
+------
+
+The script reads the routed database with the flow's written constraints and the routed parasitics, and times SS and
+FF each in a session of its own with the run-time kit's libraries (the lanes' views of ``lane-route-3`` for the top).
+These are the constraints that repair saw, so ``scan_en`` is released and the scan paths are timed.
+
+- A hold buffer is an instance that repair named ``holdN`` with a buffer master on a data net. Every instance of that
+  name qualified at both levels. The buffers form 4,258 trees at the top and 1,838 in the lane, a tree being the
+  buffers behind one whose driver is no hold buffer.
+- For each tree it finds the worst hold path to every endpoint through the tree's root, at each corner. A buffer
+  belongs to the path through it that needs the most delay, and that path's endpoint gives the class.
+- For every path it records the launch clock's early arrival, the capture clock's late arrival, CRPR, the library
+  hold time, and the delay of the hold buffers on it. The slack without them is the slack less their cell delays.
+- The skew that the check sees is the capture arrival less the launch arrival less CRPR. It is split into the
+  difference of the two arrivals without their derates and the derates' pessimism on the clock path that the two
+  registers do not share. Each register's clock gate group is its nearest gate up the tree.
+- A path with k buffers of mean delay d that needs a delay N to meet the 10 ps repair margin keeps ceil(N/d) of them,
+  at most k. We use this to estimate how many buffers each class needs today and under each candidate fix, by
+  changing the path's skew or margin and nothing else.
+
+With today's skew the estimate keeps 8,915 of the top's 9,783 buffers and 2,973 of the lane's 3,328. The rest are
+more than the routed design needs, which we did not trace further. Each session's hold figure matches
+sign-off's: +4.99 ps at FF on the top (``top-signoff-2``: +5.0 ps) and +5.53 ps at FF on the lane (``lane-signoff-4``:
++5.5 ps).
+
+The top's parasitics are the ECO's own extraction, which sign-off read in ``top-signoff-2``. The base variant's file
+has no nets for the 302 buffers of the ECO.
+
+Top (``top-eco-2``)
+-------------------
+
+Delays are the sum of the buffers' cell delays. Endpoints counts every endpoint that a path of the class reaches
+through a hold buffer, including those whose buffers went to a class that needed more (the header and flag store's
+1,128 inputs share their buffers with the FIFOs' write pins). The last two columns are the estimates with today's
+skew and with every capture clock no later than its launch clock.
+
+=====================  =======  =====  ============  ===  ========  ========  =========  ========  ============  ============================
+class                  buffers  tree   global route  ECO  delay SS  delay FF  endpoints  FF binds  needed today  capture no later than launch
+=====================  =======  =====  ============  ===  ========  ========  =========  ========  ============  ============================
+scan links             6,316    5,330  728           258  167.1 ns  81.6 ns   3,255      5,091     5,876         10
+FIFO write pins        1,955    1,839  112           4    56.7 ns   27.1 ns   298        1,885     1,719         665
+link-layer inputs      776      573    173           30   20.6 ns   10.0 ns   137        4         767           129
+lane boundary          650      84     566           0    16.8 ns   8.1 ns    240        650       469           0
+other                  62       43     9             10   1.9 ns    0.9 ns    263        62        60            0
+AHB inputs             20       20     0             0    0.4 ns    0.2 ns    10         20        20            16
+header and flag store  3        0      3             0    0.1 ns    0.1 ns    1,128      3         3             0
+synchronizers          1        0      1             0    0.0 ns    0.0 ns    1          1         1             0
+striper row buffer     0        0      0             0    0.0 ns    0.0 ns    648        0         0             0
+total                  9,783    7,889  1,592         302  263.6 ns  128.0 ns  5,979      7,716     8,915         820
+=====================  =======  =====  ============  ===  ========  ========  =========  ========  ============  ============================
+
+The scan buffers sit on the top's own chains: 76 on chain 0 (``clk_fabric``), 2,105 on chain 1, 2,933 on chain 2 and
+1,202 on chain 3. The lanes' chains need none at the top. Where the chains' flops hang on the tree decides it:
+
+=============================  =====  ======================  =======  ========  ===========  ===========
+link between two flops         links  links with hold buffer  buffers  per link  raw skew SS  raw skew FF
+=============================  =====  ======================  =======  ========  ===========  ===========
+on one leaf                    1,218  0                       0        0         76.8 ps      45.7 ps
+in one gate group, two leaves  843    318                     369      0.44      75.0 ps      44.7 ps
+across two gate groups         3,339  2,750                   5,934    1.78      78.8 ps      46.2 ps
+=============================  =====  ======================  =======  ========  ===========  ===========
+
+The raw skew is the late capture less the early launch before CRPR. It is about the same for all three, and what
+differs is how much of the clock path the two flops share, which CRPR then credits. The chains' flops hang on 510
+leaves in 64 gate groups.
+
+Worst path of each class, at the corner that binds it (arrivals in ps, skew after CRPR):
+
+=====================  =========================================  =====  =================  =================  ============  =============================
+class                  path                                       binds  launch/capture SS  launch/capture FF  skew SS / FF  slack without buffers SS / FF
+=====================  =========================================  =====  =================  =================  ============  =============================
+scan links             ``scan_in[1]`` to ``side_store[0][127]``   SS     498.6 / 620.1      309.5 / 397.5      +121.5/+88.0  -90.4 / -78.2
+FIFO write pins        ``in_block[4]`` to FIFO 0 ``wdata_in[2]``  FF     511.3 / 632.3      315.3 / 404.6      +97.5/+77.2   -94.5 / -103.0
+link-layer inputs      ``ll_tx_data[106]`` to ``in_block1[40]``   SS     498.6 / 609.8      309.5 / 381.1      +111.2/+71.6  -86.8 / -74.8
+lane boundary          lane 0 ``rx_block[40]`` to deskew input    FF     500.0 / 598.0      295.4 / 368.5      +97.9/+73.1   -11.6 / -33.5
+other                  deskew ``head[3][6]`` to read address      SS     472.7 / 572.6      292.9 / 353.1      +76.4/+48.1   -29.3 / -28.5
+AHB inputs             ``ahb_haddr[3]`` to address register       FF     158.9 / 178.0      96.0 / 105.6       +19.1/+9.5    -7.3 / -12.0
+header and flag store  ``in_block[198]`` to ``side_store``        FF     482.9 / 586.1      297.5 / 375.8      +79.7/+66.3   +29.3 / -20.3
+synchronizers          event sync stage 1 to stage 2              FF     148.7 / 180.9      91.4 / 113.4       +14.0/+12.1   +32.6 / +5.6
+striper row buffer     ``in_block1[24]`` to ``row_data[1344]``    FF     515.7 / 602.4      323.0 / 372.3      +40.4/+22.3   +115.4 / +43.4
+=====================  =========================================  =====  =================  =================  ============  =============================
+
+A port's launch is the arrival at the register that the constraints take as its reference
+(``u_rx_deskew.side_store[1][143]``), and a lane's is its clock pin plus the lane's mean register latency. Means over
+the buffered paths of each class, at their binding corner:
+
+=================  =====  =====  ========  =======  ====  ====  ====  ==========
+class              paths  skew   arrivals  derates  CRPR  data  hold  unbuffered
+=================  =====  =====  ========  =======  ====  ====  ====  ==========
+scan links         3,072  29.8   19.7      10.1     26.0  36.2  6.2   -9.8
+FIFO write pins    292    50.6   29.6      21.0     13.6  46.8  50.0  -63.8
+link-layer inputs  135    102.2  73.7      28.5     0.0   34.6  -6.4  -71.1
+lane boundary      239    55.0   21.9      33.1     0.0   60.8  4.6   -8.8
+=================  =====  =====  ========  =======  ====  ====  ====  ==========
+
+Causes
+~~~~~~
+
+- Scan links (65% of the buffers). A bare QN-to-SI link takes about 36 ps at the binding corner. The check needs the
+  flop's hold (6 ps), the uncertainty (10 ps) and the repair margin (10 ps) plus the skew, so every link whose capture
+  clock comes more than about 10 ps after its launch clock needs a buffer. Stitching by location alone makes 3,339 of
+  the 5,400 links run between two gate groups, where the two flops share less of the tree and take 1.78 buffers
+  each. With every capture clock no later than its launch clock, 10 scan buffers would remain.
+- FIFO write pins. The 50 ps hold alone takes 665 buffers even without skew. The other 1,050 come from the FIFOs'
+  clock. The buffer beside each macro hangs below the parent of the nearest leaf, and the write pins see the clock
+  on average 29.6 ps after the registers that write them without the derates, and 50.6 ps after them with the
+  derates and CRPR.
+- Link-layer inputs. These bind at SS. The port delays count from the reference register, and the striper's input
+  registers are clocked up to 111 ps later at SS (82 ps without the derates).
+- Lane boundary. 566 of the 650 came at global route. On the worst path, lane 0's registers arrive 33 ps (SS) and
+  36 ps (FF) before the group of the deskew's input registers, and with the groups aligned 138 buffers would remain.
+- Corners. 7,716 buffers bind at FF. The link-layer inputs and 1,225 of the scan buffers bind at SS.
+
+Lane (``lane-route-3``)
+-----------------------
+
+The lane has no synchronizer, striper or deskew class. Its boundary class is the paths from its input ports and to
+its output ports, timed from the reference register of its own constraints.
+
+===============  =======  =====  ============  ========  ========  =========  ========  ============  ============================
+class            buffers  tree   global route  delay SS  delay FF  endpoints  FF binds  needed today  capture no later than launch
+===============  =======  =====  ============  ========  ========  =========  ========  ============  ============================
+scan links       1,916    1,722  194           54.1 ns   26.2 ns   1,249      1,818     1,788         5
+SRAM write pins  961      961    0             28.9 ns   13.7 ns   150        961       750           303
+lane boundary    281      241    40            8.1 ns    3.9 ns    670        281       281           76
+other            170      133    37            4.8 ns    2.3 ns    411        170       154           1
+total            3,328    3,057  271           95.9 ns   46.1 ns   2,462      3,230     2,973         385
+===============  =======  =====  ============  ========  ========  =========  ========  ============  ============================
+
+The scan buffers split 459, 380, 506 and 571 over chains 0 to 3.
+
+=============================  =====  ======================  =======  ========  ===========  ===========
+link between two flops         links  links with hold buffer  buffers  per link  raw skew SS  raw skew FF
+=============================  =====  ======================  =======  ========  ===========  ===========
+on one leaf                    1,752  0                       0        0         41.3 ps      24.1 ps
+in one gate group, two leaves  1,515  326                     328      0.22      41.3 ps      24.2 ps
+across two gate groups         1,238  882                     1,583    1.28      41.7 ps      24.0 ps
+=============================  =====  ======================  =======  ========  ===========  ===========
+
+The chains' flops hang on 331 leaves in 31 gate groups.
+
+===============  ========================================  =====  =================  =================  ============  =============================
+class            path                                      binds  launch/capture SS  launch/capture FF  skew SS / FF  slack without buffers SS / FF
+===============  ========================================  =====  =================  =================  ============  =============================
+scan links       ``search_row[3]`` to ``forney_position``  SS     214.1 / 287.6      131.1 / 179.6      +73.6/+48.5   -41.7 / -37.0
+SRAM write pins  ``row_data[2][17]`` to ``wdata_in[33]``   FF     219.2 / 301.3      132.4 / 188.1      +82.1/+55.7   -72.2 / -77.3
+lane boundary    ``tx_block[21]`` to ``slot[1][21]``       FF     234.0 / 280.4      141.7 / 173.8      +46.4/+32.1   -22.5 / -33.9
+other            ``last_marker`` to ``beat_marker``        FF     215.9 / 287.6      129.3 / 179.2      +71.7/+50.0   -24.1 / -32.1
+===============  ========================================  =====  =================  =================  ============  =============================
+
+The lane's skew has the same source, with two differences from the top. CRPR is zero on every class's worst path,
+because the lane's gated and ungated branches part at the clock port, so the derates count on the whole clock path. The lane's
+tree is not balanced by group either: its synthesized gates stay ICGx1 in RVT, and their groups arrive on average
+13 ps before the ungated registers at both corners, and up to 30 ps at SS (mean arrivals 249.1 ps gated and 262.7 ps
+ungated at SS, 150.5 and 163.7 ps at FF). Mean skew over the buffered scan links is 20.0 ps against a 32.8 ps link.
+
+Candidate fixes
+---------------
+
+The savings are against the estimate of today's need (8,915 at the top, 2,973 in the lane) unless said otherwise.
+They overlap and do not add.
+
+#. **Scan stitching that follows the clock gate groups as well as location.** If the 3,339 links across groups at
+   the top took the rate of the links within one group (0.44), with one crossing for each of the 64 groups at 1.78,
+   the chains would need about 1,580 buffers instead of the 6,303 on their flop-to-flop links: about 4,700 fewer.
+   In the lane, 1,238 links at 0.22 and 31 crossings give about 310 instead of 1,911: about 1,600 fewer. Ordering
+   each group's flops by leaf goes further, since no link on one leaf needs a buffer.
+#. **A tree whose leaves share more common path.** With no derate pessimism on the unshared clock path at all, the top
+   would need 5,779 (3,140 fewer) and the lane 2,030 (940 fewer). That is an upper bound, since some of the path
+   stays unshared. The lane's branches part at the port, so its buffers would gain most from a common trunk.
+#. **Balance at FF as well as SS.** With every gate group's mean arrival aligned at FF, the top would need 8,050 (865
+   fewer, 460 of them scan and 330 lane boundary) and the lane 2,424 (550 fewer). Aligning at both corners gives
+   nearly the same (7,992 and 2,424), since most buffers bind at FF. The local skew inside the groups stays, and
+   with it most of the buffers.
+#. **CRPR in the flow's timer as in sign-off's.** No saving. The flow's timer already removes the pessimism: the
+   global route report of the top's base variant shows ``clock reconvergence pessimism -27.41``, and our sessions
+   with the flow's timer settings give sign-off's hold slack at both levels. The lane's zero CRPR comes from its tree
+   and belongs to the second item.
+
+Two more levers show in the breakdown. Clocking the FIFOs and SRAMs no later than the registers that write them would
+bring the FIFO class from 1,719 to 665 at the top and the SRAM class from 750 to 303 in the lane (about 1,050 and 450
+fewer), which would rank third. Repairing to zero margin instead of 10 ps would need 6,275 at the top and 1,829 in the lane, but it gives
+the margin away.
+
+Open points
+-----------
+
+- The estimates change a path's skew and keep everything else. They do not show new hold or setup misses on paths
+  that have no buffers today, and taking a buffer off also changes its driver's load and the wire, which they leave
+  out.
+- The top's "ungated" group mixes the ``clk_lane`` registers behind the root buffer with the ``clk_fabric``
+  registers, so its group offsets are wrong for the AHB and synchronizer classes (21 buffers together).
+- A lane's arrival is its clock pin plus the views' mean register latency, not the latency of the register on the
+  path.
+- 167 plain buffers at the top and 102 in the lane sit between two hold buffers without the ``holdN`` name. They are
+  not counted as hold buffers.
+- Checks of the script on bad input: a corner table with a short line stops the merge (``FAIL line not understood``),
+  a table without its end line stops it (``FAIL the SS table has no end line``), a missing parasitics file stops the
+  run (``FAIL missing input``), and a session that breaks off stops it (``FAIL the SS session ended with an
+  error``). Each ended with exit code 1.
+- The top's two sessions took 9.1 minutes on one thread each, the lane's 4.4 minutes.

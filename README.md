@@ -87,7 +87,9 @@ Changes after the freeze:
   views, sees neither.
 - The top still takes about 9,800 hold buffers (7,889 after the tree, 1,592 after global routing, 302 in the ECO),
   although the tree is now about 550 ps at SS (was 700 ps) and balanced at both corners
-  ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)); where they sit has not been broken down yet.
+  ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)). Nearly all of them make up for clock skew, two thirds on
+  scan links that the location-only stitching runs across clock gate groups; the lane's 3,328 have the same cause
+  ([runs/hold_buffers.rst](runs/hold_buffers.rst)).
 - The top logic is about twice the plan's estimate: the striper's eight-row buffer and the deskew's header and flag
   store, which the specification sets.
 - Mutant survivors without a test are listed in [runs/mutants.rst](runs/mutants.rst). The bench does not check that

@@ -65,6 +65,9 @@ Records of runs that decided something:
 - [top_clock_tree.rst](top_clock_tree.rst): the top's clock tree, balanced against the lanes' insertion delay, and
   the second round that shortened it and balanced it at both corners.
 - [top_power_grid.rst](top_power_grid.rst): the top's drop and M6 pad misses of the first full run, with trials.
+- [hold_buffers.rst](hold_buffers.rst): the hold buffers of `top-eco-2` and `lane-route-3` by endpoint class and
+  corner, their cause in the clock skew of scan links across clock gate groups and late FIFO clocks, and the fixes
+  ranked by buffers saved.
 
 Pictures: [pcs_lane_place.png](pcs_lane_place.png) (`lane-place-2`), [pcs_lane_route.png](pcs_lane_route.png)
 (`lane-route-2`), [empoli_pcs_place.png](empoli_pcs_place.png) (`top-place-2`),
