@@ -36,6 +36,30 @@ sign-off's: +4.99 ps at FF on the top (``top-signoff-2``: +5.0 ps) and +5.53 ps 
 The top's parasitics are the ECO's own extraction, which sign-off read in ``top-signoff-2``. The base variant's file
 has no nets for the 302 buffers of the ECO.
 
+The script runs under ``openroad -no_init -exit`` and takes its inputs from the environment. It writes each corner's
+table, a list of the buffers and the summary that the tables below come from into its output folder.
+
+=====================  ==================================================================================
+variable               content
+=====================  ==================================================================================
+``HOLD_ODB``           the routed database
+``HOLD_SDC``           the constraints that the flow wrote with it
+``HOLD_SPEF``          the routed parasitics, read at both corners
+``HOLD_PLATFORM``      the run-time copy of the kit
+``HOLD_LANE_VIEWS``    the lanes' views and latency files (top only)
+``HOLD_STAGES``        pairs of stage name and earlier database, to tell which stage added each buffer
+``HOLD_LAST_STAGE``    the name for buffers that no earlier database holds
+``HOLD_LEVEL``         the design's name in the summary
+``HOLD_OUT``           the output folder
+``HOLD_MARGIN``        the repair margin, 10 ps unless set
+``HOLD_THREADS``       threads of each corner's session, 1 unless set
+``HOLD_REUSE``         1 merges the corner tables of an earlier run again without timing
+=====================  ==================================================================================
+
+For the top we gave it ``top-eco-2``'s database and parasitics, the base variant's constraints, and the base
+variant's tree and global route databases as stages ``cts`` and ``grt`` (``HOLD_LAST_STAGE=eco``). For the lane we
+gave it ``lane-route-3``'s final files with its own tree and global route databases.
+
 Top (``top-eco-2``)
 -------------------
 

@@ -208,8 +208,9 @@ if { ![info exists ::env(HOLD_CORNER)] } {
   # the clock skew that the check sees (capture less launch less CRPR), the offset between the
   # mean arrivals of the capture and launch registers' clock gate groups, and the delay the path
   # still needs to meet the margin: as it stands, with the capture clock no later than the launch,
-  # with the two groups at one mean arrival (the local skew stays), and with the local skew gone
-  # (the groups' offset stays).
+  # with the two groups at one mean arrival (the local skew stays), with the local skew gone (the
+  # groups' offset stays), without the derates' pessimism, without the arrival difference, and
+  # without the margin.
   set fields_of_path {start class chain slack arrival required launch capture library_hold crpr
     buffer_delay hold_list launch_group capture_group launch_leaf capture_leaf launch_latency capture_latency
     start_kind end_kind data_delay}
