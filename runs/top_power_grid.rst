@@ -70,3 +70,41 @@ On the layout of ``top-eco-2`` the sources were set as the plan has them, at the
 bump's pad: five points 3.2 um apart along the strap (a first try put points 2.4 um to either side of the strap's
 middle, which sign-off refused, since a 1.6 um strap does not reach them). ``top-ir-1`` then read 4.35% on VDD (30.5
 mV at ``u_lane0``'s centre node) and 4.17% on VSS (29.2 mV at ``u_lane1``'s), still above 2.25%.
+
+New grid
+--------
+
+Reading sign-off's drop script showed how it counts a lane: the lane's current enters at one node, which is joined
+to the middle of each of the lane's 16 M5 pin straps of the net (all at y 62.64 um). So the drop that the top's
+figure holds is mostly the path from the bumps to those middles: the M9 and M8 mesh, the stacks and the lane's
+0.12 um M5 between the nearest stack and the middle (3.9 ohm a micron). The old grid put a stack of its net up to
+5.4 um from the middle.
+
+The new grid (``pdn.tcl``, derived in the specification's power grid section) draws M9 as 1.76 um straps every
+5.556 um and M8 as 1.0 um straps every 2 um, VDD and VSS in turn, with a VDD strap 1 um below the lanes' middle line
+and a VSS strap 1 um above it. The lanes' stacks have seven rows of cuts and the band's three. The drop sources are
+five points along each of the three M9 straps of the net under each bump's pad. Before the run it was reviewed from
+the requirements and the specification alone (design review R19 to R22).
+
+We drew it on the layout of ``top-eco-2`` (old grid removed, signal wiring kept) and ran sign-off's drop script on
+it with the same power (``top-grid-1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - VDD
+     - VSS
+   * - ``top-ir-1``, old grid
+     - 4.35% (30.5 mV, ``u_lane0``)
+     - 4.17% (29.2 mV, ``u_lane1``)
+   * - ``top-grid-1``, new grid, first M8 offset (VDD 1.5 um, VSS 0.5 um from the line)
+     - 1.54%
+     - 1.23%
+   * - ``top-grid-1``, new grid as committed (both 1.0 um from the line)
+     - 1.51% (10.5 mV, ``u_lane0``)
+     - 1.31% (9.1 mV, ``u_lane1``)
+
+The worst top cell saw 5.2 mV on VDD and 8.7 mV on VSS (band cells just above ``u_lane2``). The deck and global
+routing were not run on this trial; the grid's first placement and global route (``top-grid-2``) routed without
+overflow.

@@ -262,6 +262,39 @@ proc lane_error { late early mean_late mean_early } {
   return [expr { max(abs($late - $mean_late), abs($early - $mean_early)) }]
 }
 
+# FIFO CLOCK ADVANCE
+# A FIFO's inputs come straight from registers beside it and need its 50 ps of hold. Hung on the
+# register tree's leaves, the FIFOs were clocked about 110 ps after those registers at the fast
+# corner, and their inputs took about 2,000 hold buffers (top-cts-11). A FIFO clocked about 60 ps
+# ahead of the top's registers needs few, and its read data, 218 ps after its clock, gains that
+# time for setup. Each FIFO's buffer moves up the tree one buffer at a time until its clock pins
+# are 20 ps ahead of the top's register mean, and never above the datapath gate, which must still
+# stop them. The balance below then raises the top's registers by about 40 ps at the fast corner
+# and takes up the load that the buffers bring to the upper nets.
+set fifo_target [expr { [lindex [measure_groups $groups] 3] - 20.0 }]
+dict for {name pins} $fifos {
+  set buffer [$block findInst ${name}_clkbuf]
+  set levels 0
+  while { 1 } {
+    set arrival [expr { [get_property [get_pins $name/[lindex $pins 0]] arrival_min_rise] / 0.95 }]
+    if { $arrival <= $fifo_target } {
+      break
+    }
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    incr levels
+    estimate_parasitics -placement
+  }
+  utl::info FLW 952 [format "Clock tree: %s clocked at %.1f ps at the fast corner (target %.1f), %d levels up." \
+    $name $arrival $fifo_target $levels]
+}
+
+
 # The top's groups are brought within 8 ps of the latest one as it stood before the balance, and
 # each lane to the number of buffers that gives it the smallest worse offset from the top's
 # register mean, which rises to that target as the top's groups move. A buffer's delay at each
@@ -329,36 +362,6 @@ utl::info FLW 948 "Clock balance: $::clock_balance_buffers buffers in $step step
 global_connect
 detailed_placement
 estimate_parasitics -placement
-
-# FIFO CLOCK ADVANCE
-# A FIFO's inputs come straight from registers beside it and need its 50 ps of hold. Hung on the
-# register tree's leaves, the FIFOs were clocked about 110 ps after those registers at the fast
-# corner, and their inputs took about 2,000 hold buffers (top-cts-11). A FIFO clocked 60 ps ahead
-# of the top's registers needs few, and its read data, 218 ps after its clock, gains that time for
-# setup. Each FIFO's buffer moves up the tree one buffer at a time until its clock pins are that
-# far ahead, and never above the datapath gate, which must still stop them.
-set fifo_target [expr { [lindex [measure_groups $groups] 3] - 60.0 }]
-dict for {name pins} $fifos {
-  set buffer [$block findInst ${name}_clkbuf]
-  set levels 0
-  while { 1 } {
-    set arrival [expr { [get_property [get_pins $name/[lindex $pins 0]] arrival_min_rise] / 0.95 }]
-    if { $arrival <= $fifo_target } {
-      break
-    }
-    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
-    if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
-      break
-    }
-    set upper [[[$driver getInst] findITerm A] getNet]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $upper
-    incr levels
-    estimate_parasitics -placement
-  }
-  utl::info FLW 952 [format "Clock tree: %s clocked at %.1f ps at the fast corner (target %.1f), %d levels up." \
-    $name $arrival $fifo_target $levels]
-}
 
 report_clock_latency
 report_clock_skew -setup

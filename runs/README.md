@@ -43,6 +43,9 @@ without taps and macros.
 | `top-eco-2` | empoli_pcs | `4d06a13` | ECO: 2 drivers sized up, 302 hold buffers, 33,666 nets routed again, fill, GDS | +14.1 (flow's extraction) | 0 | +4.5 fast | 0 | 0 | 35,983 | |
 | `top-signoff-2` | empoli_pcs | layout of `top-eco-2` | `signoff run` of the layout checks (no deck, no function checks): 19 pass; drop fails on source points off the 1.6 um M9 straps | +14.1 | 0 | +5.0 fast | 0 | | 35,983 | 4,836 |
 | `top-ir-1` | empoli_pcs | same, `signoff run --only power,ir` | five source points along the M9 strap under each bump's pad: drop 4.35% VDD, 4.17% VSS | | | | | | | |
+| `lane-signoff-5` | pcs_lane | `02c6a6a`, layout of `lane-route-3` | full `signoff run` against the limits with the outline goal (die area at most 8,768 um2): SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
+| `top-grid-1` | empoli_pcs | `02c6a6a` | grid trial on the `top-eco-2` layout: old grid removed, the new `pdn.tcl` drawn, sign-off's drop script with the workload's power and the new sources: 1.51% VDD, 1.31% VSS | | | | | | | |
+| `top-grid-2` | empoli_pcs | `02c6a6a` with the M6 reserve of `9c50386` | new grid, placement, tree and global route in a variant of their own, with the tree scripts of `top-cts-11`: 7,889 hold buffers at the tree, 439 at global route, overflow 0 after 4 iterations, M7 demand 816 (5,117 in `top-grt-3`) | +69 (scan_en to gate) | 0 | +5.7 fast | 0 | | | |
 
 Note on the top's setup figures after the tree: the flow's copy of the constraints loses the endpoints of the
 configuration bus's exception once the scan swap replaces those flops, and the exception then bounds every path from
