@@ -160,7 +160,8 @@ $(LANE)/route_report.done: $(LANE)/route_report.sha
 
 # Hand-off views: abstract, GDS and one Liberty view a corner, each corner in a session of its own
 $(LANE)/views.sha: $(LANE)/final.done FORCE
-	@$(STAMP) $@ $(LANE)/final.done flow/pcs_lane/views.tcl flow/pcs_lane/views.sdc
+	@$(STAMP) $@ $(LANE)/final.done flow/pcs_lane/views.tcl flow/pcs_lane/views.sdc \
+	  flow/common/liberty_note.tcl
 
 $(LANE)/views.done: $(LANE)/views.sha
 	$(STAGE) $@ $< bash -c '\

@@ -5,6 +5,7 @@ set views $::env(LANE_VIEWS)
 file mkdir $views
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(PROJECT_ROOT)/flow/common/liberty_note.tcl
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
@@ -41,6 +42,7 @@ puts [format "Views: mean register clock arrival %.1f ps over %d flops at $corne
 
 # VIEWS
 write_timing_model -library_name pcs_lane_$corner $views/pcs_lane_$corner.lib
+note_register_file_estimate $views/pcs_lane_$corner.lib
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/pcs_lane.lef
 }
