@@ -185,7 +185,7 @@ ci-pcs_lane: $(LANE)/report.done
 .PHONY: clean-pcs_lane
 clean-pcs_lane:
 	rm -rf $(LANE)/results $(LANE)/logs $(LANE)/reports $(LANE)/objects $(LANE)/views $(LANE)/*.sha \
-	  $(LANE)/*.done
+	  $(LANE)/*.done $(LANE)/*.commit
 
 # TOP
 -include flow/empoli_pcs/block.mk

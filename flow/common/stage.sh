@@ -3,7 +3,8 @@ set -euo pipefail
 
 # Runs one flow stage and records the hash of its inputs. Several make runs may share a level's
 # build folder, so the stages of a level run one at a time, and a stage that another run has
-# finished for the same inputs meanwhile is not run again.
+# finished for the same inputs meanwhile is not run again. The commit that the stage ran on is kept
+# beside its record for the hand-off's manifest.
 record=${1:?usage: stage.sh RECORD INPUTS_HASH COMMAND...}
 inputs=$2
 shift 2
@@ -15,5 +16,7 @@ if [ -f "$record" ] && cmp -s "$record" "$inputs"; then
   exit 0
 fi
 rm -f "$record"
+commit=$(git describe --always --dirty 2> /dev/null || echo unknown)
 "$@"
 cp "$inputs" "$record"
+echo "$commit" > "${record%.done}.commit"

@@ -216,4 +216,4 @@ ci-empoli_pcs: $(TOP)/report.done check-floorplan vt-census
 .PHONY: clean-empoli_pcs
 clean-empoli_pcs:
 	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects $(TOP)/lane_views $(TOP)/*.sha \
-	  $(TOP)/*.done
+	  $(TOP)/*.done $(TOP)/*.commit
