@@ -27,6 +27,7 @@ help:
 	@echo "ci                the test command (scripts/ci.sh)"
 	@echo "signoff           both levels to GDS, both sign-off runs and the own checks"
 	@echo "own-checks        the project's own checks on the final netlists"
+	@echo "handoff           views, netlists, parasitics and constraints of both levels for chip integration"
 FORCE:
 
 # PLATFORM
@@ -196,3 +197,15 @@ include tests/checks.mk
 include tests/flat/flat.mk
 include tests/power/power.mk
 include flow/ci.mk
+
+# HAND-OFF
+# flow/handoff.mk runs as a make of its own, so that it reads the stages' stamps as plain files and
+# never runs a stage. LANE_RUN and TOP_RUN name the lane's final run and the top's ECO run in the
+# manifest (for example top-eco-2).
+HANDOFF_POWER ?= $(DORMANT_POWER_BUILD)/final
+
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory -f flow/handoff.mk BUILD=$(BUILD) \
+	  HANDOFF_LANE_ORFS='$(LANE_BACKEND_ORFS)' HANDOFF_TOP_ORFS='$(TOP_BACKEND_ORFS) FLOW_VARIANT=eco' \
+	  HANDOFF_POWER=$(HANDOFF_POWER) LANE_RUN=$(LANE_RUN) TOP_RUN=$(TOP_RUN)
