@@ -1,18 +1,96 @@
 Integration notes
 =================
 
-empoli-pcs is placed once per switch port. These notes give what chip integration needs besides the interface
-document: clocks and resets, the software start-up, the views and their state, pins, scan and power.
+empoli-pcs is placed once per switch port, 36 times in the switch. It is a hardened block, ``empoli_pcs``, that holds
+four hardened ``pcs_lane`` partitions in a row along its south edge. Chip integration receives both levels as
+layout, abstract, timing views, netlists, parasitics and constraints, which ``make handoff`` writes. Ports and
+registers are in the interface document.
 
-Clocks and resets
------------------
+Figures name the run that made them (runs/README.md). ``handoff-1`` is the hand-off run on the top after its ECO
+(``top-eco-2``) and the lane of ``lane-route-3``.
 
-``clk_lane`` (805.66 MHz) is the SerDes word clock of both directions. The SerDes must deliver its receive words on
-that clock, already crossed from its recovered clock. ``clk_fabric`` (400 MHz) is asynchronous to it. Both enter on
-the west edge in the top band.
+Outline and pins
+----------------
 
-``rst_lane_n`` may be asserted and released at any time; the block synchronizes it. ``ahb_hresetn`` must follow the
-AHB convention and be synchronous to ``clk_fabric``. Either reset may be applied alone while the other domain runs.
+Both levels are rectangles with their origin at the south-west corner and the pins on the outline's edges.
+
+==============  =================  ====================================  =============
+level           outline (um)       pin edges and layers                  signal layers
+==============  =================  ====================================  =============
+``empoli_pcs``  318.816 x 159.840  west (M4), north (M5) and south (M5)  M1 to M7
+``pcs_lane``    75.168 x 116.640   north (M5) and south (M5)             M1 to M5
+==============  =================  ====================================  =============
+
+Pins of ``empoli_pcs`` (x along the north and south edges, y along the west edge, in um):
+
+=========================================================  =====  =====  =================================================================
+pins                                                       edge   layer  span
+=========================================================  =====  =====  =================================================================
+``serdes_tx_data_lK``, ``serdes_rx_data_lK`` (K = 0 to 3)  south  M5     under lane K, transmit west of receive
+``ll_tx_valid``, ``ll_tx_ready``, ``ll_tx_data``           north  M5     x 119.0 to 158.3
+``ll_rx_valid``, ``ll_rx_link_up``, ``ll_rx_data``         north  M5     x 160.6 to 199.9
+``scan_en``, ``scan_in``, ``scan_out``                     west   M4     y 122.2 to 138.2
+``rst_lane_n``, ``clk_lane``, ``clk_fabric``               west   M4     y 139.7, 140.4, 141.1
+AHB-Lite (``ahb_*``)                                       west   M4     y 142.5 to 158.7
+=========================================================  =====  =====  =================================================================
+
+Lane K's SerDes pins lie at the lane's own offsets (transmit x 2.5 to 35.1, receive x 40.1 to 72.6) plus its origin.
+The lanes stand at x = 81.216 K with 6.048 um channels, upright and unmirrored. On the lane's north edge, ``lane_id``
+and the ``tx_*`` pins take the west half, ``clk`` is at x 37.6, and ``rst``, the scan pins, ``marker_period``, the
+receive outputs and the status flags follow to the east.
+
+Clocks
+------
+
+==============  ==========  ========  ============  =============================================
+clock           frequency   port      capacitance   domain
+==============  ==========  ========  ============  =============================================
+``clk_lane``    805.66 MHz  west, M4  11.7 fF (SS)  SerDes words both ways, link layer, datapaths
+``clk_fabric``  400 MHz     west, M4  6.6 fF (SS)   AHB-Lite registers and counters
+==============  ==========  ========  ============  =============================================
+
+The two clocks are asynchronous. ``clk_lane`` is the SerDes word clock of both directions, and the SerDes must
+deliver its receive words on it, already crossed from its recovered clock.
+
+Each clock runs through the block's own tree to the registers, and the timing views keep that insertion delay in
+their arcs. The chip's tree must bring the block's registers into line with the chip registers that exchange data
+with them. We give the mean arrival at the registers, counted from the clock port without a driving cell, and the
+chip should balance to that mean at every corner:
+
+==============  ========  ========  ========  ===========================================
+clock           SS        typical   FF        register range at SS (clock tree path arcs)
+==============  ========  ========  ========  ===========================================
+``clk_lane``    518.8 ps  396.8 ps  326.7 ps  254.0 to 567.6 ps
+``clk_fabric``  154.8 ps  117.8 ps  97.3 ps   134.4 to 159.5 ps
+==============  ========  ========  ========  ===========================================
+
+The figures come from ``handoff-1`` (the ``.latency`` files and the Liberty views' ``min_clock_tree_path`` and
+``max_clock_tree_path``). The earliest ``clk_lane`` sinks are the four lanes' clock pins, whose registers lie a
+further 234.5 ps behind them at SS (149.4 ps at FF), so the Liberty's maximum is the latest single register, not a
+balance target. The lanes' registers are balanced to the top's register mean at both corners (the specification's
+30 ps rule). Sign-off of ``top-signoff-2`` reads 540.1 ps (SS) and 335.0 ps (FF) for ``clk_lane`` and 172.2 and
+104.5 ps for ``clk_fabric``, with the constraints' BUFx4 driving cell on the clock port.
+
+Resets and bring-up
+-------------------
+
+``rst_lane_n`` is asynchronous and active low. It enters a three-flop synchronizer of plain flops in the ungated lane
+domain and is then used synchronously, so it acts only while ``clk_lane`` runs. ``ahb_hresetn`` follows the AHB
+convention: it is asserted and released synchronously to ``clk_fabric`` and used directly. Either reset may be applied
+alone while the other domain runs (see the interface document for what each one clears).
+
+At power-up we bring the port up in this order:
+
+1. Power up with ``rst_lane_n`` and ``ahb_hresetn`` low and ``scan_en`` low.
+2. Start ``clk_lane`` and ``clk_fabric``. Keep ``rst_lane_n`` low for at least three ``clk_lane`` cycles, the depth
+   of its synchronizer, and ``ahb_hresetn`` low across at least one rising edge of ``clk_fabric``.
+3. Release both resets, in either order. The lane domain runs its reset sequence, and its "lane in reset" flag falls
+   at least 34 lane cycles after the reset started and 10 after it ended. The fabric side then sends the
+   configuration by itself, so the port is dormant (``lane_enable`` = 0) until software enables it.
+4. Software starts the port as described below.
+
+No port accepts a transfer while the logic behind it is in reset. ``ll_tx_ready`` stays low through a reset and a
+retrain, and ``ahb_hreadyout`` is 1 with ``ahb_hresp`` OKAY while ``ahb_hresetn`` is low.
 
 Start-up
 --------
@@ -29,40 +107,163 @@ The port is dormant after reset. Software brings it up in this order:
 
 Any later write to ``CONTROL`` or ``MARKER_PERIOD`` retrains the port and drops the blocks in flight.
 
-Views
------
+Port budgets
+------------
 
-``make pcs_lane-views`` writes the lane's LEF abstract, GDS and one Liberty view a corner (slow, typical, fast), each
-corner in an OpenROAD session of its own and from constraints without a driving cell, so that each view keeps its own
-clock-to-output. The views include the lane's clock insertion delay and carry no derate or uncertainty, and a small
-file a corner gives the lane's mean register clock arrival (234.5 ps at the slow corner in ``lane-route-2``), which
-the top's clock tree is balanced against. ``make empoli_pcs-final`` builds the top's netlist, parasitics and GDS with
-the lanes' layout merged in.
+A budget is the share of the period that lies outside the block. It counts from the mean clock arrival at the
+block's registers (the table above), not from the clock port. An input budget of 435 ps means that the data reaches
+the pin at most 435 ps after the registers' clock edge. Every input is driven by a BUFx4_ASAP7_75t_R. SerDes outputs
+carry 5 fF in ``func`` and every other output 10 fF. The minimum delay is 0 everywhere, and hold is timed against it.
 
-Constraints are in constraints/, one file per level and mode (``func`` and ``shift``). They are written in ps and fF
-and source the budget procedures of the sign-off installation.
+===================================================  ============  ===============  ============
+ports                                                clock         ``func``         ``shift``
+===================================================  ============  ===============  ============
+``serdes_rx_data_lK`` in, ``serdes_tx_data_lK`` out  clk_lane      435 ps           static, 5 ns
+``ll_tx_valid``, ``ll_tx_data`` in                   clk_lane      560 ps           static, 5 ns
+``ll_tx_ready``, ``ll_rx_*`` out                     clk_lane      560 ps           static, 5 ns
+``ahb_*`` in and out                                 clk_fabric    1250 ps          static, 5 ns
+``scan_in[0]``, ``scan_out[0]``                      clk_fabric    static, 2.5 ns   5 ns
+``scan_in[19:1]``, ``scan_out[19:1]``                clk_lane      static, 1.24 ns  5 ns
+``rst_lane_n``                                       asynchronous  1.24 ns          1.24 ns
+===================================================  ============  ===============  ============
 
-Pins and layers
----------------
+"Static" ports hold still in that mode. Their paths are bounded to the time given, and hold is timed as usual.
 
-SerDes pins are on the south edge in lane order, lane 0 at the west, each lane's pins under its partition. Link-layer
-pins are on the north edge over the striper and destriper. AHB-Lite, clock, reset and scan pins are on the west edge
-within the top band. The block routes signals up to M7. M8 and M9 carry only power.
+Inside the block the lane's ports to the top are flop to flop, and the top's side gets 40% of the lane period
+(496.5 ps) while the lane keeps the rest. The lane's SerDes ports carry the same 435 ps as the top's.
+
+Timing exceptions
+-----------------
+
+The hand-off constraints keep the project's exceptions with their reasons. Those on ports must be repeated on the
+chip's paths to the block's pins, since the Liberty views were written without them. The others lie between registers
+inside the block, where the views have no arcs.
+
+===============================================  ===========  ==================================================
+exception                                        mode         reason
+===============================================  ===========  ==================================================
+``scan_en`` held at 0 (case analysis)            func         every scan flop takes its functional input and
+                                                              every clock gate follows its enable
+``scan_en`` held at 1                            shift        every scan flop takes its scan input and every
+                                                              clock gate is held open
+``scan_in``, ``scan_out`` bounded to one         func         static in functional operation
+period of their chain's clock
+functional ports bounded to 5 ns                 shift        the tester holds the inputs and ignores the
+                                                              outputs
+``rst_lane_n`` to ``u_reset_sync.sync_stage1``   func, shift  the reset is asynchronous, and the first stage may
+bounded to 1.24 ns without clock latency, no                  sample it at any time
+hold check
+``clk_lane`` to the first stages of the          func, shift  each bit enters a two-stage synchronizer, and one
+fabric synchronizers (status, counter                         lane period keeps it well inside its settling time
+toggles, configuration acknowledge) bounded
+to 1.24 ns without clock latency, no hold
+``clk_fabric`` to the configuration request      func, shift  as above, fabric to lane
+synchronizer, same bound
+``clk_fabric`` to ``u_config_sync.target_data``  func, shift  the bus is held from the request toggle until the
+same bound                                                    acknowledge returns and is loaded two synchronizer
+                                                              stages after the toggle
+===============================================  ===========  ==================================================
+
+In ``shift`` the two clocks come from one tester source at 10 ns, and the crossings keep their functional bounds,
+since the clock trees of the two domains are not balanced against each other. The lane's constraints have no
+exception besides the case analysis.
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS, at 0.7 V. M1 and M2 rails and M5 straps feed the cells, M8 straps
+(0.8 um, VDD and VSS in turn every 5.4 um) run east to west over the whole die and land on the lanes' M5 straps, and
+M9 straps (1.6 um) run south to north under the bumps. The abstract's supply pins are these M9 straps and nothing
+else: VSS at x 12.0 um and every 50 um after it (7 straps), VDD 25 um east of each (x 37.0 um, 6 straps). The lane's
+supply pins are its M5 straps (0.12 um, every 5.4 um), on which the top's M8 straps land.
+
+M8 and M9 over the block belong to the block's grid, and the abstract obstructs every layer up to M9 over the whole
+outline, so the chip routes nothing across the block. The chip connects its bumps to the M9 straps from above.
+
+The drop analysis assumes a bump array at 50 um pitch with rows at y 25, 75 and 125 um, each bump over the M9 strap of
+its net (18 VDD and 21 VSS bumps). A pad is about 16 um across, and the current enters at five points 3.2 um apart
+along the strap under it.
+
+================  ======  ===============================================================
+level             budget  measured
+================  ======  ===============================================================
+``pcs_lane``      0.75%   0.32% (``lane-signoff-4``)
+``empoli_pcs``    2.25%   4.35% VDD, 4.17% VSS (``top-ir-1``), not met
+both on one rail  3%      7.81% with one source point a bump (``top-signoff-1``), not met
+================  ======  ===============================================================
+
+The sign-off drop run takes 82.3 mW on VDD from the workload run (``top-signoff-1``). The SRAM macros have only a
+typical timing view, and the kit's view carries a placeholder clock-pin energy. The flow removes that energy and
+counts each macro at 1.5 mW at full rate, so every power and drop figure that includes the macros is an estimate.
+
+A dormant port burns 0.8523 mW of standard-cell power at the typical corner, 1.32% of full load against a limit of
+12% (``make check-dormant-power`` on ``top-signoff-1``). The figure at SS is pending: the check is being extended to
+that corner.
 
 Scan
 ----
 
-Twenty chains shift at 100 MHz with ``scan_en`` high. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's own
-chains: chain 0 on ``clk_fabric`` (480 flops), chains 1 to 3 on ``clk_lane`` (1,632, 1,632 and 1,633 flops). Chains 4
-to 19 run through the lanes in lane order, four chains of 1,127, 1,127, 1,127 and 1,128 flops in each lane. The kit's scan flop has only an inverted
-output, so a chain of odd length inverts. Every clock gate's test enable is ``scan_en``. Chain lengths are those of
-the placed netlists of this release and change with the layout.
+Twenty chains shift at 100 MHz with ``scan_en`` high, both clocks driven from one tester source. ``scan_in[3:0]``
+and ``scan_out[3:0]`` are the top's own chains: chain 0 on ``clk_fabric`` (480 flops), chains 1 to 3 on ``clk_lane``
+(1,632, 1,632 and 1,633 flops). Chains 4 to 19 run through the lanes in lane order, four chains of 1,127, 1,127,
+1,127 and 1,128 flops in each lane. The kit's scan flop has only an inverted output, so a chain of odd length inverts.
+Every clock gate's test enable is ``scan_en``. Capture uses the functional clocks. Every chain shifts its length on
+both levels' final netlists (``make check-scan-final``). Chain lengths change with the layout.
 
-Power
------
+Hand-off files
+--------------
 
-The SRAM macros have only a typical timing view, and the kit's view carries a placeholder clock-pin energy. The flow
-removes that energy and counts each macro at 1.5 mW at full rate, so every power and drop figure that includes the
-macros is an estimate. The routed lane reads 16.2 mW at the typical corner on the bench's workload (run
-``lane-signoff-1``), of which 3.3 mW is in its two macros. The drop budget of 3% is split 0.75% in each partition
-and 2.25% at the top; the chip is assumed to feed each supply from bumps at 50 um pitch.
+``make handoff`` writes build/handoff/ from each level's final database, the top's after its ECO. It reads the
+stages' records and runs no stage, and a missing database, view or report stops it with the command that makes it.
+Its last step checks every level's folder and writes a manifest that gives each file's size, SHA-256, commit and
+run. In ``handoff-1`` it took 5 min 40 s on two threads.
+
+=========================================  ======================================================================
+file (``LEVEL`` = pcs_lane or empoli_pcs)  content
+=========================================  ======================================================================
+``LEVEL.gds``                              routed layout, the top's with the lanes' layout in it
+``LEVEL.lef``                              abstract: outline, pins on their layers, obstructions by layer, supply
+                                           pins on M5 (lane) or M9 (top)
+``LEVEL_CORNER.lib``                       timing model at ``slow`` (SS), ``typical`` and ``fast`` (FF)
+``LEVEL_CORNER.latency``                   mean register clock arrival of each clock
+``LEVEL.v``, ``LEVEL_physical.v``          netlist without and with taps, fill and decaps (the latter with supply
+                                           connections)
+``LEVEL_CORNER.spef``                      parasitics
+``LEVEL.func.sdc``, ``LEVEL.shift.sdc``    constraints of each mode
+``vt_census.txt``                          cells by threshold voltage in both netlists
+``empoli_pcs/idle_power.txt``              dormant and full-load power at SS and typical
+``manifest.txt``                           every file with its size, SHA-256, commit and run
+=========================================  ======================================================================
+
+Notes on the files:
+
+- The lane's abstract, GDS and Liberty views are the files that the top's flow reads (``make pcs_lane-views``),
+  copied as they stand.
+- Each Liberty view is written in an OpenROAD session with that corner alone, from constraints with the clocks only
+  (no driving cell, which would be counted into every arc). The arcs include the clock insertion delay, which the
+  clock pins state as clock tree path arcs, and carry no derate or uncertainty. Each view's library comment says that
+  timing through the register file is an estimate.
+- The kit has one set of extraction rules, so the three SPEF files of a level hold the same final extraction.
+- The constraints are the project's own, with each ``at_mean_arrival`` of the sign-off installation replaced by the
+  register clock pin that it chose on the final layout at both corners. They need the block's netlist. Read with the
+  Liberty views instead, the budgets count from the mean arrivals given above. In a session on the databases of
+  ``handoff-1``, each mode's hand-off file and the project's own gave the same worst slacks at both corners (top
+  setup +14.1 ps at SS and hold +5.0 ps at FF in ``func``, lane +127.1 ps and +5.5 ps).
+- Vt census of ``handoff-1``: the lane has 30,479 cells (24.3% LVT) and the top 35,983 besides its macros (20.8%
+  LVT), with no SLVT cell, and none among the taps, fill and decaps either.
+
+Known limits and open items
+---------------------------
+
+- The top misses its drop budget and the deck's M6.W.2 (330 markers at the grid's M5-to-M8 stacks). The fix is a new
+  top grid, with M8 and M9 drawn as several straps of at most 2 um, and it means placing and routing the top again.
+  Every file of the top then changes, the M9 supply pins among them. The lane's files do not change.
+- The deck and the function checks have not run on the layout after the ECO, and the top is not signed off.
+- Flat timing across both levels missed hold by 10.3 ps at FF on 52 ``ll_tx_data`` inputs and setup by 1.1 ps on the
+  static ``scan_out[18]`` on the layout before the ECO (``top-signoff-1``). It has not run on the layout after it.
+- The register file has only a typical timing view, which every corner uses, and no layout in the kit: its cell in
+  both GDS files is empty, so the chip's layout checks must treat it as a black box.
+- The idle-power figure at SS is pending, and ``make handoff`` stops at its idle-power step until the dormant power
+  check has written its SS and typical reports.
+- The manifest gives the commit of a stage only for stages run since the flow began to record it. The databases of
+  ``handoff-1`` predate that, so their rows say "not recorded".

@@ -95,6 +95,26 @@ high; with the routed lane of ``lane-route-1`` and the placed top it printed::
 against 0.45% for the untouched netlists. It also failed on a missing input, an unknown argument, a power report
 without one of its groups, a missing annotation listing, and half the pins without activity.
 
+Hand-off check
+--------------
+
+``make handoff`` ends each level with ``scripts/handoff.py check``. ``tests/cases/handoff_faults.sh`` plants one fault
+at a time in a copy of a level's hand-off folder and expects the check to fail with the matching message. On both
+folders of ``handoff-1`` it ended ``11 passed, 0 failed`` (the untouched copy passes, and each of ten faults fails),
+for example::
+
+    caught supply pin moved to M1: FAIL .../empoli_pcs.lef: supply pin VDD on M1, expected M9 alone
+    caught signal pin inside the outline: FAIL .../empoli_pcs.lef: pin ahb_haddr[0] on M4 does not reach the outline's edge
+    caught fast view written with slow delays: FAIL .../slow_as_fast: mean clock-to-output does not fall from slow to fast (slow 706.7, typical 515.3, fast 706.7 ps)
+    caught sign-off procedures still sourced: FAIL .../empoli_pcs.func.sdc:1: needs the sign-off installation: source /opt/signoff/sdc.tcl
+
+The other faults were an obstruction layer removed, the register file note cleared, a clock tree path arc removed,
+the taps renamed in the physical netlist, an SLVT cell in the census and a missing constraints file. ``make handoff``
+on an empty build folder stopped on every missing input with the command that makes it, for example ``handoff:
+.../empoli_pcs/eco.done is missing: run make empoli_pcs-eco first``, and without the dormant power check's SS reports
+it stopped with ``handoff: build/dormant_power/final/SS/workload/power.json is missing: run make
+check-dormant-power first``.
+
 First runs on the top
 ---------------------
 

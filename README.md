@@ -94,6 +94,9 @@ Changes after the freeze:
   the four blocks after an uncorrectable codeword stay out of block lock's count. In the receive-chain unit bench the
   BIP clear on a loss of codeword lock cannot be observed, since every relock starts at a marker, which clears it too,
   and the decoder stand-in drives its outputs in the edge it samples on.
+- Hand-off: `make handoff` stops at its idle-power step until the dormant power check has written its SS reports,
+  and the lane's views must be written again (`make pcs_lane-views`) before its check passes, since they now carry
+  the register file note ([runs/handoff.rst](runs/handoff.rst)).
 - The locked cell limits (48,000 lane, 24,000 top) look doubled against the requirements' 24,000 and 12,000; the size
   check passes either way.
 
@@ -113,6 +116,7 @@ kit of that installation.
 | `make empoli_pcs-final`, `make empoli_pcs-eco`, `make empoli_pcs-signoff` | the top to GDS on the lane's views, the ECO on its routed database with its own GDS, and the full sign-off run of that |
 | `make check-flat-timing`, `make check-ir-share`, `make check-dormant-power` | timing and `clk_lane` skew flat across both levels, the drop of both levels on one rail, the dormant power ratio |
 | `make check-xprop`, `make check-scan`, `make check-scan-final`, `make check-floorplan`, `make vt-census`, `make vt-census-final` | the other own checks |
+| `make handoff` | what chip integration receives, in `build/handoff/`: both levels' GDS, abstracts, Liberty views at three corners, netlists with and without physical-only cells, SPEF, constraints of both modes, Vt census, idle power and a manifest, from the final databases (the top's after its ECO); it runs no flow stage and stops on a missing input |
 | `make -f tb/bench.mk bench` | every bench run, without the sign-off command |
 | `make model-selftest`, `make vectors` | the reference model's self-test and the bench vectors |
 
@@ -130,5 +134,5 @@ kit of that installation.
 | `flow/` | the Tcl flow library: common set-up and one folder per level |
 | `scripts/` | CI steps, the flat timing script, the drop sum, the floorplan check and the Vt census |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes with the hand-off |
 | `runs/` | run table, run records, layout pictures, report excerpts, sign-off record |

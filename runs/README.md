@@ -43,6 +43,7 @@ without taps and macros.
 | `top-eco-2` | empoli_pcs | `4d06a13` | ECO: 2 drivers sized up, 302 hold buffers, 33,666 nets routed again, fill, GDS | +14.1 (flow's extraction) | 0 | +4.5 fast | 0 | 0 | 35,983 | |
 | `top-signoff-2` | empoli_pcs | layout of `top-eco-2` | `signoff run` of the layout checks (no deck, no function checks): 19 pass; drop fails on source points off the 1.6 um M9 straps | +14.1 | 0 | +5.0 fast | 0 | | 35,983 | 4,836 |
 | `top-ir-1` | empoli_pcs | same, `signoff run --only power,ir` | five source points along the M9 strap under each bump's pad: drop 4.35% VDD, 4.17% VSS | | | | | | | |
+| `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 
 Note on the top's setup figures after the tree: the flow's copy of the constraints loses the endpoints of the
 configuration bus's exception once the scan swap replaces those flops, and the exception then bounds every path from
@@ -65,6 +66,7 @@ Records of runs that decided something:
 - [top_clock_tree.rst](top_clock_tree.rst): the top's clock tree, balanced against the lanes' insertion delay, and
   the second round that shortened it and balanced it at both corners.
 - [top_power_grid.rst](top_power_grid.rst): the top's drop and M6 pad misses of the first full run, with trials.
+- [handoff.rst](handoff.rst): the first hand-off run, its files and what it could not build.
 
 Pictures: [pcs_lane_place.png](pcs_lane_place.png) (`lane-place-2`), [pcs_lane_route.png](pcs_lane_route.png)
 (`lane-route-2`), [empoli_pcs_place.png](empoli_pcs_place.png) (`top-place-2`),
