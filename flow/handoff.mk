@@ -73,7 +73,7 @@ $(WORK)/pcs_lane-views: $(LANE)/views.done $(addprefix $(LANE_VIEWS)/,$(LANE_VIE
 	$(RECORD)
 
 # TOP VIEWS
-# One Liberty view a corner, each in a session of its own, from the two clocks alone; the
+# One Liberty view a corner, each in a session of its own and from the two clocks alone. The
 # abstract comes from the slow corner's session.
 $(WORK)/empoli_pcs-views: $(TOP)/eco.done $(addprefix $(FINAL_empoli_pcs)/,6_final.odb 6_final.spef 6_final.gds) \
   $(WORK)/pcs_lane-views flow/empoli_pcs/views.tcl flow/empoli_pcs/views.sdc flow/common/liberty_note.tcl

@@ -243,8 +243,8 @@ def check(options):
 
 
 # MANIFEST
-# Files that a flow stage wrote and the hand-off copies, by level; every other file is made by a
-# hand-off step from the level's final database.
+# Files that a flow stage wrote and the hand-off copies, by level. A hand-off step makes every other
+# file from the level's final database.
 STAGE_FILES = {
     "pcs_lane": [(re.compile(r"pcs_lane(\.gds|\.lef|_\w+\.lib|_\w+\.latency)$"), "views"),
                  (re.compile(r"pcs_lane_\w+\.spef$"), "final")],

@@ -1,5 +1,5 @@
 # DESIGN
-# The final layout at both timing corners with its extracted parasitics, as sign-off times it.
+# The final layout at both timing corners, each with the flow's final extraction
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set corners {slow fast}
 define_corners {*}$corners
