@@ -43,8 +43,9 @@ POWER_REPORTS := $(foreach corner,$(HANDOFF_POWER_CORNERS),$(foreach run,workloa
 LANE_VIEW_FILES := pcs_lane.gds pcs_lane.lef $(foreach corner,$(CORNERS),pcs_lane_$(corner).lib \
   pcs_lane_$(corner).latency)
 
-.PHONY: all
+.PHONY: all FORCE
 all: $(HANDOFF)/manifest.txt
+FORCE:
 
 # MISSING INPUTS
 $(LANE)/final.done:
@@ -115,7 +116,8 @@ $(WORK)/%-constraints: $$(STAGE_$$*) $$(addprefix $$(FINAL_$$*)/,6_final.odb 6_f
 	$(RECORD)
 
 # IDLE POWER
-$(WORK)/empoli_pcs-power: $(POWER_REPORTS) scripts/handoff.py
+# Written on every run, since the reports can be swapped for older ones (HANDOFF_POWER).
+$(WORK)/empoli_pcs-power: $(POWER_REPORTS) scripts/handoff.py FORCE
 	mkdir -p $(HANDOFF)/empoli_pcs
 	python3 scripts/handoff.py power $(foreach corner,$(HANDOFF_POWER_CORNERS),\
 	  --corner $(firstword $(subst =, ,$(corner))) $(HANDOFF_POWER)/$(lastword $(subst =, ,$(corner)))) \

@@ -19,8 +19,11 @@ the idle power::
 
 The dormant power check has not yet been run with its SS corner, and its reports of ``top-signoff-1`` hold the typical
 corner only, in the folder layout before that change. A second call with ``HANDOFF_POWER_CORNERS=typical=TT`` on a
-copy of those reports wrote ``idle_power.txt`` (typical only, 0.8523 mW, 1.32%) and the manifest in 1.3 s. The SS
-figure and a run of the default ``make handoff`` to its end are still to come.
+copy of those reports wrote ``idle_power.txt`` (typical only, 0.8523 mW, 1.32%) and the manifest in 1.3 s. With
+``HANDOFF_POWER`` pointed at the reports that the extended check had written in its own work tree, on the layout
+after the ECO, the default corners (SS and typical) were read and the run ended with its manifest. Those figures
+belong to that check's record and are not quoted here. The idle-power step runs on every call, since the reports can
+be swapped for older ones, and it names the folders that it read.
 
 The functional netlist of each level is byte for byte the flow's ``6_final.v``. A first try of the top's views stopped
 on a ``return`` at the top level of the script, which OpenROAD refuses, and a first try of the constraints read the

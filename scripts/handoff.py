@@ -48,7 +48,7 @@ def idle_power(options):
         stamp = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(
             os.path.join(folder, "dormant", "power.json"))))
         rows.append((corner, dormant["total"], full, 100.0 * dormant["total"] / full, dormant["clock"],
-                     dormant["leakage"], stamp))
+                     dormant["leakage"], stamp, folder))
 
     lines = [
         "Idle power of empoli_pcs with its four lanes, standard cells only (macros left out), from the",
@@ -56,9 +56,11 @@ def idle_power(options):
         "",
         f"{'corner':9}{'dormant mW':>12}{'full mW':>10}{'ratio':>8}{'clock mW':>10}{'leakage mW':>12}  written",
     ]
-    for corner, dormant, full, ratio, clock, leakage, stamp in rows:
+    for corner, dormant, full, ratio, clock, leakage, stamp, folder in rows:
         lines.append(f"{corner:9}{dormant:12.4f}{full:10.4f}{ratio:7.2f}%{clock:10.4f}{leakage:12.4f}  {stamp} UTC")
     lines.append("")
+    for row in rows:
+        lines.append(f"{row[0]} reports: {row[7]}")
     lines.append(f"limit: {options.limit_pct:g}% of full load")
     verdict = rows[0][3] <= options.limit_pct
     lines.append(f"{'PASS' if verdict else 'FAIL'} at {rows[0][0]}: {rows[0][3]:.2f}%")
