@@ -163,7 +163,8 @@ def check_libraries(folder, level, clocks, failures):
             failures.append(f"{path}: library is not named {level}_{corner}")
         comment = re.search(r'^\s*comment\s*:\s*"([^"]*)"', text, re.M)
         if not comment or "fakeregfile_128x64" not in comment.group(1) or "estimate" not in comment.group(1):
-            failures.append(f"{path}: no note that the register file's timing is an estimate")
+            failures.append(f"{path}: no note that the register file's timing is an estimate "
+                            f"(views written before the note: run the views again)")
         for clock in clocks:
             paths = clock_tree_paths(text, clock)
             if paths is None:
