@@ -46,6 +46,7 @@ without taps and macros.
 | `lane-signoff-5` | pcs_lane | `02c6a6a`, layout of `lane-route-3` | full `signoff run` against the limits with the outline goal (die area at most 8,768 um2): SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `top-grid-1` | empoli_pcs | `02c6a6a` | grid trial on the `top-eco-2` layout: old grid removed, the new `pdn.tcl` drawn, sign-off's drop script with the workload's power and the new sources: 1.51% VDD, 1.31% VSS | | | | | | | |
 | `top-grid-2` | empoli_pcs | `02c6a6a` with the M6 reserve of `9c50386` | new grid, placement, tree and global route in a variant of their own, with the tree scripts of `top-cts-11`: 7,889 hold buffers at the tree, 439 at global route, overflow 0 after 4 iterations, M7 demand 816 (5,117 in `top-grt-3`) | +69 (scan_en to gate) | 0 | +5.7 fast | 0 | | | |
+| `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 
 Note on the top's setup figures after the tree: the flow's copy of the constraints loses the endpoints of the
 configuration bus's exception once the scan swap replaces those flops, and the exception then bounds every path from
@@ -72,6 +73,7 @@ Records of runs that decided something:
 - [hold_buffers.rst](hold_buffers.rst): the hold buffers of `top-eco-2` and `lane-route-3` by endpoint class and
   corner, their cause in the clock skew of scan links across clock gate groups and late FIFO clocks, and the fixes
   ranked by buffers saved.
+- [handoff.rst](handoff.rst): the first hand-off run, its files and what it could not build.
 
 Pictures: [pcs_lane_place.png](pcs_lane_place.png) (`lane-place-2`), [pcs_lane_route.png](pcs_lane_route.png)
 (`lane-route-2`), [empoli_pcs_place.png](empoli_pcs_place.png) (`top-place-2`),
