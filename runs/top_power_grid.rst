@@ -108,3 +108,9 @@ it with the same power (``top-grid-1``):
 The worst top cell saw 5.2 mV on VDD and 8.7 mV on VSS (band cells just above ``u_lane2``). The deck and global
 routing were not run on this trial; the grid's first placement and global route (``top-grid-2``) routed without
 overflow.
+
+The same trial with the lanes' M5 set near zero resistance read 0.63% (4.4 mV) on VDD, so the lanes' pin straps
+between the nearest stacks and their middles take 6.1 mV, 58% of the top's 10.5 mV. That is most of the drop, as
+the specification's budget expected (6.9 mV), but the total stays at 1.51% against 2.25%, and with the lane's own
+0.32% at about 1.8% against 3%. The lane's grid therefore stays as it is: denser lane straps would only add margin,
+and would cost a new lane pass and new views before the top's pass.
