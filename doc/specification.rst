@@ -455,14 +455,24 @@ port's net, and the ungated registers hang behind one root buffer beside it. Onc
 rejoin the clock port and the lane pins their gates, and every clock wire is cut to 60 um. The flow then groups the
 top's ``clk_lane`` registers by their nearest clock gate and brings every group within 8 ps of the latest one at the
 slow corner, by buffers at the highest pin that serves a group alone. Each lane then gets the number of buffers that
-brings its registers (the arrival at its clock pin plus the lane's mean register arrival, which its views give for
-each corner) nearest to the top's register mean at both corners, since a lane's path is mostly wire up to its pin and
-mostly cells inside, and speeds up less at the fast corner than the top's tree. The five root gates are ICGx4 and the
-clock gates that synthesis inserts are ICGx2, all in LVT.
+brings its registers nearest to the top's register mean at both corners. A lane's register arrival is its clock
+pin's arrival plus the lane's mean register arrival for the slew at that pin, which its views give for each corner,
+and every arrival is taken midway between early and late, as flat timing takes it. A lane's clock runs mostly
+through cells inside the lane and the top's through long wires along the band, so the lanes speed up more at the
+fast corner than the top's tree. The tree stage works on placement estimates, which miss the detours of the band's
+clock wires once routed (25 ps at the top's registers), so the ECO stage balances the lanes once more on the
+extracted parasitics. The five root gates are ICGx4 and the clock gates that synthesis inserts are ICGx2, all in
+LVT.
 
 SRAM clock pins are taken off the macro tree and hung on the register tree. The SRAMs have only a typical view and a
-50 ps hold time that also binds at the fast corner, so their inputs need hold buffers. ``clk_fabric`` has its own
-small tree at the west end.
+50 ps hold time that also binds at the fast corner. Their inputs come straight from registers beside them, so each
+FIFO's clock buffer is moved up the tree until the FIFO is clocked about 60 ps ahead of the top's registers at the
+fast corner; its inputs then need few hold buffers, and its read data, 218 ps after its clock, gains that time.
+``clk_fabric`` has its own small tree at the west end.
+
+The top's chains run through one clock-gate group after another. A scan link between two groups crosses two
+branches of the tree, whose arrivals part by up to 45 ps at the fast corner, and in run ``top-cts-11``, stitched
+by location alone, such links took two thirds of the top's 9,783 hold buffers.
 
 Threshold voltages
 ------------------
