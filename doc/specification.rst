@@ -471,8 +471,8 @@ fast corner; its inputs then need few hold buffers, and its read data, 218 ps af
 ``clk_fabric`` has its own small tree at the west end.
 
 The top's chains run through one clock-gate group after another. A scan link between two groups crosses two
-branches of the tree, whose arrivals part by up to 45 ps at the fast corner, and in run ``top-cts-11``, stitched
-by location alone, such links took two thirds of the top's 9,783 hold buffers.
+branches of the tree, whose arrivals part by up to 45 ps at the fast corner, and in the layout of run
+``top-eco-2``, stitched by location alone, scan links took 6,316 of the top's 9,783 hold buffers.
 
 Threshold voltages
 ------------------
