@@ -46,6 +46,9 @@ without taps and macros.
 | `lane-signoff-5` | pcs_lane | `02c6a6a`, layout of `lane-route-3` | full `signoff run` against the limits with the outline goal (die area at most 8,768 um2): SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `top-grid-1` | empoli_pcs | `02c6a6a` | grid trial on the `top-eco-2` layout: old grid removed, the new `pdn.tcl` drawn, sign-off's drop script with the workload's power and the new sources: 1.51% VDD, 1.31% VSS | | | | | | | |
 | `top-grid-2` | empoli_pcs | `02c6a6a` with the M6 reserve of `9c50386` | new grid, placement, tree and global route in a variant of their own, with the tree scripts of `top-cts-11`: 7,889 hold buffers at the tree, 439 at global route, overflow 0 after 4 iterations, M7 demand 816 (5,117 in `top-grt-3`) | +69 (scan_en to gate) | 0 | +5.7 fast | 0 | | | |
+| `top-place-3` | empoli_pcs | `33bd28b` | floorplan with the new grid, placement, chains by clock-gate group (3 chains of 1,641 and 1,642 flops over 51 groups, 480 fabric flops) | +193.6 (ideal clock) | 0 | -136.2 before repair | | | 25,461 | 3,788 |
+| `top-cts-12` | empoli_pcs | `5611fbf`, lane views of `a55b164` | tree, FIFO clock advance (1 to 4 levels up, 70 to 80 ps ahead of the top's registers at FF), lane balance on the slew tables: lanes -7.0 to +7.0 ps SS, +1.6 to +14.3 ps FF; 140 balance buffers, 1,611 hold buffers (7,889 in `top-cts-11`) | +130.9 (flow) | 0 | +10.0 fast | | | | |
+| `top-grt-4` | empoli_pcs | same | global route: overflow 0 after 1 extra iteration, 238,634 um, M7 demand 136; 218 hold buffers | +125.9 (flow) | 0 | +9.8 fast | 0 | | | |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 
 Note on the top's setup figures after the tree: the flow's copy of the constraints loses the endpoints of the
