@@ -1,16 +1,17 @@
 # LIBRARIES
-# Typical corner of the run-time kit copy, both threshold voltages, and the register file's view.
+# One corner of the run-time kit copy, both threshold voltages, and the register file's view.
 set liberty_dir $::env(POWER_LIBERTY_DIR)
+set corner $::env(POWER_CORNER)
 foreach vt {R L} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [glob -nocomplain $liberty_dir/asap7sc7p5t_${group}_${vt}VT_TT_nldm_2*.lib*]
+    set found [glob -nocomplain $liberty_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]
     if { [llength $found] != 1 } {
-      error "expected one ${group} ${vt}VT TT library in $liberty_dir, found [llength $found]"
+      error "expected one ${group} ${vt}VT $corner library in $liberty_dir, found [llength $found]"
     }
     read_liberty [lindex $found 0]
   }
 }
-read_liberty $liberty_dir/fakeregfile_128x64_TT.lib
+read_liberty $liberty_dir/fakeregfile_128x64_${corner}.lib
 
 # NETLISTS
 read_verilog $::env(POWER_LANE_NETLIST)
@@ -40,3 +41,18 @@ report_activity_annotation -report_annotated -report_unannotated > $results/anno
 # POWER
 report_power -digits 6 > $results/power.rpt
 report_power -digits 6 -format json > $results/power.json
+
+# CLOCK CELLS
+set scene [sta::cmd_scene]
+set listing [open $::env(POWER_CLOCK_CELLS)]
+set table [open $results/clock_cells.tsv w]
+while { [gets $listing line] >= 0 } {
+  lassign [split $line \t] name clock place
+  set instance [sta::find_instance $name]
+  if { $instance == "NULL" || $instance == "" } {
+    error "clock cell $name is not in the linked design"
+  }
+  puts $table [join [concat [list $name $clock $place] [sta::instance_power $instance $scene]] \t]
+}
+close $listing
+close $table

@@ -8,6 +8,9 @@ CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 OTHER_GROUPS = ("Macro", "Pad", "Total")
 COMPONENTS = ("internal", "switching", "leakage", "total")
 LANE_PORT = re.compile(r"^u_lane[0-3]/[^/]+$")
+REQUIRED_CLOCK_CELLS = (("clk_lane", "root"), ("clk_lane", "domain_gate"), ("clk_lane", "gated_tree"),
+                        ("clk_lane", "always_on_flop"), ("clk_lane", "gated_flop"))
+CLOCK_TOLERANCE = 0.01
 
 
 class ReportError(Exception):
@@ -71,49 +74,115 @@ def read_annotation(path):
     return annotated, pins
 
 
+# Clock cells of the dormant run by clock and place in the tree, from the session's own listing.
+def read_clock_cells(path):
+    totals = {}
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        raise ReportError(f"{path}: {error}")
+    for line in lines:
+        if not line:
+            continue
+        fields = line.split("\t")
+        if len(fields) != 7:
+            raise ReportError(f"{path}: unparsed line '{line}'")
+        try:
+            values = [float(field) * 1e3 for field in fields[3:]]
+        except ValueError:
+            raise ReportError(f"{path}: unparsed line '{line}'")
+        if not all(math.isfinite(value) and value >= 0 for value in values):
+            raise ReportError(f"{path}: unparsed line '{line}'")
+        entry = totals.setdefault((fields[1], fields[2]), [0, 0.0, 0.0, 0.0, 0.0])
+        entry[0] += 1
+        for index, value in enumerate(values):
+            entry[index + 1] += value
+    for key in REQUIRED_CLOCK_CELLS:
+        if key not in totals:
+            raise ReportError(f"{path}: no {' '.join(key)} cells")
+    return totals
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--workload", required=True)
-    parser.add_argument("--dormant", required=True)
+    parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "FOLDER"),
+                        help="corner and its results; the first corner gives the verdict")
     parser.add_argument("--limit-pct", type=float, required=True)
     parser.add_argument("--min-annotated-pct", type=float, required=True)
     options = parser.parse_args()
 
     runs = {}
+    clock_cells = {}
     failures = []
     try:
-        for name, directory in (("workload", options.workload), ("dormant", options.dormant)):
-            power = read_power(f"{directory}/power.json")
-            annotated, pins = read_annotation(f"{directory}/annotation.txt")
-            runs[name] = (power, annotated, pins)
+        for corner, folder in options.corner:
+            for name in ("workload", "dormant"):
+                power = read_power(f"{folder}/{name}/power.json")
+                annotated, pins = read_annotation(f"{folder}/{name}/annotation.txt")
+                runs[(corner, name)] = (power, annotated, pins)
+            clock_cells[corner] = read_clock_cells(f"{folder}/dormant/clock_cells.tsv")
     except ReportError as error:
         print(f"FAIL unparsed power report: {error}")
         return 1
 
-    print(f"{'run':10} {'internal':>10} {'switching':>10} {'leakage':>10} {'cells':>10} {'clock':>10} "
+    print(f"{'corner':7} {'run':9} {'internal':>10} {'switching':>10} {'leakage':>10} {'cells':>10} {'clock':>10} "
           f"{'annotated pins':>22}")
-    for name, (power, annotated, pins) in runs.items():
+    for (corner, name), (power, annotated, pins) in runs.items():
         share = 100.0 * annotated / pins if pins else 0.0
-        print(f"{name:10} {power['internal']:10.4f} {power['switching']:10.4f} {power['leakage']:10.4f} "
+        print(f"{corner:7} {name:9} {power['internal']:10.4f} {power['switching']:10.4f} {power['leakage']:10.4f} "
               f"{power['total']:10.4f} {power['clock']:10.4f} {annotated:>9}/{pins:<7} {share:5.1f}%")
         if share < options.min_annotated_pct:
-            failures.append(f"{name} activity annotates {share:.1f}% of the cell pins "
+            failures.append(f"{corner} {name} activity annotates {share:.1f}% of the cell pins "
                             f"(at least {options.min_annotated_pct:g}%)")
-    print("standard-cell power in mW at the typical corner; clock is the clock network's share")
+    print("standard-cell power in mW; clock is the clock network's share")
 
-    full = runs["workload"][0]["total"]
-    dormant = runs["dormant"][0]["total"]
-    if full <= 0:
-        failures.append("full-load power is zero")
+    # CLOCK CELLS
+    # The traced clock cells must add up to sta's own clock group, or the breakdown below is not
+    # the clock network that sta reports.
+    for corner, totals in clock_cells.items():
+        traced = sum(entry[4] for (clock, place), entry in totals.items() if "flop" not in place)
+        group = runs[(corner, "dormant")][0]["clock"]
+        if abs(traced - group) > CLOCK_TOLERANCE * max(group, 1e-9):
+            failures.append(f"{corner} dormant clock cells add up to {traced:.4f} mW, the clock group to "
+                            f"{group:.4f} mW")
+    verdict_corner = options.corner[0][0]
+    totals = clock_cells[verdict_corner]
+    print(f"dormant clock cells at {verdict_corner} in mW:")
+    print(f"{'clock':11} {'place':15} {'cells':>6} {'internal':>10} {'switching':>10} {'leakage':>10} {'total':>10}")
+    for (clock, place), entry in sorted(totals.items()):
+        print(f"{clock:11} {place:15} {entry[0]:6} {entry[1]:10.4f} {entry[2]:10.4f} {entry[3]:10.4f} "
+              f"{entry[4]:10.4f}")
+    for corner, totals in clock_cells.items():
+        lane = {place: entry for (clock, place), entry in totals.items() if clock == "clk_lane"}
+        network = sum(lane[place][4] for place in lane if "flop" not in place)
+        gates = lane["domain_gate"][4] + lane.get("enable_gate", [0, 0.0, 0.0, 0.0, 0.0])[4]
+        below = lane["gated_tree"]
+        flops = lane["always_on_flop"]
+        print(f"CLOCK {corner} dormant clk_lane network {network:.4f} mW: root {lane['root'][4]:.4f}, gates "
+              f"{gates:.4f}, below the gates {below[4]:.4f} ({below[3]:.4f} of it leakage); "
+              f"{flops[0]} always-on flops {flops[4]:.4f} mW")
+
+    ratios = {}
+    for corner, folder in options.corner:
+        full = runs[(corner, "workload")][0]["total"]
+        dormant = runs[(corner, "dormant")][0]["total"]
+        if full <= 0:
+            failures.append(f"{corner} full-load power is zero")
+        else:
+            ratios[corner] = (dormant, full, 100.0 * dormant / full)
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         return 1
 
-    ratio = 100.0 * dormant / full
+    for corner, (dormant, full, ratio) in ratios.items():
+        if corner != verdict_corner:
+            print(f"note: {corner} dormant standard-cell power {dormant:.4f} mW is {ratio:.2f}% of full load "
+                  f"{full:.4f} mW")
+    dormant, full, ratio = ratios[verdict_corner]
     verdict = "PASS" if ratio <= options.limit_pct else "FAIL"
     print(f"{verdict} dormant standard-cell power {dormant:.4f} mW is {ratio:.2f}% of full load {full:.4f} mW "
-          f"(limit {options.limit_pct:g}%)")
+          f"at {verdict_corner} (limit {options.limit_pct:g}%)")
     return 0 if verdict == "PASS" else 1
 
 
