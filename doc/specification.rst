@@ -342,7 +342,10 @@ No port accepts a transfer while the logic behind it is in reset. ``ll_tx_ready`
 retrain and rises no earlier than the second cycle after the top datapath leaves reset. ``ahb_hreadyout`` is 1 and
 ``ahb_hresp`` is OKAY during ``ahb_hresetn``.
 
-The target for a dormant port is at most 12% of full-load standard-cell power with ``clk_lane`` running.
+The target for a dormant port is at most 12% of full-load standard-cell power at the slow corner (SS, 0.63 V,
+100 C) with ``clk_lane`` running. Below the domain gates a dormant port burns no dynamic clock power. The root of
+``clk_lane`` up to the gates, the gates themselves and the always-on flops still take the clock, and their power is
+reported beside the ratio.
 
 Floorplan
 ---------

@@ -86,14 +86,99 @@ Dormant power
 -------------
 
 ``make check-dormant-power`` (tests/power) simulates the bench's ``workload`` and ``dormant`` runs on the final
-netlists in Verilator, dumps a window of 660 cycles of each, and compares standard-cell power at the typical corner
-in sta. ``make check-dormant-power-tied`` runs it on a copy of the top whose four lane gates have their enables tied
-high; with the routed lane of ``lane-route-1`` and the placed top it printed::
+netlists in Verilator and dumps a window of 660 cycles of each. sta reads both dumps twice, with the slow corner's
+libraries (SS, 0.63 V, 100 C, the set that sign-off timing reads), which give the verdict against 12%, and with the
+typical ones, which are reported beside it. The register files stay out of the ratio. A listing of every cell on
+the two clock networks, traced through the netlists from the clock ports, splits the dormant clock power by place:
+the root up to the gates, the five domain gates and the enable gates on the ungated clock, the tree below the gates,
+and the flops. The cells of that listing must add up to sta's clock group within 1%.
+
+``make check-dormant-power-tied`` runs the check on a copy of the top whose four lane gates have their enables tied
+high. With the routed lane of ``lane-route-1`` and the placed top, at the typical corner, it printed::
 
     FAIL dormant standard-cell power 25.2703 mW is 39.99% of full load 63.1916 mW (limit 12%)
 
 against 0.45% for the untouched netlists. It also failed on a missing input, an unknown argument, a power report
-without one of its groups, a missing annotation listing, and half the pins without activity.
+without one of its groups, a missing annotation listing, and half the pins without activity. On the netlists of
+``top-eco-2`` and ``lane-signoff-4`` the slow corner's verdict is::
+
+    CLOCK SS dormant clk_lane network 9.8183 mW: root 0.3016, gates 0.0157, below the gates 9.5009 (0.3362 of it leakage); 88 always-on flops 0.0749 mW
+    note: TT dormant standard-cell power 25.4537 mW is 39.42% of full load 64.5681 mW
+    FAIL dormant standard-cell power 22.0708 mW is 41.35% of full load 53.3783 mW at SS (limit 12%)
+
+tests/cases/dormant_power_faults.sh makes the bad inputs of the two corners from a finished run of the check and
+runs the check, or its ratio script, on each. We ran it on the run below, with the top's ECO results, the lane's
+final results, both levels' sign-off folders and the run-time kit copy in place of the bracketed names::
+
+    tests/cases/dormant_power_faults.sh build/dormant_power/final build/dormant_power/faults -- \
+      --top <eco>/6_final.v --top-spef <signoff>/empoli_pcs/parasitics/SS.spef --lane <lane>/6_final.v \
+      --lane-spef <signoff>/pcs_lane/parasitics/SS.spef --platform <platform> --jobs 2
+
+Every case ended on its FAIL line, and the unchanged copy passed (``7 passed, 0 failed``):
+
+==================== =========================================================================================
+case                 line printed
+==================== =========================================================================================
+no_ss_library        ``FAIL expected one SEQ LVT SS library in .../faults/platform/lib/NLDM, found 0``
+no_dormant_activity  ``FAIL missing activity .../faults/activity_partial/dormant.vcd``
+other_netlists       ``FAIL activity in .../faults/activity_other comes from other netlists``
+no_clock_group       ``FAIL unparsed power report: .../SS/dormant/power.json: no Clock group``
+no_domain_gates      ``FAIL unparsed power report: .../SS/dormant/clock_cells.tsv: no clk_lane domain_gate cells``
+no_slow_corner       ``FAIL unparsed power report: .../SS/workload/power.json: [Errno 2] No such file ...``
+unchanged            ``PASS dormant standard-cell power 2.0617 mW is 3.86% of full load 53.3783 mW at SS``
+==================== =========================================================================================
+
+On the top after its ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check ran on commit ``de61653`` with the top's netlist of ``top-eco-2``, the lane's of ``lane-signoff-4`` and
+the slow-corner parasitics that sign-off extracted from both layouts (``top-signoff-2``, ``lane-signoff-4``). Every
+cell pin took its activity from the dumps (536,176 of 536,176)::
+
+    corner  run         internal  switching    leakage      cells      clock
+    SS      workload     35.7764    16.4799     1.1220    53.3783    18.9659
+    SS      dormant       0.4778     0.1172     1.4667     2.0617     0.8903
+    TT      workload     43.2020    21.2557     0.1104    64.5681    22.7123
+    TT      dormant       0.5663     0.1509     0.1353     0.8525     0.6028
+    note: TT dormant standard-cell power 0.8525 mW is 1.32% of full load 64.5681 mW
+    PASS dormant standard-cell power 2.0617 mW is 3.86% of full load 53.3783 mW at SS (limit 12%)
+
+=======  ====================  ====================  ==========
+corner   full load (mW)        dormant (mW)          ratio
+=======  ====================  ====================  ==========
+SS       53.38                 2.06                  3.86%
+TT       64.57                 0.85                  1.32%
+=======  ====================  ====================  ==========
+
+The slow corner nearly triples the ratio because leakage is 71% of the dormant figure there (1.47 mW, against
+0.14 mW at the typical corner). The libraries give leakage by input state, and dormant leakage at SS is higher
+than full-load leakage (1.12 mW), with the gated clocks standing still and the flops at their reset values. The
+largest dormant shares at SS are the clock
+network (0.89 mW, of which 0.42 mW leakage), flop leakage (0.66 mW) and the leakage of the other gates (0.39 mW).
+
+The dormant ``clk_lane`` network takes 0.708 mW at SS (0.398 mW at TT):
+
+=====================  ======  =============  ============
+place                  cells   dynamic (mW)   total (mW)
+=====================  ======  =============  ============
+root                   40      0.2998         0.3016
+domain gates           5       0.0018         0.0020
+enable gate            1       0.0003         0.0003
+below the gates        4,061   0.0000         0.4044
+always-on flops        88      0.0730         0.0749
+=====================  ======  =============  ============
+
+Below the gates a dormant port burns no dynamic clock power, and those 4,061 cells only leak. What still takes the
+clock is the root up to the gates, the gates and the 88 always-on flops, together 0.375 mW at SS (0.70% of full
+load). The requirement that a dormant port burn no clock power therefore holds below the gates only. The verdict is
+the ratio. ``clk_fabric`` keeps running for the register slave, and its tree of 152 cells takes 0.182 mW at SS.
+
+The same check with the bench runs of an earlier invocation on these netlists (``DORMANT_POWER_ACTIVITY``) printed
+the same figures in 251 s, against 952 s with the simulation.
+
+Not checked in this run: the register file's views of both corners carry the same leakage (1.55 mW for the twelve
+macros), so the macro figure is not a slow-corner figure. It stays out of the ratio either way. sta reports 1,581
+drivers without parasitics and 920 partly without, the same counts as on ``top-signoff-1``.
 
 First runs on the top
 ---------------------

@@ -39,7 +39,7 @@ them with the own checks that still miss.
 | static IR drop | 0.75% partition, 2.25% top, 3% together | lane 0.32%; top 4.35% VDD, 4.17% VSS with five source points under each bump's pad (7.48% and 6.24% with one point a bump); together 7.81% on the one-point run | `lane-signoff-4`, `top-ir-1`, `top-signoff-1`, `make check-ir-share` |
 | DRC, LVS | clean | lane clean; top: 0 router markers, LVS passes, deck: 330 M6.W.2 at the grid's stacks | `lane-signoff-4`, `top-signoff-1` |
 | global routing | no overflow | lane 0, top 0 | `lane-route-3`, `top-grt-3` |
-| idle power | at most 12% of full load | 1.32% (0.85 of 64.55 mW standard-cell power, typical corner) | `make check-dormant-power` on `top-signoff-1` |
+| idle power | at most 12% of full load | 3.86% at SS (2.06 of 53.38 mW standard-cell power), 1.32% typical; dormant `clk_lane` network 0.71 mW at SS, none of it dynamic below the gates (root, gates and always-on flops 0.37 mW dynamic) | `make check-dormant-power` on `top-eco-2` |
 | bench | every run passes | 12 of 12 on RTL with the second review's cases; on both levels' netlists with the bench before those cases | CI on `4d06a13`, `top-signoff-1`, `lane-signoff-4` |
 | mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 27/30 and 19/20 | `lane-signoff-4`, `top-signoff-1`, CI |
 | coverage | 90% lines and branches | lane 99.7% lines, 98.9% branches; top 99.8% lines, 98.8% branches | `lane-signoff-4`, `top-signoff-1`, CI |
@@ -49,7 +49,7 @@ them with the own checks that still miss.
 | unit benches | every bench passes | 6 of 6 (counter drain, deskew relock, top units, receive and transmit chains, RS decoder) | CI |
 
 Figures come from the runs named in [runs/README.md](runs/README.md), on commit `4d06a13` (the top's layout after its ECO) unless the run
-says otherwise; the own checks read `top-signoff-1`, before the ECO.
+says otherwise; the own checks read `top-signoff-1`, before the ECO, except the dormant power check, which reads `top-eco-2`.
 
 ## RTL freeze
 
