@@ -19,12 +19,12 @@ SKIP ordered sets). Its 8b/10b coding is replaced here by 64b/66b.
 Clocks and modes
 ----------------
 
-=============  ==========  ================  =========================================================
-clock          port        period            domain
-=============  ==========  ================  =========================================================
-``clk_lane``   west        1.2412 ns         SerDes words in both directions, link layer, datapaths
-``clk_fabric`` west        2.5 ns            AHB-Lite registers and counters
-=============  ==========  ================  =========================================================
+==============  ==========  ================  =========================================================
+clock           port        period            domain
+==============  ==========  ================  =========================================================
+``clk_lane``    west        1.2412 ns         SerDes words in both directions, link layer, datapaths
+``clk_fabric``  west        2.5 ns            AHB-Lite registers and counters
+==============  ==========  ================  =========================================================
 
 The two clocks are asynchronous. The SerDes delivers receive words on the transmit word clock. Each partition has one
 clock port, ``clk``, fed from its own clock gate at the top.
