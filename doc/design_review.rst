@@ -82,7 +82,8 @@ solver cycles, a shortest marker period of 4 codewords against twice the skew, t
      - One uncorrectable codeword drops block lock, marker lock and link-up for up to 1.7 ms.
      - medium
      - Blocks of a flagged codeword are left out of block lock's count.
-     - bench run ``fec`` (uncorrectable codeword in mid-traffic, ``ll_rx_link_up`` stays high)
+     - bench run ``fec`` (uncorrectable codeword in mid-traffic, ``ll_rx_link_up`` stays high); bench run ``locks``
+       (an uncorrectable codeword on every lane: block lock, marker lock and link held)
    * - R12
      - The kit's simulation model of the macro is single-port with other pin names and ORs writes.
      - medium
@@ -118,7 +119,9 @@ each now has a rule in the specification and a test or check.
      - Already in the design: the four blocks of the first 257-bit block after an uncorrectable codeword also carry
        header 2'b00 and stay out of block lock's count.
      - bench run ``fec`` (four uncorrectable codewords with an error in their last 58 payload bits: the 16 blocks
-       after them arrive with header 2'b00)
+       after them arrive with header 2'b00); bench run ``locks`` (an uncorrectable codeword on every lane while
+       14 of every 64 blocks carry an invalid header: block lock is held, and would be lost on every lane if the
+       four blocks after the codeword were counted)
    * - R15
      - A marker in an uncorrectable codeword with a wrong lane number would give two lanes one logical number and
        misorder blocks until the next marker; a marker found by content would not be removed.

@@ -90,10 +90,9 @@ Changes after the freeze:
   ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)); where they sit has not been broken down yet.
 - The top logic is about twice the plan's estimate: the striper's eight-row buffer and the deskew's header and flag
   store, which the specification sets.
-- Mutant survivors without a test are listed in [runs/mutants.rst](runs/mutants.rst). The bench does not check that
-  the four blocks after an uncorrectable codeword stay out of block lock's count. In the receive-chain unit bench the
-  BIP clear on a loss of codeword lock cannot be observed, since every relock starts at a marker, which clears it too,
-  and the decoder stand-in drives its outputs in the edge it samples on.
+- Mutant survivors without a test are listed in [runs/mutants.rst](runs/mutants.rst). In the receive-chain unit
+  bench the BIP clear on a loss of codeword lock cannot be observed, since every relock starts at a marker, which
+  clears it too, and the decoder stand-in drives its outputs in the edge it samples on.
 - The locked cell limits (48,000 lane, 24,000 top) look doubled against the requirements' 24,000 and 12,000; the size
   check passes either way.
 
