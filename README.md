@@ -41,7 +41,7 @@ them with the own checks that still miss.
 | global routing | no overflow | lane 0, top 0 | `lane-route-3`, `top-grt-3` |
 | idle power | at most 12% of full load | 1.32% (0.85 of 64.55 mW standard-cell power, typical corner) | `make check-dormant-power` on `top-signoff-1` |
 | bench | every run passes | 12 of 12 on RTL with the second review's cases; on both levels' netlists with the bench before those cases | CI on `4d06a13`, `top-signoff-1`, `lane-signoff-4` |
-| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 27/30 and 19/20 | `lane-signoff-4`, `top-signoff-1`, CI |
+| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 28/30 and 19/20 | `lane-mutants-2`, `top-mutants-2` on `a9045c9` |
 | coverage | 90% lines and branches | lane 99.7% lines, 98.9% branches; top 99.8% lines, 98.8% branches | `lane-signoff-4`, `top-signoff-1`, CI |
 | four-state start-up | no control output unknown after reset | 28 passed, 0 failed | `make check-xprop`, CI |
 | scan shift | every chain shifts its length | the top's 20 chains (4 of its own, 16 through the lanes) and the lane's 4 chains of 1,127 and 1,128 flops, on both levels' final netlists | `make check-scan-final` |
