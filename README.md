@@ -41,7 +41,7 @@ them with the own checks that still miss.
 | global routing | no overflow | lane 0, top 0 | `lane-route-3`, `top-grt-3` |
 | idle power | at most 12% of full load | 3.86% at SS (2.06 of 53.38 mW standard-cell power), 1.32% typical; dormant `clk_lane` network 0.71 mW at SS, none of it dynamic below the gates (root, gates and always-on flops 0.37 mW dynamic) | `make check-dormant-power` on `top-eco-2` |
 | bench | every run passes | 12 of 12 on RTL with the second review's cases; on both levels' netlists with the bench before those cases | CI on `4d06a13`, `top-signoff-1`, `lane-signoff-4` |
-| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 27/30 and 19/20 | `lane-signoff-4`, `top-signoff-1`, CI |
+| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 28/30 and 19/20 | `lane-mutants-2`, `top-mutants-2` on `a9045c9` |
 | coverage | 90% lines and branches | lane 99.7% lines, 98.9% branches; top 99.8% lines, 98.8% branches | `lane-signoff-4`, `top-signoff-1`, CI |
 | four-state start-up | no control output unknown after reset | 28 passed, 0 failed | `make check-xprop`, CI |
 | scan shift | every chain shifts its length | the top's 20 chains (4 of its own, 16 through the lanes) and the lane's 4 chains of 1,127 and 1,128 flops, on both levels' final netlists | `make check-scan-final` |
@@ -99,10 +99,9 @@ Changes after the freeze:
   ([runs/hold_buffers.rst](runs/hold_buffers.rst)).
 - The top logic is about twice the plan's estimate: the striper's eight-row buffer and the deskew's header and flag
   store, which the specification sets.
-- Mutant survivors without a test are listed in [runs/mutants.rst](runs/mutants.rst). The bench does not check that
-  the four blocks after an uncorrectable codeword stay out of block lock's count. In the receive-chain unit bench the
-  BIP clear on a loss of codeword lock cannot be observed, since every relock starts at a marker, which clears it too,
-  and the decoder stand-in drives its outputs in the edge it samples on.
+- Mutant survivors without a test are listed in [runs/mutants.rst](runs/mutants.rst). In the receive-chain unit
+  bench the BIP clear on a loss of codeword lock cannot be observed, since every relock starts at a marker, which
+  clears it too, and the decoder stand-in drives its outputs in the edge it samples on.
 - Hand-off: `make handoff` stops at its idle-power step until the dormant power check has written its SS reports,
   and the lane's views must be written again (`make pcs_lane-views`) before its check passes, since they now carry
   the register file note ([runs/handoff.rst](runs/handoff.rst)).
