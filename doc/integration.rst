@@ -171,18 +171,21 @@ exception besides the case analysis.
 Supply
 ------
 
-The block has one supply pair, VDD and VSS, at 0.7 V. M1 and M2 rails and M5 straps feed the cells, M8 straps
-(0.8 um, VDD and VSS in turn every 5.4 um) run east to west over the whole die and land on the lanes' M5 straps, and
-M9 straps (1.6 um) run south to north under the bumps. The abstract's supply pins are these M9 straps and nothing
-else: VSS at x 12.0 um and every 50 um after it (7 straps), VDD 25 um east of each (x 37.0 um, 6 straps). The lane's
-supply pins are its M5 straps (0.12 um, every 5.4 um), on which the top's M8 straps land.
+The block has one supply pair, VDD and VSS, at 0.7 V. M1 and M2 rails and M5 straps feed the cells. M8 straps
+(1.0 um, VDD and VSS in turn every 2.0 um) run east to west over the whole die and land on every M5 strap of their
+net that they cross, the lanes' included, with a VDD strap 1 um below the lanes' middle (y 62.64 um) and a VSS strap
+1 um above it. M9 straps (1.76 um, VDD and VSS in turn every 2.778 um, so each net every 5.556 um) run south to
+north over the whole die. The abstract's supply pins are these M9 straps and nothing else: VDD straps centred at
+x 4.464 um plus multiples of 5.556 um, so that one lies under each VDD bump column (x 37.8 um plus multiples of
+50 um), and VSS straps 2.778 um east of each VDD strap, one under each VSS column (x 12.8 um plus multiples of
+50 um). The lane's supply pins are its M5 straps (0.12 um, every 5.4 um), on which the top's M8 straps land.
 
 M8 and M9 over the block belong to the block's grid, and the abstract obstructs every layer up to M9 over the whole
 outline, so the chip routes nothing across the block. The chip connects its bumps to the M9 straps from above.
 
-The drop analysis assumes a bump array at 50 um pitch with rows at y 25, 75 and 125 um, each bump over the M9 strap of
-its net (18 VDD and 21 VSS bumps). A pad is about 16 um across, and the current enters at five points 3.2 um apart
-along the strap under it.
+The drop analysis assumes a bump array at 50 um pitch with rows at y 25, 75 and 125 um, VDD columns at x 37.8 um
+plus multiples of 50 um and VSS columns 25 um to the west (18 VDD and 21 VSS bumps). A pad is about 16 um across and
+covers three M9 straps of its net, and the current enters at five points 3.2 um apart along each of them.
 
 ================  ======  ===============================================================
 level             budget  measured
