@@ -49,6 +49,8 @@ without taps and macros.
 | `top-place-3` | empoli_pcs | `33bd28b` | floorplan with the new grid, placement, chains by clock-gate group (3 chains of 1,641 and 1,642 flops over 51 groups, 480 fabric flops) | +193.6 (ideal clock) | 0 | -136.2 before repair | | | 25,461 | 3,788 |
 | `top-cts-12` | empoli_pcs | `5611fbf`, lane views of `a55b164` | tree, FIFO clock advance (1 to 4 levels up, 70 to 80 ps ahead of the top's registers at FF), lane balance on the slew tables: lanes -7.0 to +7.0 ps SS, +1.6 to +14.3 ps FF; 140 balance buffers, 1,611 hold buffers (7,889 in `top-cts-11`) | +130.9 (flow) | 0 | +10.0 fast | | | | |
 | `top-grt-4` | empoli_pcs | same | global route: overflow 0 after 1 extra iteration, 238,634 um, M7 demand 136; 218 hold buffers | +125.9 (flow) | 0 | +9.8 fast | 0 | | | |
+| `top-route-2` | empoli_pcs | same | detailed route (8 threads, 0 markers after 5 iterations), fill, final report, GDS; 1,829 hold buffers | +125.2 (flow's extraction) | 0 | +0.4 fast | 0 | 0 | 27,756 | |
+| `top-eco-3` | empoli_pcs | `6a6012b` | ECO: 16 drivers sized for slew, lane 0 one balance buffer less (lanes +18.4 to -7.4 ps SS and +5.5 to +11.1 ps FF from the top before it), 95 hold buffers, 22,118 nets routed again (0 markers), fill, GDS; 1,924 hold buffers in all | +128.1 (flow's extraction) | 0 | +4.9 fast | 0 | 0 | 27,850 | |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 
 Note on the top's setup figures after the tree: the flow's copy of the constraints loses the endpoints of the
