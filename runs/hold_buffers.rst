@@ -233,3 +233,43 @@ Open points
   run (``FAIL missing input``), and a session that breaks off stops it (``FAIL the SS session ended with an
   error``). Each ended with exit code 1.
 - The top's two sessions took 9.1 minutes on one thread each, the lane's 4.4 minutes.
+
+The top's new pass
+------------------
+
+The top's next pass (``top-place-3`` to ``top-eco-3``) took the two largest fixes and left the margin at 10 ps:
+
+- The chains run through one clock-gate group after another, west to east, each group in 4 um columns
+  (``scan_stitch.tcl``): the three ``clk_lane`` chains cross 51 groups, against about 3,300 links across groups
+  before.
+- Each FIFO's clock buffer moves up the tree before the balance until the FIFO is clocked ahead of the top's
+  registers; after the balance the FIFOs lie 69 to 82 ps ahead at the fast corner (``cts_repair.tcl``).
+
+The lanes were balanced on their views' slew tables and again in the ECO (see the view against flat record), and
+the link-layer inputs were repaired against a port delay 15 ps earlier, which adds to their class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``top-cts-11`` to ``top-eco-2``
+     - ``top-cts-12`` to ``top-eco-3``
+   * - tree (endpoints with hold misses)
+     - 7,889 (3,671)
+     - 1,611 (736)
+   * - global route
+     - 1,592
+     - 218
+   * - ECO
+     - 302
+     - 95
+   * - in the final database
+     - 9,783
+     - 1,924
+
+The worst path that the tree stage repaired is now a link-layer input into the striper (-94 ps before repair at
+the slow corner): the port delay counts from the mean register arrival, and with 5% derates on a 510 ps clock path
+and no common path to remove between the reference register and the capture register, such an input needs most of
+that delay whatever the tree does. The top now stays within the plan's 2,000 hold cells on its own, but the lane's
+3,328 were not touched, since the lane is not built again for hold buffers alone; the whole design holds
+1,924 + 4 x 3,328 = 15,236. The script was not run again on ``top-eco-3`` to split the 1,924 by class.
