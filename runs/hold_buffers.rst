@@ -272,4 +272,30 @@ the slow corner): the port delay counts from the mean register arrival, and with
 and no common path to remove between the reference register and the capture register, such an input needs most of
 that delay whatever the tree does. The top now stays within the plan's 2,000 hold cells on its own, but the lane's
 3,328 were not touched, since the lane is not built again for hold buffers alone; the whole design holds
-1,924 + 4 x 3,328 = 15,236. The script was not run again on ``top-eco-3`` to split the 1,924 by class.
+1,924 + 4 x 3,328 = 15,236.
+
+The script on ``top-eco-3`` (its database, its extraction, the base variant's constraints, the tree and global route
+databases as stages):
+
+::
+
+    class          buffers    cts    grt    eco    SS ps    FF ps endpts FF-bnd    now  align
+    scan              550    376    104     70    15980     7772    514    542    520      2
+    macro             183    179      4      0     5761     2759    142    183     87     87
+    link_input        910    910      0      0    22728    11106    137     11    854    141
+    ahb_input          30     30      0      0      669      334     10     30     30     18
+    lane_boundary     206     86    110     10     5415     2616    189    206     99      0
+    other              45     30      0     15     1261      611     90     30     44      0
+
+    Scan buffers on links between two clock gate groups: 43, within one: 507
+
+    link_input: ll_tx_data[18] -> u_tx_stripe.in_block0[18]$_DFFE_PP_/D, binds at SS
+      SS: launch 435.4 capture 551.3 CRPR -0.0 skew +115.9 (groups +0.0, arrivals +89.6, derates +26.3)
+          hold -8.5 data 27.4 buffers 7 of 178.0 ps slack 88.0 without them -89.9
+
+Scan links fell from 6,316 to 550 buffers and the FIFO write pins from 1,955 to 183. The link-layer inputs are now
+the largest class (910): the striper's input registers are clocked about 55 ps after the register that the port
+delay counts from, and the derates add 26 ps at the slow corner. A tree that clocks those registers at the
+reference, rather than with the latest group, would save most of them (141 needed if capture were no later than
+launch); it needs another pass of the top's tree and was not tried.
+
