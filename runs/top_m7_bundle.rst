@@ -140,3 +140,12 @@ Not checked
 - Whether top wires over a lane are acceptable at all has not been decided. The lane's sign-off does not include the
   coupling from the top's M6 and M7 wires above its M5 wiring.
 - The ``top-eco-2`` layout has no guide file, so the guide comparison covers ``top-route-1`` only.
+
+After the fix
+-------------
+
+The top's next pass (``top-grt-4`` to ``top-eco-3``) routed with no reserve on M6 and with the new grid, whose
+band stacks have three rows. Global routing left M7 with a demand of 136 (5,117 in ``top-grt-3``), and
+``scripts/wires_over_lane.py`` on ``top-eco-3``'s final database finds 3 nets with M7 over ``u_lane1`` (78 before),
+none reaching below y 120.8 um: they are the lanes' reset net and two ``tx_block`` bits that drop to their pins on
+the lane's north edge (0.2 to 0.7 um of M7 each). The bundle is gone; detailed routing ended with no marker.
