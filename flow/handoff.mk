@@ -29,7 +29,7 @@ SUPPLY_pcs_lane := M5
 CLOCKS_pcs_lane := clk
 
 FINAL_empoli_pcs := $(TOP)/results/asap7/empoli_pcs/eco
-STAGE_empoli_pcs := $(TOP)/eco.done
+STAGE_empoli_pcs := $(TOP)/eco_check.done
 ORFS_empoli_pcs = $(HANDOFF_TOP_ORFS)
 SUPPLY_empoli_pcs := M9
 CLOCKS_empoli_pcs := clk_lane clk_fabric
@@ -54,7 +54,7 @@ $(LANE)/final.done:
 $(LANE)/views.done:
 	@echo "handoff: $@ is missing: run make pcs_lane-views first" >&2; exit 1
 
-$(TOP)/eco.done:
+$(TOP)/eco_check.done:
 	@echo "handoff: $@ is missing: run make empoli_pcs-eco first" >&2; exit 1
 
 $(FINAL_pcs_lane)/% $(FINAL_empoli_pcs)/% $(LANE_VIEWS)/%:
@@ -76,7 +76,7 @@ $(WORK)/pcs_lane-views: $(LANE)/views.done $(addprefix $(LANE_VIEWS)/,$(LANE_VIE
 # TOP VIEWS
 # One Liberty view a corner, each in a session of its own and from the two clocks alone. The
 # abstract comes from the slow corner's session.
-$(WORK)/empoli_pcs-views: $(TOP)/eco.done $(addprefix $(FINAL_empoli_pcs)/,6_final.odb 6_final.spef 6_final.gds) \
+$(WORK)/empoli_pcs-views: $(TOP)/eco_check.done $(addprefix $(FINAL_empoli_pcs)/,6_final.odb 6_final.spef 6_final.gds) \
   $(WORK)/pcs_lane-views flow/empoli_pcs/views.tcl flow/empoli_pcs/views.sdc flow/common/liberty_note.tcl
 	mkdir -p $(HANDOFF)/empoli_pcs
 	for corner in $(CORNERS); do \

@@ -117,7 +117,7 @@ TOP_BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: empoli_pcs-cts empoli_pcs-grt empoli_pcs-route empoli_pcs-final empoli_pcs-route-report \
   empoli_pcs-eco empoli_pcs-signoff
-empoli_pcs-eco: $(TOP)/eco.done
+empoli_pcs-eco: $(TOP)/eco_check.done
 empoli_pcs-cts: $(TOP)/cts.done
 empoli_pcs-grt: $(TOP)/grt.done
 empoli_pcs-route: $(TOP)/route.done
@@ -181,7 +181,18 @@ $(TOP)/eco.done: $(TOP)/eco.sha
 	    RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
 	  $(TOP_BACKEND_ORFS) FLOW_VARIANT=eco do-6_report do-gds'
 
-empoli_pcs-signoff: $(TOP)/eco.done
+# The router's own check, which sign-off runs afresh, on the ECO's layout: the nets of any marker are
+# routed again, and the final report and GDS written once more.
+$(TOP)/eco_check.sha: $(TOP)/eco.done FORCE
+	@$(STAMP) $@ $(TOP)/eco.done $(TOP_FLOW)/eco_markers.tcl $(TOP_FLOW)/route_layers.tcl
+
+$(TOP)/eco_check.done: $(TOP)/eco_check.sha
+	$(STAGE) $@ $< bash -c '\
+	  $(TOP_BACKEND_ORFS) NUM_CORES=8 FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco_markers.tcl RUN_LOG_NAME_STEM=7_eco_markers && \
+	  $(TOP_BACKEND_ORFS) FLOW_VARIANT=eco do-6_report do-gds'
+
+empoli_pcs-signoff: $(TOP)/eco_check.done
 	signoff run signoff/empoli_pcs.toml -j 4 --out $(BUILD)/signoff/empoli_pcs
 
 # CHECKS

@@ -1,0 +1,60 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# ROUTER CHECK ON THE ECO'S LAYOUT
+# Sign-off runs the router's own check afresh on the routed layout. On top-eco-3 it found a corner
+# spacing marker on M4 between two nets that the ECO's detailed route had left clean. Every net of
+# a marker loses its wires and is routed again, for up to three rounds, and the stage fails if a
+# marker is left.
+read_db $::env(RESULTS_DIR)/6_final.odb
+set block [ord::get_db_block]
+source $::env(PROJECT_ROOT)/flow/empoli_pcs/route_layers.tcl
+
+proc marker_nets { report } {
+  set nets {}
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if { ![regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      continue
+    }
+    foreach source [split [string trim $sources] " "] {
+      if { [regexp {^net:(.+)$} $source -> name] } {
+        dict set nets $name 1
+      }
+    }
+  }
+  close $handle
+  return [dict keys $nets]
+}
+
+for { set round 0 } { 1 } { incr round } {
+  set report $::env(REPORTS_DIR)/eco_markers_$round.rpt
+  drt::check_drc -output_file $report -marker_name eco_markers_$round
+  set names [marker_nets $report]
+  set count [[$block findMarkerCategory eco_markers_$round] getMarkerCount]
+  utl::info FLW 980 "ECO markers: round $round, $count markers on [llength $names] nets."
+  if { $count == 0 } {
+    break
+  }
+  if { $round == 3 } {
+    utl::error FLW 981 "ECO markers: $count markers left after three rounds, see $report."
+  }
+
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      utl::error FLW 982 "ECO markers: no net $name in the database."
+    }
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_markers_route_$round.rpt -droute_end_iter 64 -verbose 1
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
