@@ -412,3 +412,49 @@ Not checked
   not used here.
 - ``make check-flat-timing`` was not run on top-eco-2. The flat figures above come from this table's own sessions,
   which select the registers as that check does.
+
+The top's new pass
+------------------
+
+The tree stage of ``top-cts-12`` balanced the lanes on the slew tables, midway between early and late at each corner
+(``flow/empoli_pcs/lane_arrival.tcl``), and the ECO of ``top-eco-3`` balanced them once more on the extracted
+parasitics. Before that second balance the lanes lay +18.4, +2.2, +3.3 and -7.4 ps from the top's register mean
+at SS and +11.1, +5.5, +7.7 and +8.9 ps at FF, so the routed clock moved the other way from ``top-eco-2``; the ECO
+took one balance buffer from lane 0. Flat timing (``make check-flat-timing`` on ``top-signoff-3``) then reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane against the top's register mean
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+   * - SS, ``top-eco-2`` (flat)
+     - -13.7
+     - -5.8
+     - +1.3
+     - +5.1
+   * - SS, ``top-eco-3`` (flat)
+     - +3.1
+     - +7.1
+     - +7.8
+     - -1.4
+   * - FF, ``top-eco-2`` (flat)
+     - -29.6
+     - -22.1
+     - -16.2
+     - -9.6
+   * - FF, ``top-eco-3`` (flat)
+     - -6.9
+     - -1.8
+     - -0.3
+     - +2.7
+
+Flat timing passes setup and hold in both modes at both corners (func: +126.4 ps setup at SS, +2.8 ps hold at FF;
+shift: +641.0 ps and +2.8 ps). The 21 ``ll_tx_data`` hold misses and the ``scan_out[18]`` setup miss are gone: the
+first through the lanes' balance and the flow's earlier port delay for those inputs, the second through the scan
+ports' bound in ``func``, now measured without clock latency (the port carries its chain's last register, which
+nothing samples outside shift). The skew over all ``clk_lane`` clock pins passes at FF (79.6 ps) but not at SS
+(138.2 ps): its earliest pin is FIFO 3's clock, which the tree now puts ahead of the top's registers to spare the
+FIFOs' hold buffers, and its latest a lane's buffer macro (521.6 ps). See the README's open items.
