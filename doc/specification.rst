@@ -471,6 +471,9 @@ SRAM clock pins are taken off the macro tree and hung on the register tree. The 
 50 ps hold time that also binds at the fast corner. Their inputs come straight from registers beside them, so each
 FIFO's clock buffer is moved up the tree until the FIFO is clocked about 60 ps ahead of the top's registers at the
 fast corner; its inputs then need few hold buffers, and its read data, 218 ps after its clock, gains that time.
+The FIFOs' clock pins count in the 100 ps skew, and at the slow corner, where the advance is about twice as long,
+FIFO 3's clock became the earliest pin of the domain (run ``top-signoff-3``: 138 ps of skew at SS, 80 ps at FF).
+The advance must therefore stop where the FIFO's clock pins would leave the 100 ps window at the slow corner.
 ``clk_fabric`` has its own small tree at the west end.
 
 The top's chains run through one clock-gate group after another. A scan link between two groups crosses two
