@@ -458,3 +458,54 @@ ports' bound in ``func``, now measured without clock latency (the port carries i
 nothing samples outside shift). The skew over all ``clk_lane`` clock pins passes at FF (79.6 ps) but not at SS
 (138.2 ps): its earliest pin is FIFO 3's clock, which the tree now puts ahead of the top's registers to spare the
 FIFOs' hold buffers, and its latest a lane's buffer macro (521.6 ps). See the README's open items.
+
+View against flat on ``top-eco-3`` (``make check-lane-balance`` against ``make check-flat-timing``, both on
+``top-signoff-3``; offsets of each lane's registers from the top's register mean, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - source
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+   * - SS
+     - views (pin, slew table)
+     - +7.2
+     - +11.2
+     - +11.9
+     - -0.1
+   * - SS
+     - flat
+     - +3.1
+     - +7.1
+     - +7.8
+     - -1.4
+   * - SS
+     - error
+     - +4.1
+     - +4.1
+     - +4.1
+     - +1.3
+   * - FF
+     - views (pin, slew table)
+     - -3.9
+     - +1.2
+     - +2.7
+     - +3.3
+   * - FF
+     - flat
+     - -6.9
+     - -1.8
+     - -0.3
+     - +2.7
+   * - FF
+     - error
+     - +3.0
+     - +3.0
+     - +3.0
+     - +0.6
+
+Every lane's view agrees with flat timing within 5 ps at both corners (worst +4.1 ps at SS).

@@ -36,11 +36,11 @@ at SS against 100 ps, because the FIFOs' clocks now lie ahead of the registers; 
 | Vt | RVT and LVT only | no SLVT cell in the lane's 30,479 cells (24.3% LVT) or the top's 27,850 (26.5% LVT) | `make vt-census-final` on `top-eco-3` |
 | partition utilization | 53% at the start | 53% (outline 75.2 x 116.6 um, 8,767.6 um2 against the goal of 8,768), 61.3% routed | `lane-signoff-5` |
 | channels | at most 10 um | 6.05 um; die 318.8 x 159.8 um (50,960 um2, the goal) | `top-signoff-3` |
-| lane-domain skew | 100 ps across the hierarchy | flat over 22,986 clock pins: **138.2 ps at SS** (earliest FIFO 3's clock, 383.3 ps; latest a lane's buffer macro, 521.6 ps), 79.6 ps at FF; lanes' registers against the top's -1.4 to +7.8 ps at SS and -6.9 to +2.7 ps at FF (limit 30 ps) | `make check-flat-timing` on `top-signoff-3` |
+| lane-domain skew | 100 ps across the hierarchy | flat over 22,986 clock pins: **138.2 ps at SS** (earliest FIFO 3's clock, 383.3 ps; latest a lane's buffer macro, 521.6 ps), 79.6 ps at FF; lanes' registers against the top's -1.4 to +7.8 ps at SS and -6.9 to +2.7 ps at FF (limit 30 ps); the lanes' views agree with flat within 4.1 ps | `make check-flat-timing` on `top-signoff-3` |
 | static IR drop | 0.75% partition, 2.25% top, 3% together | lane 0.32%; top 1.50% VDD (10.5 mV, `u_lane0`), 1.76% VSS (12.3 mV); together 2.08% | `lane-signoff-5`, `top-signoff-3`, `make check-ir-share` |
 | DRC, LVS | clean | lane clean; top: deck with no marker beyond a stock block's classes, LVS passes, one router marker (M4 corner spacing) that the ECO check stage routes again | `lane-signoff-5`, `top-signoff-3` |
 | global routing | no overflow | lane 0, top 0 (M7 demand 136, was 5,117) | `lane-route-3`, `top-grt-4` |
-| idle power | at most 12% of full load | 3.86% at SS (2.06 of 53.38 mW standard-cell power), 1.32% typical; dormant `clk_lane` network 0.71 mW at SS, none of it dynamic below the gates (root, gates and always-on flops 0.37 mW dynamic) | `make check-dormant-power` on `top-eco-2` |
+| idle power | at most 12% of full load | 3.84% at SS (2.01 of 52.41 mW standard-cell power), 1.28% typical; dormant `clk_lane` network 0.68 mW at SS, none of it dynamic below the gates (root 0.28, gates 0.002, always-on flops 0.08 mW) | `make check-dormant-power` on `top-eco-3` |
 | bench | every run passes | 12 of 12 on RTL, on both levels' netlists | CI, `top-signoff-3`, `lane-signoff-5` |
 | mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 28/30 and 19/20 | `lane-signoff-5`, `top-signoff-3` |
 | coverage | 90% lines and branches | lane 99.7% lines, 98.9% branches; top 99.8% lines, 98.8% branches | `lane-signoff-5`, `top-signoff-3`, CI |
@@ -51,7 +51,7 @@ at SS against 100 ps, because the FIFOs' clocks now lie ahead of the registers; 
 
 Figures come from the runs named in [runs/README.md](runs/README.md): the lane's from `lane-signoff-5` (commit
 `02c6a6a`, layout of `lane-route-3`), the top's from `top-signoff-3` (commit `6a6012b`, layout of `top-eco-3`) and
-the own checks run on that layout, except the dormant power check, which read `top-eco-2`.
+the own checks run on that layout.
 
 ## RTL freeze
 
