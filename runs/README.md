@@ -51,6 +51,9 @@ without taps and macros.
 | `top-grt-4` | empoli_pcs | same | global route: overflow 0 after 1 extra iteration, 238,634 um, M7 demand 136; 218 hold buffers | +125.9 (flow) | 0 | +9.8 fast | 0 | | | |
 | `top-route-2` | empoli_pcs | same | detailed route (8 threads, 0 markers after 5 iterations), fill, final report, GDS; 1,829 hold buffers | +125.2 (flow's extraction) | 0 | +0.4 fast | 0 | 0 | 27,756 | |
 | `top-eco-3` | empoli_pcs | `6a6012b` | ECO: 16 drivers sized for slew, lane 0 one balance buffer less (lanes +18.4 to -7.4 ps SS and +5.5 to +11.1 ps FF from the top before it), 95 hold buffers, 22,118 nets routed again (0 markers), fill, GDS; 1,924 hold buffers in all | +128.1 (flow's extraction) | 0 | +4.9 fast | 0 | 0 | 27,850 | |
+| `top-signoff-3` | empoli_pcs | `6a6012b`, layout of `top-eco-3` | full `signoff run`: 26 checks pass; fails routing (1 M4 corner-spacing marker that the router had not reported) and three pending rows that nothing failed under any more (drop 1.50% VDD, 1.76% VSS; deck with no judged marker; record) | +129.9 | 0 | +7.9 fast | 0 | 1 router, 0 deck | 27,850 | 4,230 |
+| `top-own-3` | both | same | own checks on `top-signoff-3` and `lane-signoff-5`: four-state 28/28, scan shift 24 chains, Vt 0 SLVT, drop share 2.08%, dormant 3.84% SS and 1.28% TT, lane balance from views within 12 ps; flat timing passes setup and hold in both modes, skew 138.2 ps at SS fails (79.6 ps FF) | +126.4 flat | | +2.8 flat | | | | |
+| `top-eco-check-1` | empoli_pcs | `8e821d4` | router check on the whole die and the marker nets routed again: round 0 found 290 markers on 109 nets (the real one among them, gone in round 1), round 1 139 markers on 37 nets, mostly at the check's own tile edges; stopped by hand, since the stage would have failed on them after three rounds | | | | | | | |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 
 Note on the top's setup figures after the tree: the flow's copy of the constraints loses the endpoints of the
