@@ -190,18 +190,21 @@ covers three M9 straps of its net, and the current enters at five points 3.2 um 
 ================  ======  ===============================================================
 level             budget  measured
 ================  ======  ===============================================================
-``pcs_lane``      0.75%   0.32% (``lane-signoff-4``)
-``empoli_pcs``    2.25%   4.35% VDD, 4.17% VSS (``top-ir-1``), not met
-both on one rail  3%      7.81% with one source point a bump (``top-signoff-1``), not met
+``pcs_lane``      0.75%   0.32% (``lane-signoff-5``)
+``empoli_pcs``    2.25%   1.50% VDD (10.5 mV), 1.76% VSS (12.3 mV) (``top-signoff-3``)
+both on one rail  3%      2.08% (``make check-ir-share`` on ``top-signoff-3``)
 ================  ======  ===============================================================
 
-The sign-off drop run takes 82.3 mW on VDD from the workload run (``top-signoff-1``). The SRAM macros have only a
+The sign-off drop run takes 81.2 mW on VDD from the workload run (``top-signoff-3``). The SRAM macros have only a
 typical timing view, and the kit's view carries a placeholder clock-pin energy. The flow removes that energy and
 counts each macro at 1.5 mW at full rate, so every power and drop figure that includes the macros is an estimate.
+Sign-off draws each lane's current at the middle of the lane's M5 pin straps, and those straps between the nearest
+stacks and their middles take 6.1 mV of the top's 10.5 mV on VDD.
 
-A dormant port burns 0.8523 mW of standard-cell power at the typical corner, 1.32% of full load against a limit of
-12% (``make check-dormant-power`` on ``top-signoff-1``). The figure at SS is pending: the check is being extended to
-that corner.
+A dormant port burns 2.01 mW of standard-cell power at SS, 3.84% of full load against a limit of 12%, and 0.81 mW
+(1.28%) at the typical corner (``make check-dormant-power`` on ``top-eco-3``). Its ``clk_lane`` network takes
+0.68 mW at SS, none of it dynamic below the lane and datapath gates: the root takes 0.28 mW, the gates 0.002 mW
+and the 88 always-on flops 0.08 mW.
 
 Scan
 ----
@@ -258,15 +261,14 @@ Notes on the files:
 Known limits and open items
 ---------------------------
 
-- The top misses its drop budget and the deck's M6.W.2 (330 markers at the grid's M5-to-M8 stacks). The fix is a new
-  top grid, with M8 and M9 drawn as several straps of at most 2 um, and it means placing and routing the top again.
-  Every file of the top then changes, the M9 supply pins among them. The lane's files do not change.
-- The deck and the function checks have not run on the layout after the ECO, and the top is not signed off.
-- Flat timing across both levels missed hold by 10.3 ps at FF on 52 ``ll_tx_data`` inputs and setup by 1.1 ps on the
-  static ``scan_out[18]`` on the layout before the ECO (``top-signoff-1``). It has not run on the layout after it.
+- The skew over every ``clk_lane`` clock pin across both levels is 138.2 ps at SS against 100 ps (79.6 ps at FF),
+  because the tree clocks the deskew FIFOs ahead of the top's registers to spare their hold buffers. The next pass
+  of the top's tree bounds that advance; the FIFOs' clock pins, and so the top's Liberty and its hold figures, will
+  move with it.
+- The top's figures above come from ``top-signoff-3``. The ECO check stage has since routed 109 nets again to
+  clear one router marker, and the top's hand-off files come from that layout.
 - The register file has only a typical timing view, which every corner uses, and no layout in the kit: its cell in
   both GDS files is empty, so the chip's layout checks must treat it as a black box.
-- The idle-power figure at SS is pending, and ``make handoff`` stops at its idle-power step until the dormant power
-  check has written its SS and typical reports.
-- The manifest gives the commit of a stage only for stages run since the flow began to record it. The databases of
-  ``handoff-1`` predate that, so their rows say "not recorded".
+- The manifest gives the commit of a stage only for stages run since the flow began to record it.
+- Release 1.0 has not been made; no clean-checkout run of ``make signoff`` and ``make handoff`` has run on this
+  round's flow.
