@@ -6,8 +6,9 @@ four hardened ``pcs_lane`` partitions in a row along its south edge. Chip integr
 layout, abstract, timing views, netlists, parasitics and constraints, which ``make handoff`` writes. Ports and
 registers are in the interface document.
 
-Figures name the run that made them (runs/README.md). ``handoff-1`` is the hand-off run on the top after its ECO
-(``top-eco-2``) and the lane of ``lane-route-3``.
+Figures name the run that made them (runs/README.md). ``handoff-2`` is the hand-off run on the top after its ECO
+and ECO check (``top-eco-3``) and the lane of ``lane-route-3``; ``handoff-1`` ran on the earlier top of
+``top-eco-2``.
 
 Outline and pins
 ----------------
@@ -60,16 +61,16 @@ chip should balance to that mean at every corner:
 ==============  ========  ========  ========  ===========================================
 clock           SS        typical   FF        register range at SS (clock tree path arcs)
 ==============  ========  ========  ========  ===========================================
-``clk_lane``    518.8 ps  396.8 ps  326.7 ps  254.0 to 567.6 ps
-``clk_fabric``  154.8 ps  117.8 ps  97.3 ps   134.4 to 159.5 ps
+``clk_lane``    467.0 ps  350.4 ps  284.3 ps  345.7 to 491.0 ps
+``clk_fabric``  152.8 ps  116.1 ps  95.7 ps   135.2 to 157.5 ps
 ==============  ========  ========  ========  ===========================================
 
-The figures come from ``handoff-1`` (the ``.latency`` files and the Liberty views' ``min_clock_tree_path`` and
-``max_clock_tree_path``). The earliest ``clk_lane`` sinks are the four lanes' clock pins, whose registers lie a
-further 234.5 ps behind them at SS (149.4 ps at FF), so the Liberty's maximum is the latest single register, not a
-balance target. The lanes' registers are balanced to the top's register mean at both corners (the specification's
-30 ps rule). Sign-off of ``top-signoff-2`` reads 540.1 ps (SS) and 335.0 ps (FF) for ``clk_lane`` and 172.2 and
-104.5 ps for ``clk_fabric``, with the constraints' BUFx4 driving cell on the clock port.
+The figures come from ``handoff-2`` (the ``.latency`` files and the rising edges of the Liberty views'
+``min_clock_tree_path`` and ``max_clock_tree_path`` at SS). The Liberty's minimum and maximum are single sinks, not
+balance targets. The lanes' registers are balanced to the top's register mean at both corners (the specification's
+30 ps rule) and lie within 8 ps of it in flat timing. Sign-off of ``top-signoff-3`` reads 488.0 ps (SS) and
+292.8 ps (FF) for ``clk_lane`` and 172.0 and 103.5 ps for ``clk_fabric``, with the constraints' BUFx4 driving cell
+on the clock port.
 
 Resets and bring-up
 -------------------
@@ -255,8 +256,8 @@ Notes on the files:
   Liberty views instead, the budgets count from the mean arrivals given above. In a session on the databases of
   ``handoff-1``, each mode's hand-off file and the project's own gave the same worst slacks at both corners (top
   setup +14.1 ps at SS and hold +5.0 ps at FF in ``func``, lane +127.1 ps and +5.5 ps).
-- Vt census of ``handoff-1``: the lane has 30,479 cells (24.3% LVT) and the top 35,983 besides its macros (20.8%
-  LVT), with no SLVT cell, and none among the taps, fill and decaps either.
+- Vt census of ``handoff-2``: the lane has 30,479 cells (24.3% LVT) and the top 27,850 besides its macros (26.5%
+  LVT), with no SLVT cell; with the four lanes the top's netlist holds 84,155 cells (42.7% LVT).
 
 Known limits and open items
 ---------------------------

@@ -92,3 +92,14 @@ Unchecked
   and two of the views by Yosys. No chip-level run has placed the block.
 - ``make handoff`` was not run in the main build folder. The lane's views there still lack the register file note,
   so the hand-off's check fails there until ``make pcs_lane-views`` has written them again.
+
+Second run
+----------
+
+``handoff-2`` ran ``make handoff`` (default threads, no run names given, so the manifest's run column is empty) on
+the top after its ECO check (``top-eco-3``) and the same lane. It wrote and checked 33 files in about four minutes:
+both levels' checks passed (``pcs_lane``: 16 files, 240 pins, supply on M5; ``empoli_pcs``: 16 files, 657 pins,
+supply on M9), and the idle-power step read the dormant power check's SS and typical reports of ``top-eco-3``
+(3.84% at SS, 1.28% typical). The top's mean ``clk_lane`` register arrival in its views is 467.0 ps at SS,
+350.4 ps typical and 284.3 ps at FF. The comparison of the hand-off constraints with the project's own was not run
+again.
