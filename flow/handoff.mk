@@ -134,4 +134,4 @@ $(WORK)/%-check: $$(call LEVEL_STEPS,$$*) scripts/handoff.py
 
 $(HANDOFF)/manifest.txt: $(WORK)/pcs_lane-check $(WORK)/empoli_pcs-check $(WORK)/empoli_pcs-power
 	python3 scripts/handoff.py manifest --build $(BUILD) --handoff $(HANDOFF) --work $(WORK) \
-	  --run pcs_lane/final=$(LANE_RUN) --run empoli_pcs/eco=$(TOP_RUN) --out $@
+	  --run pcs_lane/final=$(LANE_RUN) --run empoli_pcs/eco_check=$(TOP_RUN) --out $@

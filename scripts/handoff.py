@@ -251,12 +251,12 @@ def check(options):
 STAGE_FILES = {
     "pcs_lane": [(re.compile(r"pcs_lane(\.gds|\.lef|_\w+\.lib|_\w+\.latency)$"), "views"),
                  (re.compile(r"pcs_lane_\w+\.spef$"), "final")],
-    "empoli_pcs": [(re.compile(r"empoli_pcs(\.gds|_\w+\.spef)$"), "eco")],
+    "empoli_pcs": [(re.compile(r"empoli_pcs(\.gds|_\w+\.spef)$"), "eco_check")],
 }
 STEPS = [(re.compile(r"\.(lib|latency|lef)$"), "views"), (re.compile(r"\.v$"), "netlists"),
          (re.compile(r"\.sdc$"), "constraints"), (re.compile(r"^vt_census\.txt$"), "netlists"),
          (re.compile(r"^idle_power\.txt$"), "power")]
-SOURCE_STAGE = {"pcs_lane": "final", "empoli_pcs": "eco"}
+SOURCE_STAGE = {"pcs_lane": "final", "empoli_pcs": "eco_check"}
 
 
 def digest(path):
