@@ -101,5 +101,7 @@ the top after its ECO check (``top-eco-3``) and the same lane. It wrote and chec
 both levels' checks passed (``pcs_lane``: 16 files, 240 pins, supply on M5; ``empoli_pcs``: 16 files, 657 pins,
 supply on M9), and the idle-power step read the dormant power check's SS and typical reports of ``top-eco-3``
 (3.84% at SS, 1.28% typical). The top's mean ``clk_lane`` register arrival in its views is 467.0 ps at SS,
-350.4 ps typical and 284.3 ps at FF. The comparison of the hand-off constraints with the project's own was not run
-again.
+350.4 ps typical and 284.3 ps at FF. Its first manifest named the ECO stage as the source of the top's GDS and
+SPEF, although the ECO check stage rewrites them; after that was corrected (commit ``6875478``) a second call of
+``make handoff`` rewrote only the manifest, which now names the ECO check stage (commit ``2a80556``). The comparison
+of the hand-off constraints with the project's own was not run again.
