@@ -54,6 +54,8 @@ without taps and macros.
 | `top-signoff-3` | empoli_pcs | `6a6012b`, layout of `top-eco-3` | full `signoff run`: 26 checks pass; fails routing (1 M4 corner-spacing marker that the router had not reported) and three pending rows that nothing failed under any more (drop 1.50% VDD, 1.76% VSS; deck with no judged marker; record) | +129.9 | 0 | +7.9 fast | 0 | 1 router, 0 deck | 27,850 | 4,230 |
 | `top-own-3` | both | same | own checks on `top-signoff-3` and `lane-signoff-5`: four-state 28/28, scan shift 24 chains, Vt 0 SLVT, drop share 2.08%, dormant 3.84% SS and 1.28% TT, lane balance from views within 12 ps; flat timing passes setup and hold in both modes, skew 138.2 ps at SS fails (79.6 ps FF) | +126.4 flat | | +2.8 flat | | | | |
 | `top-eco-check-1` | empoli_pcs | `8e821d4` | router check on the whole die and the marker nets routed again: round 0 found 290 markers on 109 nets (the real one among them, gone in round 1), round 1 139 markers on 37 nets, mostly at the check's own tile edges; stopped by hand, since the stage would have failed on them after three rounds | | | | | | | |
+| `top-eco-check-2` | empoli_pcs | `2a80556` | the same stage with two rounds and no failure on the check's false markers: 109 nets then 37 routed again, 136 markers left on the whole-die check, all at its tile edges (a check of a box around each of the two real places found none), final report and GDS | +130.0 | 0 | +7.8 fast | 0 | 0 | 27,850 | 4,230 |
+| `top-signoff-4` | empoli_pcs | `2a80556`, layout of `top-eco-check-2` | full `signoff run --record`: **SIGNOFF PASS**, 29 checks (drop 1.50% VDD, 1.76% VSS; deck with no judged marker; router check clean; mutants 28/30 and 19/20) | +130.0 | 0 | +7.8 fast | 0 | 0 router, 0 deck | 27,850 | 4,230 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
 
