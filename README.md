@@ -22,21 +22,21 @@ the registers that write them and the lanes balanced on their views' slew tables
 extracted parasitics (`top-place-3` to `top-eco-3`). Its first full run (`top-signoff-3`) found one router marker,
 which the new ECO check stage routes again; the full run on that layout (`top-signoff-4`) passes 29 checks and is
 recorded in `runs/signoff.csv`. Flat timing across both levels passes setup and hold in both modes at both corners,
-but the skew over every `clk_lane` clock pin is 138 ps at SS against 100 ps, because the FIFOs' clocks now lie ahead
+but the skew over every `clk_lane` clock pin is 138.1 ps at SS against 100 ps, because the FIFOs' clocks now lie ahead
 of the registers; `signoff/pending` holds that miss.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane clock | 805.66 MHz, setup uncertainty 35 ps | lane: setup +126 ps at SS, hold +5.5 ps at FF; top with the lanes' views: setup +130.0 ps at SS, hold +7.8 ps at FF; flat across both levels: setup +126.4 ps at SS, hold +2.8 ps at FF in `func`, +641.0 ps and +2.8 ps in `shift` | `lane-signoff-5`, `top-signoff-4`, `make check-flat-timing` on `top-signoff-3` |
+| lane clock | 805.66 MHz, setup uncertainty 35 ps | lane: setup +126 ps at SS, hold +5.5 ps at FF; top with the lanes' views: setup +130.0 ps at SS, hold +7.8 ps at FF; flat across both levels: setup +125.3 ps at SS, hold +2.9 ps at FF in `func`, +639.7 ps and +2.9 ps in `shift` | `lane-signoff-5`, `top-signoff-4`, `make check-flat-timing` on `top-signoff-4` |
 | fabric clock | 400 MHz, asynchronous | met | `top-signoff-4` |
 | throughput | at least 63.9 blocks per 33 cycles each way | 64.000 at `ll_tx`, 64.000 at `ll_rx` | bench `workload`, `top-signoff-4` |
 | cells | lane about 24,000, top logic about 12,000 | lane 27,271 synthesized, 30,479 routed; top 25,004 synthesized, 27,850 after the ECO besides the lanes and FIFOs; 124,273 placed over both levels | `lane-signoff-5`, `top-signoff-4` |
 | hold cells | about 2,000 (the plan's estimate) | top 1,924 (9,783 in `top-eco-2`); lane 3,328, not built again for hold cells alone | `top-eco-3`, [runs/hold_buffers.rst](runs/hold_buffers.rst) |
-| Vt | RVT and LVT only | no SLVT cell in the lane's 30,479 cells (24.3% LVT) or the top's 27,850 (26.5% LVT) | `make vt-census-final` on `top-eco-3` |
+| Vt | RVT and LVT only | no SLVT cell in the lane's 30,479 cells (24.3% LVT) or the top's 27,850 (26.5% LVT) | `make vt-census-final` on the layout of `top-signoff-4` |
 | partition utilization | 53% at the start | 53% (outline 75.2 x 116.6 um, 8,767.6 um2 against the goal of 8,768), 61.3% routed | `lane-signoff-5` |
 | channels | at most 10 um | 6.05 um; die 318.8 x 159.8 um (50,960 um2, the goal) | `top-signoff-4` |
-| lane-domain skew | 100 ps across the hierarchy | flat over 22,986 clock pins: **138.2 ps at SS** (earliest FIFO 3's clock, 383.3 ps; latest a lane's buffer macro, 521.6 ps), 79.6 ps at FF; lanes' registers against the top's -1.4 to +7.8 ps at SS and -6.9 to +2.7 ps at FF (limit 30 ps); the lanes' views agree with flat within 4.1 ps | `make check-flat-timing` on `top-signoff-3` |
-| static IR drop | 0.75% partition, 2.25% top, 3% together | lane 0.32%; top 1.50% VDD (10.5 mV, `u_lane0`), 1.76% VSS (12.3 mV); together 2.08% | `lane-signoff-5`, `top-signoff-4`, `make check-ir-share` on `top-signoff-3` |
+| lane-domain skew | 100 ps across the hierarchy | flat over 22,986 clock pins: **138.1 ps at SS** (earliest FIFO 3's clock, 383.4 ps; latest a lane's buffer macro, 521.6 ps), 79.8 ps at FF; lanes' registers against the top's -1.0 to +7.7 ps at SS and -7.0 to +2.9 ps at FF (limit 30 ps); the lanes' views agree with flat within 4.1 ps | `make check-flat-timing`, `make check-lane-balance` on `top-signoff-4` |
+| static IR drop | 0.75% partition, 2.25% top, 3% together | lane 0.32%; top 1.50% VDD (10.5 mV, `u_lane0`), 1.76% VSS (12.3 mV); together 2.08% | `lane-signoff-5`, `top-signoff-4`, `make check-ir-share` on `top-signoff-4` |
 | DRC, LVS | clean | lane clean; top: deck with no marker beyond a stock block's classes, LVS passes, router check clean (one M4 corner-spacing marker in `top-signoff-3`, routed again by the ECO check stage) | `lane-signoff-5`, `top-signoff-4` |
 | global routing | no overflow | lane 0, top 0 (M7 demand 136, was 5,117) | `lane-route-3`, `top-grt-4` |
 | idle power | at most 12% of full load | 3.84% at SS (2.01 of 52.41 mW standard-cell power), 1.28% typical; dormant `clk_lane` network 0.68 mW at SS, none of it dynamic below the gates (root 0.28, gates 0.002, always-on flops 0.08 mW) | `make check-dormant-power` on `top-eco-3` |
@@ -44,14 +44,14 @@ of the registers; `signoff/pending` holds that miss.
 | mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 28/30 and 19/20 | `lane-signoff-5`, `top-signoff-4` |
 | coverage | 90% lines and branches | lane 99.7% lines, 98.9% branches; top 99.8% lines, 98.8% branches | `lane-signoff-5`, `top-signoff-4`, CI |
 | four-state start-up | no control output unknown after reset | 28 passed, 0 failed | `make check-xprop`, CI |
-| scan shift | every chain shifts its length | the top's 20 chains (4 of its own: 480 fabric flops and 1,641 to 1,642 `clk_lane` flops, 16 through the lanes) and the lane's 4 chains of 1,127 and 1,128 flops, on both levels' final netlists | `make check-scan-final` on `top-eco-3` |
+| scan shift | every chain shifts its length | the top's 20 chains (4 of its own: 480 fabric flops and 1,641 to 1,642 `clk_lane` flops, 16 through the lanes) and the lane's 4 chains of 1,127 and 1,128 flops, on both levels' final netlists | `make check-scan-final` on the layout of `top-signoff-4` |
 | floorplan and scan targets | utilization, channels, halos, pin sides, orientation, layers, chains | pass at both levels | `make check-floorplan`, CI |
 | unit benches | every bench passes | 6 of 6 (counter drain, deskew relock, top units, receive and transmit chains, RS decoder) | CI |
 
 Figures come from the runs named in [runs/README.md](runs/README.md): the lane's from `lane-signoff-5` (commit
 `02c6a6a`, layout of `lane-route-3`), the top's from `top-signoff-4` (commit `2a80556`, layout after the ECO check)
-and the own checks on `top-signoff-3` (commit `6a6012b`, layout of `top-eco-3`, before the ECO check routed 146 nets
-again), unless a row names another run.
+and the own checks on it. The four-state and dormant power checks ran on `top-signoff-3` (commit `6a6012b`, the same
+netlist before the ECO check routed 146 nets again).
 
 ## RTL freeze
 
@@ -74,7 +74,7 @@ Changes after the freeze:
 
 ## Open items
 
-- Skew across the hierarchy at SS: 138.2 ps against 100 ps. To spare the FIFOs' write pins their hold buffers
+- Skew across the hierarchy at SS: 138.1 ps against 100 ps (`top-signoff-4`). To spare the FIFOs' write pins their hold buffers
   (1,955 to 183), the tree moves each FIFO's clock buffer up the tree until the FIFO is clocked ahead of the top's
   registers. At the slow corner that advance is about twice as long as at the fast one, and FIFO 3's clock became
   the domain's earliest pin. The next pass of the top's tree must stop the advance at the 100 ps window at the slow
