@@ -91,7 +91,8 @@ Changes after the freeze:
   bench the BIP clear on a loss of codeword lock cannot be observed, since every relock starts at a marker, which
   clears it too, and the decoder stand-in drives its outputs in the edge it samples on.
 - Release 1.0 has not been made: it needs a run of `make signoff` and `make handoff` from a clean checkout with an
-  empty `build/`, which has not run on this round's flow, and waits for the skew fix. `make handoff` ran on the
+  empty `build/`, which has not run on this round's flow, and waits for the skew fix. As a trial, the lane's
+  layout passes `signoff run --release` (`lane-release-trial-1`). `make handoff` ran on the
   final layouts of this round (`handoff-2`, [runs/handoff.rst](runs/handoff.rst)).
 - The locked cell limits (48,000 lane, 24,000 top) look doubled against the requirements' 24,000 and 12,000; the size
   check passes either way.

@@ -57,6 +57,7 @@ without taps and macros.
 | `top-eco-check-2` | empoli_pcs | `2a80556` | the same stage with two rounds and no failure on the check's false markers: 109 nets then 37 routed again, 136 markers left on the whole-die check, all at its tile edges (a check of a box around each of the two real places found none), final report and GDS | +130.0 | 0 | +7.8 fast | 0 | 0 | 27,850 | 4,230 |
 | `top-signoff-4` | empoli_pcs | `2a80556`, layout of `top-eco-check-2` | full `signoff run --record`: **SIGNOFF PASS**, 29 checks (drop 1.50% VDD, 1.76% VSS; deck with no judged marker; router check clean; mutants 28/30 and 19/20) | +130.0 | 0 | +7.8 fast | 0 | 0 router, 0 deck | 27,850 | 4,230 |
 | `top-own-4` | both | same | own checks on `top-signoff-4` and `lane-signoff-5`: scan shift 24 chains, Vt 0 SLVT, drop share 2.08%, lane balance from views -4.0 to +11.8 ps; flat timing passes setup and hold in both modes (func +125.3 ps setup SS, +2.9 ps hold FF; shift +639.7 and +2.9 ps), skew 138.1 ps at SS fails (79.8 ps FF), lanes -1.0 to +7.7 ps SS and -7.0 to +2.9 ps FF from the top | +125.3 flat | | +2.9 flat | | | | |
+| `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
 
