@@ -5,6 +5,9 @@ MAKEFLAGS += --no-builtin-rules
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 4
+# Cores of each sign-off run, and flags for it (the release run gives --release --record)
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 PROJECT_ROOT := $(CURDIR)
 BUILD := build
 STAMP := flow/common/stamp.sh
@@ -28,6 +31,7 @@ help:
 	@echo "signoff           both levels to GDS, both sign-off runs and the own checks"
 	@echo "own-checks        the project's own checks on the final netlists"
 	@echo "handoff           views, netlists, parasitics and constraints of both levels for chip integration"
+	@echo "release           the release run: the stages of signoff with release sign-off runs, then handoff"
 FORCE:
 
 # PLATFORM
@@ -115,7 +119,7 @@ pcs_lane-final: $(LANE)/final.done
 pcs_lane-route-report: $(LANE)/route_report.done
 pcs_lane-views: $(LANE)/views.done
 pcs_lane-signoff: $(LANE)/final.done
-	signoff run signoff/pcs_lane.toml -j 4 --out $(BUILD)/signoff/pcs_lane
+	signoff run signoff/pcs_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pcs_lane
 
 $(LANE)/cts.sha: $(LANE)/place.done FORCE
 	@$(STAMP) $@ $(LANE)/place.done flow/pcs_lane/backend.mk flow/pcs_lane/cts_prepare.tcl \
@@ -204,7 +208,12 @@ include flow/ci.mk
 # manifest (for example top-eco-2).
 HANDOFF_POWER ?= $(DORMANT_POWER_BUILD)/final
 
-.PHONY: handoff
+.PHONY: handoff release
+# The release run (scripts/release.sh): the stages of 'make signoff' one by one with their wall
+# times, both sign-off runs with --release --record, then the hand-off. From a clean checkout.
+release:
+	scripts/release.sh
+
 handoff:
 	$(MAKE) --no-print-directory -f flow/handoff.mk BUILD=$(BUILD) \
 	  HANDOFF_LANE_ORFS='$(LANE_BACKEND_ORFS)' HANDOFF_TOP_ORFS='$(TOP_BACKEND_ORFS) FLOW_VARIANT=eco' \

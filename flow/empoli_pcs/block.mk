@@ -193,7 +193,7 @@ $(TOP)/eco_check.done: $(TOP)/eco_check.sha
 	  $(TOP_BACKEND_ORFS) FLOW_VARIANT=eco do-6_report do-gds'
 
 empoli_pcs-signoff: $(TOP)/eco_check.done
-	signoff run signoff/empoli_pcs.toml -j 4 --out $(BUILD)/signoff/empoli_pcs
+	signoff run signoff/empoli_pcs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/empoli_pcs
 
 # CHECKS
 # The floorplan and scan targets on both placed levels, each under its own flow's settings (the

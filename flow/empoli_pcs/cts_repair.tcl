@@ -262,39 +262,6 @@ proc lane_error { late early mean_late mean_early } {
   return [expr { max(abs($late - $mean_late), abs($early - $mean_early)) }]
 }
 
-# FIFO CLOCK ADVANCE
-# A FIFO's inputs come straight from registers beside it and need its 50 ps of hold. Hung on the
-# register tree's leaves, the FIFOs were clocked about 110 ps after those registers at the fast
-# corner, and their inputs took about 2,000 hold buffers (top-cts-11). A FIFO clocked about 60 ps
-# ahead of the top's registers needs few, and its read data, 218 ps after its clock, gains that
-# time for setup. Each FIFO's buffer moves up the tree one buffer at a time until its clock pins
-# are 20 ps ahead of the top's register mean, and never above the datapath gate, which must still
-# stop them. The balance below then raises the top's registers by about 40 ps at the fast corner
-# and takes up the load that the buffers bring to the upper nets.
-set fifo_target [expr { [lindex [measure_groups $groups] 3] - 20.0 }]
-dict for {name pins} $fifos {
-  set buffer [$block findInst ${name}_clkbuf]
-  set levels 0
-  while { 1 } {
-    set arrival [expr { [get_property [get_pins $name/[lindex $pins 0]] arrival_min_rise] / 0.95 }]
-    if { $arrival <= $fifo_target } {
-      break
-    }
-    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
-    if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
-      break
-    }
-    set upper [[[$driver getInst] findITerm A] getNet]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $upper
-    incr levels
-    estimate_parasitics -placement
-  }
-  utl::info FLW 952 [format "Clock tree: %s clocked at %.1f ps at the fast corner (target %.1f), %d levels up." \
-    $name $arrival $fifo_target $levels]
-}
-
-
 # The top's groups are brought within 8 ps of the latest one as it stood before the balance, and
 # each lane to the number of buffers that gives it the smallest worse offset from the top's
 # register mean, which rises to that target as the top's groups move. A buffer's delay at each
@@ -359,6 +326,104 @@ if { $step == 80 } {
 }
 report_balance $groups
 utl::info FLW 948 "Clock balance: $::clock_balance_buffers buffers in $step steps."
+
+# FIFO CLOCK ADVANCE
+# A FIFO's inputs come straight from registers beside it and need its 50 ps of hold. Hung on the
+# register tree's leaves, the FIFOs were clocked about 110 ps after those registers at the fast
+# corner, and their inputs took about 2,000 hold buffers (top-cts-11). Clocked ahead of the top's
+# registers they need few, and their read data, 218 ps after the clock, gains the advance for
+# setup. The advance is bounded by the clk_lane skew limit of 100 ps at the slow corner: moved
+# until they stood 20 ps ahead of the top's register mean at the fast corner, before the balance
+# raised the top, FIFO 3 came 105 ps ahead of that mean at the slow corner in top-signoff-4, and
+# the skew over all clk_lane clock pins was 138.1 ps. The latest clock pin there was a lane's
+# decoder buffer macro, 25.8 ps after its lane's register mean.
+# So the advance comes after the balance. A feeder buffer beside the driver of a net higher up the
+# tree drives the wire down to the FIFO's own buffer, so that the upper net takes only one buffer's
+# pin (the FIFO's buffer joined to an upper net with its wire put the top's groups 38 ps apart,
+# top-cts-13, and driving the FIFO's pins over that wire made them later, top-cts-15). Of the
+# nets from the leaf's parent up to the datapath gate, which must still stop the FIFOs, the one
+# that clocks the FIFO earliest at the fast corner is taken, as long as the FIFO stays no earlier
+# than 90 ps before the latest sink at the slow corner (the latest top group, or a lane's register
+# mean plus those 25.8 ps, with 10 ps for the change from estimated to extracted parasitics).
+proc fifo_arrival { name pin } {
+  set pin [get_pins $name/$pin]
+  return [list [expr { [get_property $pin arrival_max_rise] / 1.05 }] \
+    [expr { [get_property $pin arrival_min_rise] / 0.95 }]]
+}
+proc latest_sink { groups } {
+  lassign [measure_groups $groups] arrivals latest mean_late mean_early
+  foreach lane {0 1 2 3} {
+    set latest [expr { max($latest, [lindex [dict get $arrivals [list u_lane$lane clk]] 0] + 25.8) }]
+  }
+  return [list $latest $mean_early]
+}
+# Feeds a FIFO's buffer from the given net through the feeder beside the net's driver
+proc feed_fifo { feeder net } {
+  [$feeder findITerm A] disconnect
+  [$feeder findITerm A] connect $net
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $feeder setLocation $x [expr { $y + [ord::microns_to_dbu 0.27] }]
+  $feeder setPlacementStatus PLACED
+}
+lassign [latest_sink $groups] latest mean_early
+set fifo_floor [expr { $latest - 90.0 }]
+utl::info FLW 953 [format "Clock tree: latest clk_lane sink %.1f ps at the slow corner, FIFOs no earlier than %.1f ps." \
+  $latest $fifo_floor]
+dict for {name pins} $fifos {
+  set buffer [$block findInst ${name}_clkbuf]
+  set leaf_parent [[$buffer findITerm A] getNet]
+  lassign [fifo_arrival $name [lindex $pins 0]] late early
+  set best [list 0 $leaf_parent $late $early]
+  # The nets above the leaf's parent, up to the datapath gate's output
+  set uppers {}
+  set net $leaf_parent
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend uppers $net
+  }
+  if { [llength $uppers] > 0 } {
+    set feeder [odb::dbInst_create $block [$buffer getMaster] ${name}_clkfeed]
+    set feed_net [odb::dbNet_create $block ${name}_clkfeed]
+    $feed_net setSigType CLOCK
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed_net
+    [$feeder findITerm Y] connect $feed_net
+    set level 0
+    foreach net $uppers {
+      incr level
+      feed_fifo $feeder $net
+      estimate_parasitics -placement
+      lassign [fifo_arrival $name [lindex $pins 0]] late early
+      puts [format "FIFO advance: %s fed from %s, %d levels up: %.1f ps slow, %.1f ps fast" \
+        $name [$net getName] $level $late $early]
+      if { $late >= $fifo_floor && $early < [lindex $best 3] } {
+        set best [list $level $net $late $early]
+      }
+    }
+    if { [lindex $best 0] == 0 } {
+      [$feeder findITerm A] disconnect
+      [$feeder findITerm Y] disconnect
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $leaf_parent
+      odb::dbInst_destroy $feeder
+      odb::dbNet_destroy $feed_net
+    } else {
+      feed_fifo $feeder [lindex $best 1]
+    }
+    estimate_parasitics -placement
+  }
+  lassign [fifo_arrival $name [lindex $pins 0]] late early
+  utl::info FLW 952 [format "Clock tree: %s clocked at %.1f ps slow (floor %.1f) and %.1f ps fast (top mean %.1f), fed from %d levels up." \
+    $name $late $fifo_floor $early $mean_early [lindex $best 0]]
+}
+report_balance $groups
+lassign [latest_sink $groups] latest mean_early
+utl::info FLW 954 [format "Clock tree: latest clk_lane sink %.1f ps at the slow corner after the FIFO advance." $latest]
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
