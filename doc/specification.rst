@@ -469,11 +469,17 @@ LVT.
 
 SRAM clock pins are taken off the macro tree and hung on the register tree. The SRAMs have only a typical view and a
 50 ps hold time that also binds at the fast corner. Their inputs come straight from registers beside them, so each
-FIFO's clock buffer is moved up the tree until the FIFO is clocked about 60 ps ahead of the top's registers at the
-fast corner; its inputs then need few hold buffers, and its read data, 218 ps after its clock, gains that time.
-The FIFOs' clock pins count in the 100 ps skew, and at the slow corner, where the advance is about twice as long,
-FIFO 3's clock became the earliest pin of the domain (run ``top-signoff-3``: 138 ps of skew at SS, 80 ps at FF).
-The advance must therefore stop where the FIFO's clock pins would leave the 100 ps window at the slow corner.
+FIFO is clocked ahead of the top's registers; its inputs then need fewer hold buffers, and its read data, 218 ps
+after its clock, gains that time. The FIFOs' clock pins count in the 100 ps skew, and at the slow corner the advance
+is about twice as long as at the fast one: moved until it stood 20 ps ahead of the top's mean at the fast corner
+before the balance, FIFO 3's clock became the domain's earliest pin (run ``top-signoff-4``: 138.1 ps of skew at SS,
+79.8 ps at FF). The advance therefore comes after the balance and is bounded at the slow corner. The latest sink of
+the domain is a lane's decoder buffer macro, about 26 ps after its lane's registers, so the bound is 90 ps before
+the latest top group or lane register mean plus those 26 ps, 10 ps inside the window for the change from estimated
+to extracted parasitics. A feeder buffer beside the driver of a net higher up the tree drives the FIFO's own buffer,
+so that the upper net takes only one more pin and the balanced tree stays as it was; of the nets from the leaf's
+parent up to the datapath gate, the one that clocks the FIFO earliest at the fast corner within the bound is taken.
+In run ``top-cts-17`` the FIFOs stand 7 to 25 ps ahead of the top's mean at the fast corner.
 ``clk_fabric`` has its own small tree at the west end.
 
 The top's chains run through one clock-gate group after another. A scan link between two groups crosses two

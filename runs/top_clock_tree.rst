@@ -147,3 +147,62 @@ register mean at both corners (the fast corner from the lane's fast view and the
    * - setup / hold after repair
      - -546 ps / -12.9 ps
      - +69.3 ps / +5.7 ps
+
+FIFO clock advance inside the skew window
+-----------------------------------------
+
+The tree of ``top-cts-12`` moved each FIFO's clock buffer up the tree before the balance until the FIFO stood 20 ps
+ahead of the top's register mean at the fast corner. That took the FIFOs' hold buffers from 1,955 to 183, but the
+balance then raised the top by about 80 ps at the slow corner and left the FIFOs behind: in flat timing on
+``top-signoff-4`` FIFO 3's clock was the domain's earliest pin (383.4 ps at SS, midway between early and late) and a
+lane's decoder buffer macro the latest (521.6 ps, 25.8 ps after its lane's register mean), 138.1 ps of skew against
+100 ps. The runs below (commit ``6a436bc`` for the last; the others from working copies of its script) bound the
+advance at the slow corner. Arrivals are the flow's, on placement parasitics, late over 1.05 at the slow corner and
+early over 0.95 at the fast one. The balance itself was the same in each: 137 buffers in 10 steps, top groups 488.9
+to 506.8 ps at the slow corner, latest sink 531.0 ps (``u_lane3``'s registers at 505.2 ps plus 25.8 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - how the FIFOs were moved
+     - FIFOs slow / fast, top mean 497.6 / 282.8 ps
+     - top groups after it, slow
+     - hold buffers at the tree
+   * - ``top-cts-12``
+     - before the balance, their buffer up the tree to 20 ps ahead of the top's mean at the fast corner
+     - 70 to 80 ps ahead at the fast corner; FIFO 3 105 ps ahead at the slow corner once routed
+     - 506.4 to 524.5 ps
+     - 1,611
+   * - ``top-cts-13``
+     - after the balance, their buffer up the tree, no earlier than 441.0 ps at the slow corner
+     - 443.4 to 471.3 / 258.6 to 280.6 ps
+     - 488.9 to 526.8 ps: the buffers' wires, joined to nets near the root, loaded them and raised the top's mean by
+       9.8 ps
+     - 2,469
+   * - ``top-cts-14``
+     - before the balance, no earlier than 56 ps before the latest top group (472.8 ps before the balance)
+     - 0 or 1 level up; the balance then raised the rest by up to 80 ps
+     - 488.9 to 506.8 ps
+     - 3,224
+   * - ``top-cts-15``
+     - as ``top-cts-13``, the buffer placed beside the upper net's driver and driving the wire to the FIFO
+     - FIFO 0 at 553.4 / 388.3 ps four levels up: the FIFO's two 25 fF pins at the end of a long wire made it later;
+       the run was stopped
+     -
+     -
+   * - ``top-cts-16``
+     - after the balance, a feeder buffer beside an upper net's driver drives the FIFO's own buffer; of the nets up to
+       the datapath gate, the one that clocks the FIFO earliest at the fast corner, no earlier than 441.0 ps at the
+       slow corner and 20 ps before the top's mean at the fast corner
+     - 452.4 to 479.2 / 267.5 to 275.9 ps
+     - 488.9 to 506.8 ps
+     - 2,449
+   * - ``top-cts-17``
+     - as ``top-cts-16``, bounded at the slow corner alone
+     - 449.5 to 462.8 / 258.2 to 275.7 ps (7 to 25 ps ahead at the fast corner)
+     - 488.9 to 506.8 ps
+     - 2,255
+
+The window leaves the FIFOs 35 to 48 ps ahead of the top's mean at the slow corner, against about 100 ps before, so
+some of their hold buffers come back. ``top-cts-17``'s script is the one that the next pass and the release run use.

@@ -57,6 +57,11 @@ without taps and macros.
 | `top-eco-check-2` | empoli_pcs | `2a80556` | the same stage with two rounds and no failure on the check's false markers: 109 nets then 37 routed again, 136 markers left on the whole-die check, all at its tile edges (a check of a box around each of the two real places found none), final report and GDS | +130.0 | 0 | +7.8 fast | 0 | 0 | 27,850 | 4,230 |
 | `top-signoff-4` | empoli_pcs | `2a80556`, layout of `top-eco-check-2` | full `signoff run --record`: **SIGNOFF PASS**, 29 checks (drop 1.50% VDD, 1.76% VSS; deck with no judged marker; router check clean; mutants 28/30 and 19/20) | +130.0 | 0 | +7.8 fast | 0 | 0 router, 0 deck | 27,850 | 4,230 |
 | `top-own-4` | both | same | own checks on `top-signoff-4` and `lane-signoff-5`: scan shift 24 chains, Vt 0 SLVT, drop share 2.08%, lane balance from views -4.0 to +11.8 ps; flat timing passes setup and hold in both modes (func +125.3 ps setup SS, +2.9 ps hold FF; shift +639.7 and +2.9 ps), skew 138.1 ps at SS fails (79.8 ps FF), lanes -1.0 to +7.7 ps SS and -7.0 to +2.9 ps FF from the top | +125.3 flat | | +2.9 flat | | | | |
+| `top-cts-13` | empoli_pcs | working copy of `6a436bc` | tree with the FIFO advance after the balance, bounded at 441.0 ps SS: the moved buffers' wires loaded the upper nets, top groups 488.9 to 526.8 ps; 2,469 hold buffers | | | | | | | |
+| `top-cts-14` | empoli_pcs | working copy | FIFO advance before the balance, bounded 56 ps before the latest top group: FIFOs 0 or 1 level up, later than the rest after the balance; 3,224 hold buffers | | | | | | | |
+| `top-cts-15` | empoli_pcs | working copy | FIFO buffer beside the upper driver, driving the wire to the FIFO: later at every level (FIFO 0 553.4 ps SS); stopped in the advance | | | | | | | |
+| `top-cts-16` | empoli_pcs | working copy | feeder buffer beside the upper driver, earliest level within 441.0 ps SS and 20 ps before the top's mean FF: FIFOs 452.4 to 479.2 ps SS; 2,449 hold buffers | +150.8 (flow) | | +9.6 fast | | | | |
+| `top-cts-17` | empoli_pcs | `6a436bc` | as `top-cts-16`, bounded at SS alone: FIFOs 449.5 to 462.8 ps SS (floor 441.0, latest sink 531.0), 7 to 25 ps ahead of the top's mean FF, top groups 488.9 to 506.8 ps; 137 balance buffers, 2,255 hold buffers ([top_clock_tree.rst](top_clock_tree.rst)) | +150.8 (flow) | 0 | +9.7 fast | | | | |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
