@@ -357,7 +357,9 @@ proc latest_sink { groups } {
   }
   return [list $latest $mean_early]
 }
-# Feeds a FIFO's buffer from the given net through the feeder beside the net's driver
+# Feeds a FIFO's buffer from the given net through the feeder beside the net's driver. The feeder's
+# net must not share the feeder's name: parasitics name a net's nodes NET:N, which a reader takes
+# for the pin N of an instance of that name (STA-1652 on every node of the net in top-cts-17).
 proc feed_fifo { feeder net } {
   [$feeder findITerm A] disconnect
   [$feeder findITerm A] connect $net
@@ -387,7 +389,7 @@ dict for {name pins} $fifos {
   }
   if { [llength $uppers] > 0 } {
     set feeder [odb::dbInst_create $block [$buffer getMaster] ${name}_clkfeed]
-    set feed_net [odb::dbNet_create $block ${name}_clkfeed]
+    set feed_net [odb::dbNet_create $block ${name}_feed]
     $feed_net setSigType CLOCK
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed_net
