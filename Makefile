@@ -5,7 +5,7 @@ MAKEFLAGS += --no-builtin-rules
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 4
-# Cores of each sign-off run, and flags for it (the release run gives --release --record)
+# Cores of each sign-off run, and flags for it (the release run gives --record)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 PROJECT_ROOT := $(CURDIR)
@@ -210,7 +210,8 @@ HANDOFF_POWER ?= $(DORMANT_POWER_BUILD)/final
 
 .PHONY: handoff release
 # The release run (scripts/release.sh): the stages of 'make signoff' one by one with their wall
-# times, both sign-off runs with --release --record, then the hand-off. From a clean checkout.
+# times, each level's sign-off run with --record and then with --release, the own checks and the
+# hand-off. From a clean checkout.
 release:
 	scripts/release.sh
 
