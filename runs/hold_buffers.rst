@@ -299,3 +299,34 @@ delay counts from, and the derates add 26 ps at the slow corner. A tree that clo
 reference, rather than with the latest group, would save most of them (141 needed if capture were no later than
 launch); it needs another pass of the top's tree and was not tried.
 
+
+The release run
+---------------
+
+The release run ``release-1`` (commit ``c4226d8``) bounds the FIFO clock advance at the slow corner so that the
+``clk_lane`` skew stays within 100 ps (``top_clock_tree.rst``). The script on its top after the ECO check (its
+database and extraction, the base variant's constraints, the tree and global route databases as stages):
+
+::
+
+    class          buffers    cts    grt    eco    SS ps    FF ps endpts FF-bnd    now  align
+    scan              555    368    111     76    16228     7889    531    548    515      2
+    macro             880    869     11      0    26647    12716    261    880    693    670
+    deskew_store        2      2      0      0       95       42      2      2      2      0
+    link_input        901    901      0      0    22502    10995    137     19    830    143
+    ahb_input          30     30      0      0      669      334     10     30     30     18
+    lane_boundary     165     67     70     28     4229     2053    152    165     95      0
+    other              18     18      0      0      566      272     89     18     16      0
+
+    macro: u_rx_deskew.read_address[1][0] -> u_rx_deskew.u_fifo1.u_macro/raddr_in[0], binds at FF
+      FF: launch 256.1 capture 280.4 CRPR 14.7 skew +9.6 hold 50.0 data 40.8 buffers 3 of 45.4 ps
+          slack 16.6 without them -28.8
+
+The top holds 2,551 hold buffers (2,255 at the tree, 192 at global route, 104 in the ECO), against 1,924 in
+``top-eco-3`` and the plan's 2,000. The FIFO write and address pins take 880 of them, against 183: their mean skew
+is now 0.8 ps at the fast corner, and with every capture clock no later than its launch clock 670 would still be
+needed, so it is the macros' 50 ps hold time that needs them. The advance that paid for that hold time before
+(60 to 80 ps at the fast corner) would put the FIFOs outside the 100 ps window at the slow corner, where the advance
+is about twice as long; within the window the FIFOs stand 7 to 25 ps ahead of the top's registers at the fast corner.
+The class stays above the plan with that reason; a FIFO with a smaller hold time, or registers that write it on a
+later leaf, would be the next step, neither tried. The link-layer inputs (901) have the cause given above.
