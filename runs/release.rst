@@ -1,0 +1,112 @@
+Release run ``release-1``
+=========================
+
+``make release`` (``scripts/release.sh``) on a clean clone of the repository with an empty ``build/``, on one machine
+with 15 cores and 48 GiB: both levels from RTL to GDS, the top's ECO and ECO check, each level's full sign-off run
+with ``--record`` and then with ``--release``, the project's own checks and ``make handoff``. The flow's stages ran
+with 4 threads (8 in the top's ECO and ECO check), the lane's sign-off runs with 4 cores and the top's with 8.
+
+Commits and the restart
+-----------------------
+
+The run began on commit ``6a436bc`` at 21:36:35 UTC. Two commits came in while the lane was in detailed routing,
+before any stage of the top: ``6bf20a6`` gave the FIFO feeder's net a name of its own (its parasitics' nodes had been
+read as pins of the feeder instance), and the clone's checkout moved to it at 22:32. The lane's sign-off step then
+stopped at once: signoff refuses ``--release`` and ``--record`` in one run (``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``). ``c4226d8`` made each level's release run follow its
+record run in a folder of its own; the script was stopped at 23:05, five minutes into the top's detailed routing, the
+checkout moved to ``c4226d8`` and the script started again at 23:06:08. Every stage that had finished was found up
+to date by its inputs' content hash and ran no tool; the top's detailed routing ran from its start. No lane input
+changed between the three commits, so the lane's stages are those that a run on ``c4226d8`` alone would make; the
+top's stages all ran on ``6bf20a6`` or later, whose flow equals ``c4226d8``'s. The manifest names each stage's commit.
+
+Wall time per stage
+-------------------
+
+=========================  ========  ==================================================================
+step                       seconds   notes
+=========================  ========  ==================================================================
+platform                   0         run-time copy of the kit without SLVT
+pcs_lane synthesis         68
+pcs_lane floorplan, place  261
+pcs_lane tree              73
+pcs_lane global route      323       271 hold buffers, overflow 0
+pcs_lane detailed route    2,945     0 violations
+pcs_lane final             104
+pcs_lane views             66        one corner a session
+empoli_pcs synthesis       35
+empoli_pcs floorplan,      404
+place
+empoli_pcs tree            384       FIFOs 449.5 to 462.8 ps SS (floor 441.0), 2,255 hold buffers
+empoli_pcs global route    349       192 hold buffers, overflow 0, M7 demand 101
+empoli_pcs detailed route  1,326     after the restart; 0 violations
+empoli_pcs final           195
+empoli_pcs ECO and check   3,632     104 hold buffers, lanes +0 buffers; router check 3 rounds
+pcs_lane sign-off          1,195     ``--record``, beside the top's flow
+pcs_lane release           1,094     ``--release``, beside the top's flow
+empoli_pcs sign-off        1,451     ``--record``
+empoli_pcs release         1,480     ``--release``, beside the own checks
+own checks                 1,345     flat timing fails
+hand-off                   247       33 files
+=========================  ========  ==================================================================
+
+From the first start to the end: 3 h 48 min 30 s (21:36:35 to 01:25:05 UTC), with the lost minute of the stopped
+lane sign-off step and the five of the stopped top route in it.
+
+Verdicts
+--------
+
+==========================  ==============================================================================
+run                         verdict
+==========================  ==============================================================================
+``lane-signoff-6``          SIGNOFF PASS: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+                            faults, record
+``lane-release-1``          SIGNOFF PASS: 28 passed (record 16 of 16 figures); not applicable: lock, frozen,
+                            antenna, rebuilt, levels, faults
+``top-signoff-5``           SIGNOFF PASS: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults,
+                            record
+``top-release-1``           SIGNOFF PASS: 29 passed (record 17 of 17 figures); not applicable: lock, frozen,
+                            antenna, rebuilt, faults
+own checks (``top-own-5``)  four-state 28/28, scan shift 24/24 chains, Vt census 0 SLVT, drop share 2.11%,
+                            dormant power 3.83% at SS, lane balance pass; **flat timing 3 of 6 fail**
+``handoff-3``               33 files of both levels
+==========================  ==============================================================================
+
+The lock check was not applicable in these runs: the clone stood in a folder with no specification lock beside it,
+so signoff had nothing to compare. The limits files in ``signoff/`` are the locked ones; CI's lock check on the
+same commit compares them.
+
+Figures
+-------
+
+=====================  ==========================================================================================
+item                   figure
+=====================  ==========================================================================================
+lane                   setup +126.4 ps SS, hold +5.5 ps FF; 30,479 cells (24.3% LVT), 4,527.9 um2; drop 0.32%;
+                       16.0 mW typical; the layout equals ``lane-route-3``'s (same figures in every sign-off item)
+top                    setup +131.6 ps SS, hold +5.6 ps FF; 28,479 cells besides lanes and FIFOs (25.9% LVT),
+                       4,277.6 um2; drop 1.50% VDD, 1.79% VSS; 81.3 mW typical; clock slew 53.1 ps
+both levels, flat      setup +129.4 ps SS (func), +651.9 ps (shift); hold **-0.5 ps** at FF in both modes;
+                       ``clk_lane`` skew **108.4 ps at SS**, 70.4 ps at FF; lanes +2.3, -0.4, -5.1, +20.7 ps
+                       from the top at SS
+hold buffers (top)     2,551 (880 at the FIFOs' pins, 901 at the link-layer inputs), ``hold_buffers.rst``
+=====================  ==========================================================================================
+
+The flat misses
+---------------
+
+- Skew: the earliest ``clk_lane`` pin is FIFO 0's clock at 417.3 ps, the latest lane 3's decoder buffer macro at
+  525.7 ps. The tree put FIFO 0 45 ps before the top's register mean on placement estimates, 10 ps inside the
+  window; extracted, it stands 62 ps before, since the feeder's wire down to the FIFO routes longer than its
+  estimate. Lane 3 adds to it: its registers are 20.7 ps after the top's at SS in flat timing (17.7 ps in the ECO's
+  own figure) and its macro 25.6 ps after those. The lane balance check shows why: lane 3's clock pin sees 64.2 ps
+  of slew at SS and 56.9 ps at FF, against 61.6 to 62.1 ps and 31.6 to 32.0 ps at the other lanes, so its pin and
+  its registers come late at both corners (views against flat within 4.1 ps for every lane at both corners).
+- Hold: ``serdes_rx_data_l3[16]`` into lane 3's ``u_rx_cw_lock.word[0][16]``, -0.5 ps at FF in flat timing, +5.6 ps
+  as the top's run reads it through the lane's views. Lane 3 is clocked 17.8 ps after the top at FF, and the ECO's
+  lane balance can only add delay.
+
+Both need another pass of the top from its tree: the ECO checking each FIFO's clock on extracted parasitics (a
+feeder one net lower where it stands outside the window), lane 3's clock pin driven so that its slew matches the other lanes' and it arrives no later
+than the top's registers at either corner, and a hold margin at the lanes' inputs that covers the 6 ps between the lanes' views and
+flat timing. None of that was run.

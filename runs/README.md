@@ -62,6 +62,13 @@ without taps and macros.
 | `top-cts-15` | empoli_pcs | working copy | FIFO buffer beside the upper driver, driving the wire to the FIFO: later at every level (FIFO 0 553.4 ps SS); stopped in the advance | | | | | | | |
 | `top-cts-16` | empoli_pcs | working copy | feeder buffer beside the upper driver, earliest level within 441.0 ps SS and 20 ps before the top's mean FF: FIFOs 452.4 to 479.2 ps SS; 2,449 hold buffers | +150.8 (flow) | | +9.6 fast | | | | |
 | `top-cts-17` | empoli_pcs | `6a436bc` | as `top-cts-16`, bounded at SS alone: FIFOs 449.5 to 462.8 ps SS (floor 441.0, latest sink 531.0), 7 to 25 ps ahead of the top's mean FF, top groups 488.9 to 506.8 ps; 137 balance buffers, 2,255 hold buffers ([top_clock_tree.rst](top_clock_tree.rst)) | +150.8 (flow) | 0 | +9.7 fast | | | | |
+| `release-1` | both | `c4226d8` (begun on `6a436bc`, see [release.rst](release.rst)) | release run, `make release` from a clean clone with an empty `build/`: both levels RTL to GDS, the top's ECO and ECO check, each level's sign-off run with `--record` and with `--release`, own checks, hand-off; 3 h 48 min wall on 15 cores | lane +126.4, top +131.6 | 0 | lane +5.5, top +5.6 fast | lane 0, top 0 (M7 demand 101) | 0 router, 0 deck (both) | lane 30,479, top 28,479 | lane 4,527.9, top 4,277.6 |
+| `lane-signoff-6` | pcs_lane | `c4226d8`, layout of `release-1` | full `signoff run --record` in `release-1`: SIGNOFF PASS (27 passed, 7 not applicable; lock not applicable in the clone's folder, see record); drop 0.32% | +126.4 | 0 | +5.5 fast | | 0 router, 0 deck | 30,479 | 4,527.9 |
+| `lane-release-1` | pcs_lane | same | `signoff run --release` in `release-1`: SIGNOFF PASS (28 passed; record compared, 16 of 16 figures) | +126.4 | 0 | +5.5 fast | | 0 | 30,479 | 4,527.9 |
+| `top-signoff-5` | empoli_pcs | `c4226d8`, layout of `release-1` after its ECO check | full `signoff run --record` in `release-1`: SIGNOFF PASS (28 passed); drop 1.50% VDD, 1.79% VSS; clock slew 53.1 ps; mutants 28/30 and 19/20 | +131.6 | 0 | +5.6 fast | | 0 router, 0 deck | 28,479 | 4,277.6 |
+| `top-release-1` | empoli_pcs | same | `signoff run --release` in `release-1`: SIGNOFF PASS (29 passed; record compared, 17 of 17 figures) | +131.6 | 0 | +5.6 fast | | 0 | 28,479 | 4,277.6 |
+| `top-own-5` | both | same | own checks in `release-1`: four-state 28/28, scan shift 24 chains, Vt 0 SLVT, drop share 2.11%, dormant 3.83% SS and 1.27% TT, lane balance pass; flat timing fails 3 of 6: skew 108.4 ps at SS (70.4 ps FF), hold -0.5 ps at FF in both modes on a lane 3 input; setup passes (func +129.4 ps SS) | | | -0.5 flat FF | | | | |
+| `handoff-3` | both | `c4226d8`, layouts of `release-1` | `make handoff` in `release-1`: 33 files of both levels in 4 min 7 s | | | | | | | |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
@@ -92,10 +99,12 @@ Records of runs that decided something:
   corner, their cause in the clock skew of scan links across clock gate groups and late FIFO clocks, and the fixes
   ranked by buffers saved.
 - [handoff.rst](handoff.rst): the first hand-off run, its files and what it could not build.
+- [release.rst](release.rst): the release run `release-1`: commit, threads, wall time per stage, verdicts and the
+  flat misses it left.
 
 Pictures: [pcs_lane_place.png](pcs_lane_place.png) (`lane-place-2`), [pcs_lane_route.png](pcs_lane_route.png)
 (`lane-route-2`), [empoli_pcs_place.png](empoli_pcs_place.png) (`top-place-2`),
-[empoli_pcs_route.png](empoli_pcs_route.png) (`top-route-1`). Report excerpts of `lane-route-2`:
+[empoli_pcs_route.png](empoli_pcs_route.png) (`release-1` after its ECO check). Report excerpts of `lane-route-2`:
 [pcs_lane_route_paths.txt](pcs_lane_route_paths.txt), [pcs_lane_route_congestion.txt](pcs_lane_route_congestion.txt);
 of `top-grt-1`: [empoli_pcs_grt_congestion.txt](empoli_pcs_grt_congestion.txt); of `top-grt-3`:
 [empoli_pcs_route_congestion.txt](empoli_pcs_route_congestion.txt). Sign-off record of the lane:
