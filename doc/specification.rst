@@ -479,7 +479,10 @@ the latest top group or lane register mean plus those 26 ps, 10 ps inside the wi
 to extracted parasitics. A feeder buffer beside the driver of a net higher up the tree drives the FIFO's own buffer,
 so that the upper net takes only one more pin and the balanced tree stays as it was; of the nets from the leaf's
 parent up to the datapath gate, the one that clocks the FIFO earliest at the fast corner within the bound is taken.
-In run ``top-cts-17`` the FIFOs stand 7 to 25 ps ahead of the top's mean at the fast corner.
+In run ``top-cts-17`` the FIFOs stand 7 to 25 ps ahead of the top's mean at the fast corner. Routed and extracted
+(release run ``release-1``), FIFO 0's clock came 17 ps earlier than its estimate and lane 3's registers 20.7 ps after
+the top's, and the skew was 108.4 ps at SS: the bound must be checked again on extracted parasitics, and lane 3's
+clock pin, whose slew at FF is twice the other lanes', driven like theirs.
 ``clk_fabric`` has its own small tree at the west end.
 
 The top's chains run through one clock-gate group after another. A scan link between two groups crosses two

@@ -105,3 +105,17 @@ supply on M9), and the idle-power step read the dormant power check's SS and typ
 SPEF, although the ECO check stage rewrites them; after that was corrected (commit ``6875478``) a second call of
 ``make handoff`` rewrote only the manifest, which now names the ECO check stage (commit ``2a80556``). The comparison
 of the hand-off constraints with the project's own was not run again.
+
+Release run
+-----------
+
+``handoff-3`` is the last step of the release run ``release-1`` (commit ``c4226d8``, ``runs/release.rst``), on a
+clean clone with an empty ``build/``, with the run name ``release-1`` in the manifest. It wrote and checked 33 files
+in 4 min 7 s: ``pcs_lane`` 16 files, 240 pins, supply on M5; ``empoli_pcs`` 16 files, 657 pins, supply on M9; idle
+power 3.83% at SS and 1.27% typical from the own checks of the same run. The manifest gives each stage's commit:
+``6bf20a6`` for the lane's final and views stages, which finished after the clone's checkout had moved to it, and
+``c4226d8`` for the top's stages and the hand-off's own steps; the three commits differ in no lane input. The top's
+mean ``clk_lane`` register arrival in its views is 458.2 ps at SS, 344.5 ps typical and 280.0 ps at FF. The top's
+slow view orders its ``clk_lane`` clock tree path arcs wrongly (maximum rising 230.2 ps, minimum rising 379.2 ps);
+the typical and fast views do not, and the cause was not traced. The comparison of the hand-off constraints with the
+project's own was not run again.
