@@ -509,3 +509,48 @@ View against flat on ``top-eco-3`` (``make check-lane-balance`` against ``make c
      - +0.6
 
 Every lane's view agrees with flat timing within 5 ps at both corners (worst +4.1 ps at SS).
+
+Release run
+-----------
+
+The same two checks in the release run ``release-1`` (``make check-lane-balance`` and ``make check-flat-timing`` on
+``top-signoff-5`` and ``lane-signoff-6``), each lane's register mean against the top's (479.4 ps at SS, 288.7 ps at
+FF), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - source
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+   * - SS
+     - views (pin, slew table)
+     - +6.4
+     - +3.7
+     - -1.0
+     - +22.0
+   * - SS
+     - flat
+     - +2.3
+     - -0.4
+     - -5.1
+     - +20.7
+   * - FF
+     - views (pin, slew table)
+     - -5.0
+     - -3.8
+     - -5.1
+     - +18.5
+   * - FF
+     - flat
+     - -7.9
+     - -6.7
+     - -8.1
+     - +17.8
+
+The views agree with flat timing within 4.1 ps for every lane at both corners. Lane 3 lies 17.8 to 22.0 ps after the
+top, within the 30 ps rule; its clock pin sees 64.2 ps of slew at SS and 56.9 ps at FF, against about 62 ps and
+32 ps at the other lanes.
