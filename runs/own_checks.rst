@@ -231,3 +231,21 @@ Every own check ran on the outputs of ``top-signoff-1`` (layout of ``top-route-1
 - scan shift on the final netlists: 24 passed, 0 failed (the lane's 4 chains and the top's 20).
 - Vt census of both final netlists: no SLVT among 157,597 cells, 23.6% LVT.
 - four-state start-up: 28 passed, 0 failed.
+
+On the release run
+------------------
+
+``make own-checks`` ran as a step of the release run ``release-1`` (commit ``c4226d8``) on the outputs of
+``top-signoff-5`` and ``lane-signoff-6``, in 22 min 25 s:
+
+- four-state start-up: 28 passed, 0 failed.
+- scan shift on the final netlists: 24 passed, 0 failed.
+- Vt census of both final netlists: RVT and LVT only.
+- flat timing: 3 passed, 3 failed. ``func``: setup +129.4 ps and hold +22.9 ps at SS; setup +388.1 ps and hold
+  -0.5 ps at FF (``serdes_rx_data_l3[16]`` into ``u_lane3/u_rx_cw_lock.word[0][16]``). ``shift``: +651.9 ps and
+  +22.9 ps at SS, +900.4 ps and -0.5 ps at FF. Skew over 22,986 clock pins: 108.4 ps at SS (fails), 70.4 ps at FF;
+  lanes against the top's register mean +2.3, -0.4, -5.1, +20.7 ps at SS and -7.9, -6.7, -8.1, +17.8 ps at FF.
+- drop share: ``PASS rail: drop 2.111% against 3.0%``.
+- dormant power: ``PASS dormant standard-cell power 2.0108 mW is 3.83% of full load 52.5175 mW at SS (limit 12%)``;
+  1.27% typical; dormant ``clk_lane`` network 0.68 mW at SS.
+- lane balance from the views: pass at SS and FF (limit 30 ps), lane 3 +22.0 ps at SS.
