@@ -101,12 +101,16 @@ The flat misses
   estimate. Lane 3 adds to it: its registers are 20.7 ps after the top's at SS in flat timing (17.7 ps in the ECO's
   own figure) and its macro 25.6 ps after those. The lane balance check shows why: lane 3's clock pin sees 64.2 ps
   of slew at SS and 56.9 ps at FF, against 61.6 to 62.1 ps and 31.6 to 32.0 ps at the other lanes, so its pin and
-  its registers come late at both corners (views against flat within 4.1 ps for every lane at both corners).
+  its registers come late at both corners (views against flat within 4.1 ps for every lane at both corners). In the
+  released database the five lane gates stand together at the west end of the band (x 2.2 um), and each lane's
+  gated clock runs east along the band through the repeaters that cut clock wires to 60 um: lane 3's pin at
+  x 281.2 um hangs on five repeaters, the last a BUFx10 at x 232.3 um, 49 um from the pin. Lanes 0 to 2 are nearer
+  and carry two to six BUFx2 balance buffers beside their pins to come up to lane 3; lane 3 carries none.
 - Hold: ``serdes_rx_data_l3[16]`` into lane 3's ``u_rx_cw_lock.word[0][16]``, -0.5 ps at FF in flat timing, +5.6 ps
   as the top's run reads it through the lane's views. Lane 3 is clocked 17.8 ps after the top at FF, and the ECO's
   lane balance can only add delay.
 
 Both need another pass of the top from its tree: the ECO checking each FIFO's clock on extracted parasitics (a
 feeder one net lower where it stands outside the window), lane 3's clock pin driven so that its slew matches the other lanes' and it arrives no later
-than the top's registers at either corner, and a hold margin at the lanes' inputs that covers the 6 ps between the lanes' views and
+than the top's registers at either corner (a lane gate beside its lane, or a shorter last segment), and a hold margin at the lanes' inputs that covers the 6 ps between the lanes' views and
 flat timing. None of that was run.
