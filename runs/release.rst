@@ -73,8 +73,8 @@ own checks (``top-own-5``)  four-state 28/28, scan shift 24/24 chains, Vt census
 ==========================  ==============================================================================
 
 The lock check was not applicable in these runs: the clone stood in a folder with no specification lock beside it,
-so signoff had nothing to compare. The limits files in ``signoff/`` are the locked ones; CI's lock check on the
-same commit compares them.
+so signoff had nothing to compare. The limits files in ``signoff/`` are the locked ones, unchanged since, and CI's
+lock check compares them.
 
 Figures
 -------

@@ -26,9 +26,10 @@ of skew before), which brought back FIFO hold buffers, and made release 1.0 from
 Release 1.0 is commit `c4226d8`, made by the release run `release-1` ([runs/release.rst](runs/release.rst)):
 `make release` on a clean clone with an empty `build/`, on one machine with 15 cores, 3 h 48 min. It ran both levels
 from RTL to GDS, the top's ECO and ECO check, each level's full sign-off run with `--record` and then with
-`--release`, the own checks and `make handoff`. The run began on `6a436bc` and its checkout moved forward twice
-before any stage of the top; no lane input changed, and the record says what ran on which commit. Later commits
-change records and documents only.
+`--release`, the own checks and `make handoff`. The run began on `6a436bc`; its checkout moved to `6bf20a6` (a net
+name in the top's tree script) before any stage of the top, and to `c4226d8` (the release script's sign-off steps)
+during the top's detailed routing, which then ran again. No lane input changed, and the record says what ran on
+which commit. Later commits change records, the pending list and documents only.
 
 - Closed: SIGNOFF PASS at both levels in `--release` runs (`lane-release-1`: 28 passed; `top-release-1`: 29 passed,
   the lane's release verdict included); the hand-off's 33 files of both levels (`handoff-3`); every own check but
@@ -36,7 +37,7 @@ change records and documents only.
 - Open: flat timing across both levels, with skew 108.4 ps at SS and hold -0.5 ps at FF (see Open items). The
   integration notes ([doc/integration.rst](doc/integration.rst)) describe this release.
 - The lock check was not applicable in the release's sign-off runs, whose clone had no specification lock beside
-  it; CI's lock check on the same commit compares the limits.
+  it; CI's lock check compares the limits, which no later commit changed.
 
 Figures come from `release-1`: the lane's sign-off run `lane-signoff-6`, the top's `top-signoff-5` and the own checks
 on them (`top-own-5`), all on commit `c4226d8`.
