@@ -107,5 +107,6 @@ Pictures: [pcs_lane_place.png](pcs_lane_place.png) (`lane-place-2`), [pcs_lane_r
 [empoli_pcs_route.png](empoli_pcs_route.png) (`release-1` after its ECO check). Report excerpts of `lane-route-2`:
 [pcs_lane_route_paths.txt](pcs_lane_route_paths.txt), [pcs_lane_route_congestion.txt](pcs_lane_route_congestion.txt);
 of `top-grt-1`: [empoli_pcs_grt_congestion.txt](empoli_pcs_grt_congestion.txt); of `top-grt-3`:
-[empoli_pcs_route_congestion.txt](empoli_pcs_route_congestion.txt). Sign-off record of the lane:
+[empoli_pcs_route_congestion.txt](empoli_pcs_route_congestion.txt); of `top-signoff-5` and the flat timing of
+`release-1`: [empoli_pcs_release_paths.txt](empoli_pcs_release_paths.txt). Sign-off record of the lane:
 [signoff.csv](signoff.csv).
