@@ -107,8 +107,10 @@ The flat misses
   x 281.2 um hangs on five repeaters, the last a BUFx10 at x 232.3 um, 49 um from the pin. Lanes 0 to 2 are nearer
   and carry two to six BUFx2 balance buffers beside their pins to come up to lane 3; lane 3 carries none.
 - Hold: ``serdes_rx_data_l3[16]`` into lane 3's ``u_rx_cw_lock.word[0][16]``, -0.5 ps at FF in flat timing, +5.6 ps
-  as the top's run reads it through the lane's views. Lane 3 is clocked 17.8 ps after the top at FF, and the ECO's
-  lane balance can only add delay.
+  as the top's run reads it through the lane's views. The port delay counts from the domain's reference register,
+  which sign-off took in lane 0 (266.6 ps early at FF), and lane 3's capture register is clocked at 336.5 ps late;
+  the first buffer inside lane 3 takes 44.5 ps from the slow edge of its pin (``empoli_pcs_release_paths.txt``).
+  Lane 3 is clocked 17.8 ps after the top at FF, and the ECO's lane balance can only add delay.
 
 Both need another pass of the top from its tree: the ECO checking each FIFO's clock on extracted parasitics (a
 feeder one net lower where it stands outside the window), lane 3's clock pin driven so that its slew matches the other lanes' and it arrives no later
