@@ -133,6 +133,44 @@ lassign [register_arrival [top_register_pins]] top_slow top_fast
 utl::info FLW 966 [format "ECO: top registers %.1f ps slow, %.1f ps fast; a balance buffer %.1f ps slow, %.1f ps fast." \
   $top_slow $top_fast $buffer_slow $buffer_fast]
 
+# LATE LANE CLOCK WIRES
+# The lane gates stand by the root at the band's west end, and each gated clock runs east through
+# the repeaters that the tree stage cut its wire with. Lane 3's wire is 280 um long, and on
+# release-1 its registers came 20.7 ps after the top's at SS and 17.8 ps at FF in flat timing,
+# with 48 ps of wire delay that does not speed up at the fast corner. The balance can only add
+# delay, so a lane that comes after the top at both corners has its repeaters sized up to
+# BUFx12f. On release-1's routed top (top-eco-4) that took lane 3 from +17.7 to -16.2 ps at SS and
+# from +25.9 to +16.1 ps at FF on the flow's own extraction. The wire delay stays, so the fast
+# corner gains less.
+set repeater_master BUFx12f_ASAP7_75t_L
+foreach lane $lanes {
+  lassign [lane_arrival $lane] slow fast
+  if { $slow - $top_slow <= 3.0 || $fast - $top_fast <= 3.0 } {
+    continue
+  }
+  set inst_name $lane
+  set pin_name clk
+  while { 1 } {
+    set driver [pin_driver $inst_name $pin_name]
+    if { $driver eq "" } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if { [regexp {^ICG} $master] } {
+      break
+    }
+    if { [regexp {^BUFx(\d+)} $master -> drive] && $drive < 12 && ![string match clk_balance_* [$driver getName]] } {
+      replace_cell [$driver getName] $repeater_master
+      utl::info FLW 968 "ECO: [$driver getName] on the clock wire of $lane, $master to $repeater_master."
+    }
+    set inst_name [$driver getName]
+    set pin_name A
+  }
+  lassign [lane_arrival $lane] new_slow new_fast
+  utl::info FLW 969 [format "ECO: %s registers %+.1f to %+.1f ps slow, %+.1f to %+.1f ps fast from the top with its repeaters sized up." \
+    $lane [expr { $slow - $top_slow }] [expr { $new_slow - $top_slow }] [expr { $fast - $top_fast }] [expr { $new_fast - $top_fast }]]
+}
+
 set balance_index 0
 set rewired_nets {}
 foreach lane $lanes {
@@ -177,6 +215,71 @@ foreach lane $lanes {
     $pin connect $delayed
   }
 }
+
+# FIFO CLOCK WINDOW
+# The tree stage puts each FIFO's clock as far ahead of the top's registers as keeps it 90 ps
+# before the latest clk_lane sink, on placement estimates. Routed and extracted, FIFO 0 came 35 ps
+# earlier than its estimate on release-1, and its clock, 108.4 ps before lane 3's buffer macro,
+# set the skew. Each FIFO whose clock stands more than 95 ps before the latest sink at the slow
+# corner gets buffers in front of its clock buffer until it is inside. The latest sink is the
+# latest register of the top, or a lane's buffer macro, whose clock comes 25.8 ps after the lane's
+# register mean at SS (flat timing of top-signoff-4). Arrivals are midpoints, as in flat timing.
+set latest_sink 0.0
+foreach pin [top_register_pins] {
+  set latest_sink [expr { max($latest_sink, [get_property $pin arrival_max_rise] / 1.05) }]
+}
+foreach lane $lanes {
+  set latest_sink [expr { max($latest_sink, [lindex [lane_arrival $lane] 0] + 25.8) }]
+}
+set fifo_floor [expr { $latest_sink - 95.0 }]
+utl::info FLW 973 [format "ECO: latest clk_lane sink %.1f ps at the slow corner, FIFO clocks no earlier than %.1f ps." \
+  $latest_sink $fifo_floor]
+set fifo_index 0
+foreach macro [get_cells -filter "ref_name == fakeregfile_128x64"] {
+  set name [get_full_name $macro]
+  set pin [get_pins $name/rclk]
+  for { set count 0 } { $count < 4 } { incr count } {
+    set arrival [expr { [get_property $pin arrival_max_rise] / 1.05 }]
+    if { $arrival >= $fifo_floor } {
+      break
+    }
+    set clock_buffer [$block findInst ${name}_clkbuf]
+    if { $clock_buffer eq "NULL" } {
+      utl::error FLW 974 "ECO: no clock buffer ${name}_clkbuf in front of $name."
+    }
+    set input [$clock_buffer findITerm A]
+    set net [$input getNet]
+    lassign [$clock_buffer getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
+      clk_fifo_eco_[incr fifo_index]]
+    $buffer setLocation $x [expr { $y + [ord::microns_to_dbu 0.27] }]
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block clk_fifo_delayed_eco_$fifo_index]
+    $delayed setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $input connect $delayed
+  }
+  utl::info FLW 975 [format "ECO: %s clocked at %.1f ps slow, %.1f ps fast, %d buffers added." $name \
+    [expr { [get_property $pin arrival_max_rise] / 1.05 }] [expr { [get_property $pin arrival_min_rise] / 0.95 }] $count]
+}
+
+# SERDES INPUT HOLD
+# Ports are timed from the register nearest the mean clock arrival of the session's registers. In
+# flat timing across both levels that reference lies in a lane and at the fast corner stands up to
+# 15 ps earlier than the top's, and on release-1 serdes_rx_data_l3[16] missed hold there by 0.5 ps
+# while the top on the lanes' views read +5.6 ps. Hold is repaired here against a SerDes port delay
+# 15 ps earlier, as the flow does for the link layer's inputs. The reference register is the one
+# that the final constraints name for these ports.
+set channel [open $base/6_final.sdc]
+set constraints [read $channel]
+close $channel
+if { ![regexp {set_input_delay \S+ -clock \[get_clocks \{clk_lane\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{serdes_rx_data_l} \
+       $constraints -> reference] } {
+  utl::error FLW 976 "ECO: no minimum input delay on the SerDes inputs in $base/6_final.sdc."
+}
+set_input_delay -15 -min -clock clk_lane -reference_pin [get_pins $reference] [get_ports {serdes_rx_data_l*}]
 
 # HOLD
 # Hold repair at the sign-off run's fast-corner parasitics, with the flow's margin.
