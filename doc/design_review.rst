@@ -147,7 +147,7 @@ each now has a rule in the specification and a test or check.
      - The 30 ps limit applies to each partition's mean register arrival (pin arrival plus the partition's own
        insertion delay) against the top's, at the slow and the fast corner, and the tree is balanced that way.
      - flow's balance report (``top-cts-11``: lanes -8.9 to +9.0 ps slow, -2.2 to +5.7 ps fast); flat timing and
-       skew script at both corners
+       skew script at both corners (``release-2``: lanes -20.8 to +1.4 ps at SS, -8.5 to +3.0 ps at FF)
    * - R18
      - A lane reset one cycle after a counter event raises the lane-in-reset flag before the fabric has counted the
        toggle, so about half such events are lost, as is any event between the flag and the clearing of the toggles.

@@ -6,10 +6,12 @@ four hardened ``pcs_lane`` partitions in a row along its south edge. Chip integr
 layout, abstract, timing views, netlists, parasitics and constraints, which ``make handoff`` writes. Ports and
 registers are in the interface document.
 
-Figures name the run that made them (runs/README.md). They describe release 1.0, commit ``c4226d8``: its release
-run ``release-1`` built both levels from a clean checkout, and its hand-off run ``handoff-3`` wrote the files below.
-Its sign-off runs are ``lane-signoff-6`` and ``top-signoff-5`` (both SIGNOFF PASS, and again with ``--release``); the
-project's own flat timing across both levels misses, as the last section says, so the block is not signed off.
+Figures name the run that made them (runs/README.md). They describe release 1.1, commit ``9edf611``: its release
+run ``release-2`` built both levels from a clean checkout, and its hand-off run ``handoff-4`` wrote the files below.
+The top's Liberty views were written again on the same databases at commit ``d1b480b`` (``handoff-5``), which
+corrects their clock tree path arcs (see Clocks). The sign-off runs are ``lane-signoff-7`` and ``top-signoff-7``
+(both SIGNOFF PASS, and again with ``--release``), and every one of the project's own checks passes, flat timing
+across both levels included, so the block is signed off.
 
 Outline and pins
 ----------------
@@ -62,20 +64,22 @@ chip should balance to that mean at every corner:
 ==============  ========  ========  ========  ===========================================
 clock           SS        typical   FF        register range at SS (clock tree path arcs)
 ==============  ========  ========  ========  ===========================================
-``clk_lane``    458.2 ps  344.5 ps  280.0 ps  see below
-``clk_fabric``  153.0 ps  116.3 ps  95.9 ps   135.5 to 157.7 ps
+``clk_lane``    459.1 ps  345.1 ps  280.4 ps  383.3 to 488.9 ps
+``clk_fabric``  153.0 ps  116.3 ps  95.9 ps   135.4 to 157.7 ps
 ==============  ========  ========  ========  ===========================================
 
-The figures come from ``handoff-3`` (the ``.latency`` files and the rising edges of the Liberty views'
+The figures come from ``handoff-5`` (the ``.latency`` files and the rising edges of the Liberty views'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` at SS). The Liberty's minimum and maximum are single sinks, not
-balance targets. In the slow view of ``clk_lane`` the maximum rising arc (230.2 ps) stands below the minimum
-(379.2 ps), which no layout can give, while the typical (289.6 to 374.7 ps) and fast (237.4 to 309.9 ps) views are
-ordered; the cause was not traced, so take ``clk_lane``'s range at SS from flat timing: 417.3 ps (FIFO 0's clock)
-to 525.7 ps (lane 3's buffer macro), midway between early and late. The lanes' registers are balanced to the top's
-register mean at both corners (the specification's 30 ps rule): lanes 0 to 2 lie within 8.1 ps of it in flat timing,
-lane 3 20.7 ps after it at SS and 17.8 ps at FF. Sign-off of ``top-signoff-5`` reads 479.4 ps (SS) and 288.7 ps (FF)
-for ``clk_lane`` and 172.5 and 103.8 ps for ``clk_fabric``, with the constraints' BUFx4 driving cell on the clock
-port.
+balance targets. OpenSTA's model writer picks a clock port's extreme sinks by their latency, a lane's clock pin with
+the lane's own tree, but writes the pin's arrival alone, which put release 1.0's slow maximum below its minimum. The
+flow writes the four arcs of each clock port again from every sink, each lane pin with the lane view's tree added
+(the fast view's ``clk_lane`` minimum is 239.8 ps where the tool wrote 117.3 ps); where a register is the extreme
+sink, the figures equal the tool's. Flat timing across both levels gives ``clk_lane`` at SS from 421.5 ps (FIFO 3's
+clock) to 509.5 ps (a deskew register), midway between early and late. The lanes' registers are balanced to the
+top's register mean at both corners (the specification's 30 ps rule): lanes 0 to 2 lie within 8.5 ps of it in flat
+timing, lane 3 20.8 ps before it at SS and 3.0 ps after it at FF. Sign-off of ``top-signoff-7`` reads 480.3 ps (SS)
+and 289.1 ps (FF) for ``clk_lane`` and 172.4 and 103.8 ps for ``clk_fabric``, with the constraints' BUFx4 driving
+cell on the clock port.
 
 Resets and bring-up
 -------------------
@@ -196,19 +200,19 @@ covers three M9 straps of its net, and the current enters at five points 3.2 um 
 ================  ======  ===============================================================
 level             budget  measured
 ================  ======  ===============================================================
-``pcs_lane``      0.75%   0.32% (``lane-signoff-6``)
-``empoli_pcs``    2.25%   1.50% VDD (10.5 mV), 1.79% VSS (12.5 mV) (``top-signoff-5``)
-both on one rail  3%      2.11% (``make check-ir-share`` in ``release-1``)
+``pcs_lane``      0.75%   0.32% (``lane-signoff-7``)
+``empoli_pcs``    2.25%   1.50% VDD (10.5 mV), 1.79% VSS (12.5 mV) (``top-signoff-7``)
+both on one rail  3%      2.11% (``make check-ir-share`` in ``release-2``)
 ================  ======  ===============================================================
 
-The sign-off drop run takes 81.3 mW on VDD from the workload run (``top-signoff-5``). The SRAM macros have only a
+The sign-off drop run takes 81.4 mW on VDD from the workload run (``top-signoff-7``). The SRAM macros have only a
 typical timing view, and the kit's view carries a placeholder clock-pin energy. The flow removes that energy and
 counts each macro at 1.5 mW at full rate, so every power and drop figure that includes the macros is an estimate.
 Sign-off draws each lane's current at the middle of the lane's M5 pin straps, and those straps between the nearest
 stacks and their middles take 6.1 mV of the top's 10.5 mV on VDD.
 
 A dormant port burns 2.01 mW of standard-cell power at SS, 3.83% of full load against a limit of 12%, and 0.81 mW
-(1.27%) at the typical corner (``make check-dormant-power`` in ``release-1``). Its ``clk_lane`` network takes
+(1.27%) at the typical corner (``make check-dormant-power`` in ``release-2``). Its ``clk_lane`` network takes
 0.68 mW at SS, none of it dynamic below the lane and datapath gates: the root takes 0.28 mW, the gates 0.002 mW
 and the 88 always-on flops 0.08 mW.
 
@@ -228,7 +232,7 @@ Hand-off files
 ``make handoff`` writes build/handoff/ from each level's final database, the top's after its ECO. It reads the
 stages' records and runs no stage, and a missing database, view or report stops it with the command that makes it.
 Its last step checks every level's folder and writes a manifest that gives each file's size, SHA-256, commit and
-run. In ``handoff-3`` it took 4 min 7 s.
+run. In ``handoff-4`` it took 3 min 41 s.
 
 =========================================  ======================================================================
 file (``LEVEL`` = pcs_lane or empoli_pcs)  content
@@ -261,21 +265,17 @@ Notes on the files:
   Liberty views instead, the budgets count from the mean arrivals given above. In a session on the databases of
   ``handoff-1``, each mode's hand-off file and the project's own gave the same worst slacks at both corners (top
   setup +14.1 ps at SS and hold +5.0 ps at FF in ``func``, lane +127.1 ps and +5.5 ps).
-- Vt census of ``handoff-3``: the lane has 30,479 cells (24.3% LVT) and the top 28,479 besides its macros (25.9%
-  LVT), with no SLVT cell. The netlists with physical-only cells hold 65,184 (lane) and 84,566 (top) cells.
+- Vt census of ``handoff-4``: the lane has 30,479 cells (24.3% LVT) and the top 28,534 besides its macros (25.9%
+  LVT), with no SLVT cell. The netlists with physical-only cells hold 65,184 (lane) and 84,674 (top) cells.
 
 Known limits and open items
 ---------------------------
 
-- Flat timing across both levels misses twice (``release-1``). The skew over every ``clk_lane`` clock pin is
-  108.4 ps at SS against 100 ps (70.4 ps at FF): the tree clocks the deskew FIFOs ahead of the top's registers to
-  spare their hold buffers, bounded to the window on placement estimates, and FIFO 0's clock came 17 ps earlier once
-  routed; lane 3's clock pin has twice the other lanes' slew at FF, so its registers and its buffer macro come late.
-  Hold is -0.5 ps at FF on ``serdes_rx_data_l3[16]`` into lane 3, which the top's sign-off on the lanes' views reads
-  as +5.6 ps. The next pass of the top's tree and ECO addresses both; the FIFOs' and lane 3's clock pins, and so the
-  top's Liberty, will move with it.
-- The slow Liberty view of the top orders its ``clk_lane`` clock tree path arcs wrongly (see Clocks).
+- Lane 3's clock runs 280 um from its gate at the root, and its wire delay does not scale with the corner as the
+  other lanes' balance buffers do, so its registers stand 20.8 ps before the top's at SS and 3.0 ps after them at FF
+  (``release-2``). Flat timing has 12 ps of skew left at SS, and hold into the deskew's input registers from lane 3
+  4.5 ps at SS.
 - The register file has only a typical timing view, which every corner uses, and no layout in the kit: its cell in
   both GDS files is empty, so the chip's layout checks must treat it as a black box.
 - The manifest gives the commit of a stage only for stages run since the flow began to record it.
-- Release 1.0 is not signed off, for the flat timing misses above.
+- Release 1.0 (``c4226d8``) missed flat timing and is replaced by release 1.1.

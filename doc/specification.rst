@@ -479,10 +479,18 @@ the latest top group or lane register mean plus those 26 ps, 10 ps inside the wi
 to extracted parasitics. A feeder buffer beside the driver of a net higher up the tree drives the FIFO's own buffer,
 so that the upper net takes only one more pin and the balanced tree stays as it was; of the nets from the leaf's
 parent up to the datapath gate, the one that clocks the FIFO earliest at the fast corner within the bound is taken.
-In run ``top-cts-17`` the FIFOs stand 7 to 25 ps ahead of the top's mean at the fast corner. Routed and extracted
-(release run ``release-1``), FIFO 0's clock came 17 ps earlier than its estimate and lane 3's registers 20.7 ps after
-the top's, and the skew was 108.4 ps at SS: the bound must be checked again on extracted parasitics, and lane 3's
-clock pin, whose slew at FF is twice the other lanes', driven like theirs.
+In run ``top-cts-17`` the FIFOs stand 7 to 25 ps ahead of the top's mean at the fast corner.
+
+Routed and extracted (release run ``release-1``), FIFO 0's clock came 35 ps earlier than its estimate and lane 3's
+registers 20.7 ps after the top's, and the skew was 108.4 ps at SS. Lane 3's gated clock runs 280 um from the root,
+and its wires add about 48 ps at either corner, which the balance buffers of the nearer lanes, all cell delay, do not
+match at the fast corner. The ECO stage therefore settles the clock once more on the extracted parasitics, before its
+hold repair. A lane that comes after the top's registers at both corners has the repeaters on its clock wire sized
+up to BUFx12f, and the others get or lose balance buffers as before. Then each FIFO whose clock stands more than
+95 ps before the latest ``clk_lane`` sink at SS gets a buffer in front of its clock buffer. In run ``top-eco-4``
+lane 3 moved from +17.7 to -16.2 ps at SS and from +25.9 to +16.1 ps at FF on the flow's extraction, and FIFO 0 took
+one buffer; flat timing then read 88.0 ps of skew at SS, with lane 3 20.8 ps before the top at SS and 3.0 ps after
+it at FF.
 ``clk_fabric`` has its own small tree at the west end.
 
 The top's chains run through one clock-gate group after another. A scan link between two groups crosses two

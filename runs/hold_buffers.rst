@@ -330,3 +330,25 @@ needed, so it is the macros' 50 ps hold time that needs them. The advance that p
 is about twice as long; within the window the FIFOs stand 7 to 25 ps ahead of the top's registers at the fast corner.
 The class stays above the plan with that reason; a FIFO with a smaller hold time, or registers that write it on a
 later leaf, would be the next step, neither tried. The link-layer inputs (901) have the cause given above.
+
+The third flat-timing attempt
+-----------------------------
+
+The ECO of ``top-eco-4`` and of the release run ``release-2`` (commit ``9edf611``, the same layout) repairs hold
+with the SerDes inputs timed 15 ps early (``flat_timing_eco.rst``). The script on that top after its ECO check,
+with the same inputs as above:
+
+::
+
+    class          buffers    cts    grt  final    SS ps    FF ps endpts FF-bnd    now  align
+    scan              555    368    111     76    16228     7890    531    548    521      2
+    macro             880    869     11      0    26656    12720    261    880    740    680
+    deskew_store        2      2      0      0       95       42      2      2      2      0
+    link_input        901    901      0      0    22504    10997    137     19    825    143
+    ahb_input          30     30      0      0      669      334     10     30     30     18
+    lane_boundary     219     67     70     82     5444     2659    193    219     76      0
+    other              18     18      0      0      565      271     89     18     16      0
+
+The top holds 2,605 hold buffers (2,255 at the tree, 192 at global route, 158 in the ECO), 54 more than in
+``release-1``, all at the lane boundary, where the SerDes inputs now carry 15 ps of margin. The tree and global route
+stages are those of ``release-1``, so the other classes are unchanged.

@@ -249,3 +249,19 @@ On the release run
 - dormant power: ``PASS dormant standard-cell power 2.0108 mW is 3.83% of full load 52.5175 mW at SS (limit 12%)``;
   1.27% typical; dormant ``clk_lane`` network 0.68 mW at SS.
 - lane balance from the views: pass at SS and FF (limit 30 ps), lane 3 +22.0 ps at SS.
+
+``make own-checks`` ran again as a step of the release run ``release-2`` (commit ``9edf611``) on the outputs of
+``top-signoff-7`` and ``lane-signoff-7``, in 22 min 27 s, and every check passed:
+
+- four-state start-up: 28 passed, 0 failed.
+- scan shift on the final netlists: 24 passed, 0 failed.
+- Vt census of both final netlists: RVT and LVT only.
+- flat timing: 6 passed, 0 failed. ``func``: setup +137.2 ps and hold +4.5 ps at SS (``u_lane3``'s
+  ``rx_block[43]`` into ``u_rx_deskew.in_block[241]``), setup +390.8 ps and hold +5.5 ps at FF. ``shift``:
+  +658.7 ps and +4.5 ps at SS, +902.8 ps and +5.5 ps at FF. Skew over 22,986 clock pins: 88.0 ps at SS (FIFO 3's
+  clock at 421.5 ps to a deskew register at 509.5 ps), 59.5 ps at FF; lanes against the top's register mean +1.4,
+  -1.1, -6.1, -20.8 ps at SS and -8.3, -7.1, -8.5, +3.0 ps at FF.
+- drop share: ``PASS rail: drop 2.111% against 3.0%``.
+- dormant power: ``PASS dormant standard-cell power 2.0110 mW is 3.83% of full load 52.5366 mW at SS (limit 12%)``;
+  1.27% typical; dormant ``clk_lane`` network 0.68 mW at SS.
+- lane balance from the views: pass at SS and FF (limit 30 ps), lane 3 -19.7 ps at SS and +3.6 ps at FF.

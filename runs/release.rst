@@ -1,13 +1,107 @@
-Release run ``release-1``
-=========================
+Release runs
+============
 
-``make release`` (``scripts/release.sh``) on a clean clone of the repository with an empty ``build/``, on one machine
-with 15 cores and 48 GiB: both levels from RTL to GDS, the top's ECO and ECO check, each level's full sign-off run
-with ``--record`` and then with ``--release``, the project's own checks and ``make handoff``. The flow's stages ran
-with 4 threads (8 in the top's ECO and ECO check), the lane's sign-off runs with 4 cores and the top's with 8.
+Each release run is ``make release`` (``scripts/release.sh``) on a clean clone of the repository with an empty
+``build/``, on one machine with 15 cores and 48 GiB: both levels from RTL to GDS, the top's ECO and ECO check, each
+level's full sign-off run with ``--record`` and then with ``--release``, the project's own checks and
+``make handoff``. The flow's stages run with 4 threads (8 in the top's ECO and ECO check), the lane's sign-off runs
+with 4 cores and the top's with 8.
+
+Release 1.1: ``release-2``
+--------------------------
+
+The run began on commit ``9edf611`` at 02:23:20 UTC and its checkout did not move. The specification's lock stood
+beside the clone this time, so the lock check ran in every sign-off run. The top's ECO was run once before on a copy
+of ``release-1``'s build (``top-eco-4``, ``flat_timing_eco.rst``). The release's ECO printed the same arrivals,
+changes and hold buffer count as ``top-eco-4``, and its sign-off and own checks gave the same figures as
+``top-signoff-6`` and ``top-own-6``.
+
+Wall time per stage
+~~~~~~~~~~~~~~~~~~~
+
+=========================  ========  ==================================================================
+step                       seconds   notes
+=========================  ========  ==================================================================
+platform                   1         run-time copy of the kit without SLVT
+pcs_lane synthesis         84
+pcs_lane floorplan, place  252
+pcs_lane tree              94
+pcs_lane global route      347
+pcs_lane detailed route    3,044     beside the top's ECO trial of ``top-eco-4`` and its sign-off run
+pcs_lane final             125
+pcs_lane views             102       one corner a session
+empoli_pcs synthesis       40
+empoli_pcs floorplan,      472
+place
+empoli_pcs tree            447
+empoli_pcs global route    316
+empoli_pcs detailed route  1,280
+empoli_pcs final           211
+empoli_pcs ECO and check   3,636     lane 3's clock repeaters, one FIFO 0 clock buffer, 158 hold buffers
+pcs_lane sign-off          1,180     ``--record``, beside the top's flow
+pcs_lane release           1,118     ``--release``, beside the top's flow
+empoli_pcs sign-off        1,468     ``--record``
+empoli_pcs release         1,466     ``--release``, beside the own checks
+own checks                 1,347     every check passes
+hand-off                   221       33 files (``handoff-4``)
+=========================  ========  ==================================================================
+
+From the start to the end: 3 h 46 min 46 s (02:23:20 to 06:10:06 UTC). The top's views were then written again in
+the clone at commit ``d1b480b``, which corrects their clock tree path arcs (``make handoff``, ``handoff-5``, 61 s):
+only the top's three Liberty views, their latency files and the manifest were rebuilt, on the release's databases,
+and the manifest names ``d1b480b`` for them and ``9edf611`` for every other file.
+
+Verdicts
+~~~~~~~~
+
+==========================  ==============================================================================
+run                         verdict
+==========================  ==============================================================================
+``lane-signoff-7``          SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+                            faults, record
+``lane-release-2``          SIGNOFF PASS: 29 passed (record 16 of 16 figures); not applicable: frozen,
+                            antenna, rebuilt, levels, faults
+``top-signoff-7``           SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+                            record
+``top-release-2``           SIGNOFF PASS: 30 passed (record 17 of 17 figures); not applicable: frozen,
+                            antenna, rebuilt, faults
+own checks (``top-own-7``)  four-state 28/28, scan shift 24/24 chains, Vt census 0 SLVT, drop share 2.11%,
+                            dormant power 3.83% at SS, lane balance pass, flat timing 6 of 6
+``handoff-4``               33 files of both levels
+==========================  ==============================================================================
+
+The lane's record run changed no row of the sign-off record, whose lane figures are those of ``release-1``; the
+top's changed five (cell area, hold and setup slack, power, wire length), which are committed with this
+record.
+
+Figures
+~~~~~~~
+
+=====================  ==========================================================================================
+item                   figure
+=====================  ==========================================================================================
+lane                   setup +126.4 ps SS, hold +5.5 ps FF; 30,479 cells (24.3% LVT), 4,527.9 um2; drop 0.32%;
+                       16.0 mW typical
+top                    setup +131.0 ps SS, hold +6.9 ps FF; 28,534 cells besides lanes and FIFOs (25.9% LVT),
+                       4,282.0 um2; drop 1.50% VDD, 1.79% VSS; 81.4 mW typical; clock slew 58.1 ps
+both levels, flat      setup +137.2 ps SS (func), +658.7 ps (shift); hold +4.5 ps at SS, +5.5 ps at FF in both
+                       modes; ``clk_lane`` skew 88.0 ps at SS, 59.5 ps at FF; lanes +1.4, -1.1, -6.1, -20.8 ps
+                       from the top at SS, -8.3, -7.1, -8.5, +3.0 ps at FF
+hold buffers (top)     2,605 (880 at the FIFOs' pins, 901 at the link-layer inputs, 219 at the lane boundary),
+                       ``hold_buffers.rst``
+=====================  ==========================================================================================
+
+Nothing failed and nothing was skipped. Worst paths of the top's sign-off run and the flat worst hold path are in
+``empoli_pcs_release_paths.txt``.
+
+Release 1.0: ``release-1``
+--------------------------
+
+Release 1.0 missed flat timing and is replaced by release 1.1. Its record follows, with one count corrected (the
+balance buffers of lanes 0 to 2).
 
 Commits and the restart
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The run began on commit ``6a436bc`` at 21:36:35 UTC. Two commits came in while the lane was in detailed routing,
 before any stage of the top: ``6bf20a6`` gave the FIFO feeder's net a name of its own (its parasitics' nodes had been
@@ -21,7 +115,7 @@ changed between the three commits, so the lane's stages are those that a run on 
 top's stages all ran on ``6bf20a6`` or later, whose flow equals ``c4226d8``'s. The manifest names each stage's commit.
 
 Wall time per stage
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 =========================  ========  ==================================================================
 step                       seconds   notes
@@ -54,7 +148,7 @@ From the first start to the end: 3 h 48 min 30 s (21:36:35 to 01:25:05 UTC), wit
 lane sign-off step and the five of the stopped top route in it.
 
 Verdicts
---------
+~~~~~~~~
 
 ==========================  ==============================================================================
 run                         verdict
@@ -77,7 +171,7 @@ so signoff had nothing to compare. The limits files in ``signoff/`` are the lock
 lock check compares them.
 
 Figures
--------
+~~~~~~~
 
 =====================  ==========================================================================================
 item                   figure
@@ -93,7 +187,7 @@ hold buffers (top)     2,551 (880 at the FIFOs' pins, 901 at the link-layer inpu
 =====================  ==========================================================================================
 
 The flat misses
----------------
+~~~~~~~~~~~~~~~
 
 - Skew: the earliest ``clk_lane`` pin is FIFO 0's clock at 417.3 ps, the latest lane 3's decoder buffer macro at
   525.7 ps. The tree put FIFO 0 45 ps before the top's register mean on placement estimates, 10 ps inside the
@@ -105,7 +199,7 @@ The flat misses
   released database the five lane gates stand together at the west end of the band (x 2.2 um), and each lane's
   gated clock runs east along the band through the repeaters that cut clock wires to 60 um: lane 3's pin at
   x 281.2 um hangs on five repeaters, the last a BUFx10 at x 232.3 um, 49 um from the pin. Lanes 0 to 2 are nearer
-  and carry two to six BUFx2 balance buffers beside their pins to come up to lane 3; lane 3 carries none.
+  and carry two to nine BUFx2 balance buffers beside their pins to come up to lane 3; lane 3 carries none.
 - Hold: ``serdes_rx_data_l3[16]`` into lane 3's ``u_rx_cw_lock.word[0][16]``, -0.5 ps at FF in flat timing, +5.6 ps
   as the top's run reads it through the lane's views. The port delay counts from the domain's reference register,
   which sign-off took in lane 0 (266.6 ps early at FF), and lane 3's capture register is clocked at 336.5 ps late;
@@ -115,4 +209,5 @@ The flat misses
 Both need another pass of the top from its tree: the ECO checking each FIFO's clock on extracted parasitics (a
 feeder one net lower where it stands outside the window), lane 3's clock pin driven so that its slew matches the other lanes' and it arrives no later
 than the top's registers at either corner (a lane gate beside its lane, or a shorter last segment), and a hold margin at the lanes' inputs that covers the 6 ps between the lanes' views and
-flat timing. None of that was run.
+flat timing. None of that was run in ``release-1``; ``flat_timing_eco.rst`` records the attempt that followed, in
+the ECO alone, which ``release-2`` carries.

@@ -554,3 +554,46 @@ FF), in ps:
 The views agree with flat timing within 4.1 ps for every lane at both corners. Lane 3 lies 17.8 to 22.0 ps after the
 top, within the 30 ps rule; its clock pin sees 64.2 ps of slew at SS and 56.9 ps at FF, against about 62 ps and
 32 ps at the other lanes.
+
+Release 1.1
+-----------
+
+The same checks in the release run ``release-2`` (``top-signoff-7`` and ``lane-signoff-7``), after the ECO sized up
+lane 3's clock repeaters, against the top's register mean of 480.3 ps at SS and 289.1 ps at FF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - source
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+   * - SS
+     - views (pin, slew table)
+     - +5.6
+     - +3.0
+     - -2.0
+     - -19.7
+   * - SS
+     - flat
+     - +1.4
+     - -1.1
+     - -6.1
+     - -20.8
+   * - FF
+     - views (pin, slew table)
+     - -5.4
+     - -4.1
+     - -5.5
+     - +3.6
+   * - FF
+     - flat
+     - -8.3
+     - -7.1
+     - -8.5
+     - +3.0
+
+The views agree with flat timing within 4.2 ps for every lane at both corners. Lane 3's clock pin now sees 44.7 ps of
+slew at SS and 39.3 ps at FF.

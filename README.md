@@ -10,58 +10,55 @@ control.
 
 ![routed top](runs/empoli_pcs_route.png)
 
-The picture is the routed top of the release run `release-1` after its ECO check (the partitions drawn as their
+The picture is the routed top of the release run `release-2` after its ECO check (the partitions drawn as their
 abstracts). The routed lane is in [runs/pcs_lane_route.png](runs/pcs_lane_route.png).
 
 ## Status
 
-The design is **not signed off**. Both levels end on SIGNOFF PASS, with `--record` and with `--release`, in the
-release run `release-1`, but the project's own flat timing across both levels misses twice: the skew over every
-`clk_lane` clock pin is 108.4 ps at SS against 100 ps, and hold is -0.5 ps at FF on one lane 3 input.
-`signoff/pending` holds both. This round bounded the tree's FIFO clock advance to the 100 ps window at SS (138.1 ps
-of skew before), which brought back FIFO hold buffers, and made release 1.0 from a clean checkout.
+The design is **signed off**. In the release run `release-2`, from a clean checkout, both levels end on SIGNOFF PASS
+with `--record` and with `--release`, and every one of the project's own checks passes, flat timing across both
+levels included: `clk_lane` skew 88.0 ps at SS against 100 ps, hold +4.5 ps at SS and +5.5 ps at FF.
+`signoff/pending` is empty. This round moved the last corrections of the clock into the top's ECO, which works on
+extracted parasitics ([runs/flat_timing_eco.rst](runs/flat_timing_eco.rst)): lane 3's clock repeaters sized up, the
+FIFO clocks kept inside the skew window, and the SerDes inputs repaired for hold with 15 ps of margin.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `c4226d8`, made by the release run `release-1` ([runs/release.rst](runs/release.rst)):
-`make release` on a clean clone with an empty `build/`, on one machine with 15 cores, 3 h 48 min. It ran both levels
+Release 1.1 is commit `9edf611`, made by the release run `release-2` ([runs/release.rst](runs/release.rst)):
+`make release` on a clean clone with an empty `build/`, on one machine with 15 cores, 3 h 47 min. It ran both levels
 from RTL to GDS, the top's ECO and ECO check, each level's full sign-off run with `--record` and then with
-`--release`, the own checks and `make handoff`. The run began on `6a436bc`; its checkout moved to `6bf20a6` (a net
-name in the top's tree script) before any stage of the top, and to `c4226d8` (the release script's sign-off steps)
-during the top's detailed routing, which then ran again. No lane input changed, and the record says what ran on
-which commit. Later commits change records, the pending list and documents only.
+`--release`, the own checks and `make handoff`. Commit `d1b480b` then corrected the clock tree path arcs of the
+top's Liberty views, which were written again on the release's databases (`handoff-5`); later commits change
+records and documents only. Release 1.0 (`c4226d8`, run `release-1`) missed flat timing and is replaced by this one.
 
-- Closed: SIGNOFF PASS at both levels in `--release` runs (`lane-release-1`: 28 passed; `top-release-1`: 29 passed,
-  the lane's release verdict included); the hand-off's 33 files of both levels (`handoff-3`); every own check but
-  flat timing.
-- Open: flat timing across both levels, with skew 108.4 ps at SS and hold -0.5 ps at FF (see Open items). The
-  integration notes ([doc/integration.rst](doc/integration.rst)) describe this release.
-- The lock check was not applicable in the release's sign-off runs, whose clone had no specification lock beside
-  it; CI's lock check compares the limits, which no later commit changed.
+- Closed: SIGNOFF PASS at both levels in `--release` runs (`lane-release-2`: 29 passed; `top-release-2`: 30
+  passed, the lane's release verdict included); every own check; the hand-off's 33 files of both levels
+  (`handoff-4`, the top's Liberty views from `handoff-5`). The integration notes ([doc/integration.rst](doc/integration.rst)) describe this release.
+- Open: nothing that the targets name. The known limits are listed under Open items.
 
-Figures come from `release-1`: the lane's sign-off run `lane-signoff-6`, the top's `top-signoff-5` and the own checks
-on them (`top-own-5`), all on commit `c4226d8`.
+Figures come from `release-2`: the lane's sign-off run `lane-signoff-7`, the top's `top-signoff-7` and the own checks
+on them (`top-own-7`), all on commit `9edf611`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane clock | 805.66 MHz, setup uncertainty 35 ps | lane: setup +126.4 ps at SS, hold +5.5 ps at FF; top with the lanes' views: setup +131.6 ps at SS, hold +5.6 ps at FF; flat across both levels: setup +129.4 ps at SS in `func`, +651.9 ps in `shift`, hold **-0.5 ps at FF** in both modes (`serdes_rx_data_l3[16]` into lane 3) | `lane-signoff-6`, `top-signoff-5`, `make check-flat-timing` in `release-1` |
-| fabric clock | 400 MHz, asynchronous | met | `top-signoff-5` |
-| throughput | at least 63.9 blocks per 33 cycles each way | 64.000 at `ll_tx`, 64.000 at `ll_rx` | bench `workload`, `top-signoff-5` |
-| cells | lane about 24,000, top logic about 12,000 | lane 27,271 synthesized, 30,479 placed; top 25,004 synthesized, 28,479 placed besides the lanes and FIFOs; 124,273 logic cells over both levels, buffers and ties aside | `lane-signoff-6`, `top-signoff-5` |
-| hold cells | about 2,000 (the plan's estimate) | top 2,551: 880 at the FIFOs' pins, for their 50 ps hold time within the skew window, and 901 at the link-layer inputs; lane 3,328, not built again for hold cells alone | `release-1`, [runs/hold_buffers.rst](runs/hold_buffers.rst) |
-| Vt | RVT and LVT only | no SLVT cell in the lane's 30,479 cells (24.3% LVT) or the top's 28,479 (25.9% LVT) | `make vt-census-final` and `make handoff` in `release-1` |
-| partition utilization | 53% at the start | 53% (outline 75.2 x 116.6 um, 8,767.6 um2 against the goal of 8,768), 61.3% routed | `lane-signoff-6` |
-| channels | at most 10 um | 6.05 um; die 318.8 x 159.8 um (50,960 um2, the goal) | `top-signoff-5` |
-| lane-domain skew | 100 ps across the hierarchy | flat over 22,986 clock pins: **108.4 ps at SS** (earliest FIFO 0's clock, 417.3 ps; latest lane 3's buffer macro, 525.7 ps), 70.4 ps at FF; lanes' registers against the top's +2.3, -0.4, -5.1, +20.7 ps at SS and -7.9, -6.7, -8.1, +17.8 ps at FF (limit 30 ps); the lanes' views agree with flat within 4.1 ps | `make check-flat-timing`, `make check-lane-balance` in `release-1` |
-| static IR drop | 0.75% partition, 2.25% top, 3% together | lane 0.32%; top 1.50% VDD (10.5 mV, `u_lane0`), 1.79% VSS (12.5 mV); together 2.11% | `lane-signoff-6`, `top-signoff-5`, `make check-ir-share` in `release-1` |
-| DRC, LVS | clean | both levels: router check clean, deck with no marker beyond a stock block's classes, LVS passes | `lane-signoff-6`, `top-signoff-5` |
-| global routing | no overflow | lane 0, top 0 (M7 demand 101) | `release-1` |
-| idle power | at most 12% of full load | 3.83% at SS (2.01 of 52.52 mW standard-cell power), 1.27% typical; dormant `clk_lane` network 0.68 mW at SS, none of it dynamic below the gates | `make check-dormant-power` in `release-1` |
-| bench | every run passes | every run on RTL and on both levels' netlists | CI, `top-signoff-5`, `lane-signoff-6` |
-| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 28/30 and 19/20 | `lane-signoff-6`, `top-signoff-5` |
-| coverage | 90% lines and branches | lane 99.7% lines, 98.9% branches; top 99.8% lines, 98.8% branches | `lane-signoff-6`, `top-signoff-5`, CI |
-| four-state start-up | no control output unknown after reset | 28 passed, 0 failed | `make check-xprop` in `release-1`, CI |
-| scan shift | every chain shifts its length | the top's 20 chains (4 of its own, 16 through the lanes) and the lane's 4 chains, on both levels' final netlists: 24 passed | `make check-scan-final` in `release-1` |
+| lane clock | 805.66 MHz, setup uncertainty 35 ps | lane: setup +126.4 ps at SS, hold +5.5 ps at FF; top with the lanes' views: setup +131.0 ps at SS, hold +6.9 ps at FF; flat across both levels: setup +137.2 ps at SS in `func`, +658.7 ps in `shift`, hold +4.5 ps at SS and +5.5 ps at FF in both modes | `lane-signoff-7`, `top-signoff-7`, `make check-flat-timing` in `release-2` |
+| fabric clock | 400 MHz, asynchronous | met | `top-signoff-7` |
+| throughput | at least 63.9 blocks per 33 cycles each way | 64.000 at `ll_tx`, 64.000 at `ll_rx` | bench `workload`, `top-signoff-7` |
+| cells | lane about 24,000, top logic about 12,000 | lane 27,271 synthesized, 30,479 placed; top 25,004 synthesized, 28,534 placed besides the lanes and FIFOs; 124,273 logic cells over both levels, buffers and ties aside | `lane-signoff-7`, `top-signoff-7` |
+| hold cells | about 2,000 (the plan's estimate) | top 2,605: 880 at the FIFOs' pins, for their 50 ps hold time within the skew window, and 901 at the link-layer inputs; lane 3,328, not built again for hold cells alone | `release-2`, [runs/hold_buffers.rst](runs/hold_buffers.rst) |
+| Vt | RVT and LVT only | no SLVT cell in the lane's 30,479 cells (24.3% LVT) or the top's 28,534 (25.9% LVT) | `make vt-census-final` and `make handoff` in `release-2` |
+| partition utilization | 53% at the start | 53% (outline 75.2 x 116.6 um, 8,767.6 um2 against the goal of 8,768), 61.3% routed | `lane-signoff-7` |
+| channels | at most 10 um | 6.05 um; die 318.8 x 159.8 um (50,960 um2, the goal) | `top-signoff-7` |
+| lane-domain skew | 100 ps across the hierarchy | flat over 22,986 clock pins: 88.0 ps at SS (earliest FIFO 3's clock, 421.5 ps; latest a deskew register, 509.5 ps), 59.5 ps at FF; lanes' registers against the top's +1.4, -1.1, -6.1, -20.8 ps at SS and -8.3, -7.1, -8.5, +3.0 ps at FF (limit 30 ps) | `make check-flat-timing`, `make check-lane-balance` in `release-2` |
+| static IR drop | 0.75% partition, 2.25% top, 3% together | lane 0.32%; top 1.50% VDD (10.5 mV, `u_lane0`), 1.79% VSS (12.5 mV); together 2.11% | `lane-signoff-7`, `top-signoff-7`, `make check-ir-share` in `release-2` |
+| DRC, LVS | clean | both levels: router check clean, deck with no marker beyond a stock block's classes, LVS passes | `lane-signoff-7`, `top-signoff-7` |
+| global routing | no overflow | lane 0, top 0 (M7 demand 101) | `release-2` |
+| idle power | at most 12% of full load | 3.83% at SS (2.01 of 52.54 mW standard-cell power), 1.27% typical; dormant `clk_lane` network 0.68 mW at SS, none of it dynamic below the gates | `make check-dormant-power` in `release-2` |
+| bench | every run passes | every run on RTL and on both levels' netlists | CI, `top-signoff-7`, `lane-signoff-7` |
+| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 28/30 and 19/20 | `lane-signoff-7`, `top-signoff-7` |
+| coverage | 90% lines and branches | lane 99.7% lines, 98.9% branches; top 99.8% lines, 98.8% branches | `lane-signoff-7`, `top-signoff-7`, CI |
+| four-state start-up | no control output unknown after reset | 28 passed, 0 failed | `make check-xprop` in `release-2`, CI |
+| scan shift | every chain shifts its length | the top's 20 chains (4 of its own, 16 through the lanes) and the lane's 4 chains, on both levels' final netlists: 24 passed | `make check-scan-final` in `release-2` |
 | floorplan and scan targets | utilization, channels, halos, pin sides, orientation, layers, chains | pass at both levels | `make check-floorplan`, CI |
 | unit benches | every bench passes | 6 of 6 (counter drain, deskew relock, top units, receive and transmit chains, RS decoder) | CI |
 
@@ -86,20 +83,20 @@ Changes after the freeze:
 
 ## Open items
 
-- Flat timing, skew: 108.4 ps at SS against 100 ps (`release-1`; 138.1 ps in `top-signoff-4`). The tree now moves
-  each FIFO's clock up only as far as keeps it 90 ps before the domain's latest sink at SS on placement estimates;
-  extracted, FIFO 0's feeder wire put it 17 ps earlier than estimated. Lane 3 is the other half: its clock pin sees
-  56.9 ps of slew at FF against 32 ps at the other lanes, so its registers stand 20.7 ps after the top's at SS, and
-  its buffer macro is the latest pin. Next: check the FIFOs' clocks in the ECO on extracted parasitics, and drive
-  lane 3's clock pin like the others' ([runs/release.rst](runs/release.rst)). Two attempts so far.
-- Flat timing, hold: -0.5 ps at FF on `serdes_rx_data_l3[16]` into lane 3, which the top's run on the lanes' views
-  reads as +5.6 ps; lane 3's late clock is the cause, and the ECO's lane balance can only add delay.
-- Hold buffers: the top holds 2,551 against the plan's 2,000. Within the skew window the FIFOs stand only 7 to 25 ps
-  ahead of their writers at FF, so their 50 ps hold time takes 880 buffers (183 when they stood 60 to 80 ps ahead);
-  the link-layer inputs take 901, since the port delay counts from the register nearest the mean arrival and the
-  striper's input registers are clocked about 55 ps after it ([runs/hold_buffers.rst](runs/hold_buffers.rst)). The
-  lane's 3,328 have the cause that the top had (scan links across clock gate groups and late SRAM clocks); the lane
-  was not built again for them.
+- Hold buffers: the top holds 2,605 against the plan's 2,000. Within the skew window the FIFOs stand only a few
+  picoseconds ahead of their writers at FF, so their 50 ps hold time takes 880 buffers; the link-layer inputs
+  take 901, since the port delay counts from the register nearest the mean arrival and the striper's input
+  registers are clocked about 55 ps after it ([runs/hold_buffers.rst](runs/hold_buffers.rst)). The lane's 3,328 have
+  the cause that the top had (scan links across clock gate groups and late SRAM clocks); the lane was not built
+  again for them.
+- Lane 3's clock runs 280 um from its gate at the root, and its wire delay does not scale with the corner as the
+  other lanes' balance buffers do: its registers stand 20.8 ps before the top's at SS and 3.0 ps after them at FF.
+  The skew has 12 ps left at SS, and hold into the deskew's input registers 4.5 ps. A trunk for the lane clocks on
+  the upper layers would remove the difference; it was not tried.
+- OpenSTA's model writer picks a clock port's extreme sinks with each lane's own tree but writes the lane pin's
+  arrival alone, which put release 1.0's slow `clk_lane` maximum below its minimum. The top's views now have those
+  arcs written again from every sink (`flow/empoli_pcs/views.tcl`); the lane's views have no partition inside and
+  are written as the tool gives them.
 - The lanes' own M5 pin straps take 6.1 mV of the top's 10.5 mV drop, within the budget, so the lane's grid stays
   ([runs/top_power_grid.rst](runs/top_power_grid.rst)).
 - The top logic is about twice the plan's estimate: the striper's eight-row buffer and the deskew's header and flag
@@ -124,7 +121,7 @@ kit of that installation.
 | `make platform` | the run-time copy of the kit without SLVT under `build/` |
 | `make pcs_lane-place`, `make empoli_pcs-place` | each level through global placement |
 | `make pcs_lane-final`, `make pcs_lane-views`, `make pcs_lane-signoff` | the lane to GDS, its hand-off views, its full sign-off run |
-| `make empoli_pcs-final`, `make empoli_pcs-eco`, `make empoli_pcs-signoff` | the top to GDS on the lane's views, the ECO on its routed database (lane balance, slew, hold) and the router's check with the marker nets routed again, with its own GDS, and the full sign-off run of that |
+| `make empoli_pcs-final`, `make empoli_pcs-eco`, `make empoli_pcs-signoff` | the top to GDS on the lane's views, the ECO on its routed database (lane clock repeaters and balance, FIFO clock window, slew, hold) and the router's check with the marker nets routed again, with its own GDS, and the full sign-off run of that |
 | `make check-flat-timing`, `make check-ir-share`, `make check-dormant-power`, `make check-lane-balance` | timing and `clk_lane` skew flat across both levels, the drop of both levels on one rail, the dormant power ratio at SS and typical, each lane's registers against the top's from its views |
 | `make check-xprop`, `make check-scan`, `make check-scan-final`, `make check-floorplan`, `make vt-census`, `make vt-census-final` | the other own checks |
 | `make handoff` | what chip integration receives, in `build/handoff/`: both levels' GDS, abstracts, Liberty views at three corners, netlists with and without physical-only cells, SPEF, constraints of both modes, Vt census, idle power and a manifest, from the final databases (the top's after its ECO); it runs no flow stage and stops on a missing input |

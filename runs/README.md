@@ -72,6 +72,14 @@ without taps and macros.
 | `top-eco-4` | empoli_pcs | `9edf611`'s ECO script, on a copy of `release-1`'s routed top | ECO with lane 3's four smaller clock repeaters sized up to BUFx12f (lane 3 +17.7 to -16.2 ps SS, +25.9 to +16.1 ps FF from the top, flow's extraction), one BUFx2 in front of FIFO 0's clock (427.9 ps SS, floor 426.2), 14 drivers sized for slew, 158 hold buffers with the SerDes inputs 15 ps early; 22,922 nets routed again, ECO check 3 rounds ([flat_timing_eco.rst](flat_timing_eco.rst)) | +140.6 (flow's extraction) | 0 | | 0 | 0 | 28,534 | |
 | `top-signoff-6` | empoli_pcs | same, layout of `top-eco-4` | full `signoff run` (no `--record`): SIGNOFF PASS (30 passed); drop 1.79%; clock slew 58.1 ps | +131.0 | 0 | +6.9 fast | | 0 router, 0 deck | 28,534 | 4,282.0 |
 | `top-own-6` | both | same, with the lane of `release-1` | own checks: **every one passes**; flat timing 6 of 6: skew 88.0 ps SS (earliest FIFO 3, 421.5 ps; latest a deskew register, 509.5 ps), 59.5 ps FF; lanes +1.4, -1.1, -6.1, -20.8 ps SS and -8.3, -7.1, -8.5, +3.0 ps FF from the top; hold +4.5 ps SS, +5.5 ps FF; setup +137.2 ps SS; four-state 28/28, scan shift 24, 0 SLVT, drop share 2.11%, dormant 3.83% SS | +137.2 flat | 0 | +4.5 flat | | | | |
+| `release-2` | both | `9edf611` | release run, `make release` from a clean clone with an empty `build/` and the specification's lock beside it: both levels RTL to GDS, the top's ECO and ECO check, each level's sign-off run with `--record` and with `--release`, own checks, hand-off; 3 h 47 min wall on 15 cores, every step passed ([release.rst](release.rst)) | lane +126.4, top +131.0 | 0 | lane +5.5, top +6.9 fast | lane 0, top 0 | 0 router, 0 deck (both) | lane 30,479, top 28,534 | lane 4,527.9, top 4,282.0 |
+| `lane-signoff-7` | pcs_lane | `9edf611`, layout of `release-2` | full `signoff run --record` in `release-2`: SIGNOFF PASS (28 passed, lock included); drop 0.32%; no record row changed | +126.4 | 0 | +5.5 fast | | 0 router, 0 deck | 30,479 | 4,527.9 |
+| `lane-release-2` | pcs_lane | same | `signoff run --release` in `release-2`: SIGNOFF PASS (29 passed; record compared, 16 of 16 figures) | +126.4 | 0 | +5.5 fast | | 0 | 30,479 | 4,527.9 |
+| `top-signoff-7` | empoli_pcs | `9edf611`, layout of `release-2` after its ECO check | full `signoff run --record` in `release-2`: SIGNOFF PASS (29 passed, lock included); drop 1.50% VDD, 1.79% VSS; clock slew 58.1 ps; mutants 28/30 and 19/20 | +131.0 | 0 | +6.9 fast | | 0 router, 0 deck | 28,534 | 4,282.0 |
+| `top-release-2` | empoli_pcs | same | `signoff run --release` in `release-2`: SIGNOFF PASS (30 passed; record compared, 17 of 17 figures) | +131.0 | 0 | +6.9 fast | | 0 | 28,534 | 4,282.0 |
+| `top-own-7` | both | same | own checks in `release-2`: **every one passes**; flat timing 6 of 6 (skew 88.0 ps SS and 59.5 ps FF, hold +4.5 ps SS and +5.5 ps FF, setup +137.2 ps SS), four-state 28/28, scan shift 24, 0 SLVT, drop share 2.11%, dormant 3.83% SS and 1.27% TT, lane balance pass | +137.2 flat | 0 | +4.5 flat | | | | |
+| `handoff-4` | both | `9edf611`, layouts of `release-2` | `make handoff` in `release-2`: 33 files of both levels in 3 min 41 s | | | | | | 28,534 top, 30,479 lane | |
+| `handoff-5` | both | `d1b480b`, layouts of `release-2` | `make handoff` again in the clone at `d1b480b`: the top's Liberty views with their clock tree path arcs written from every sink (slow `clk_lane` 383.3 to 488.9 ps), latency files and manifest rebuilt in 61 s; every other file as in `handoff-4` | | | | | | | |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
@@ -102,17 +110,17 @@ Records of runs that decided something:
   corner, their cause in the clock skew of scan links across clock gate groups and late FIFO clocks, and the fixes
   ranked by buffers saved.
 - [handoff.rst](handoff.rst): the first hand-off run, its files and what it could not build.
-- [release.rst](release.rst): the release run `release-1`: commit, threads, wall time per stage, verdicts and the
-  flat misses it left.
+- [release.rst](release.rst): the release runs `release-2` (release 1.1, signed off) and `release-1` (release 1.0,
+  with the flat misses it left): commit, threads, wall time per stage, verdicts.
 - [flat_timing_eco.rst](flat_timing_eco.rst): the third attempt at flat timing, in the top's ECO: lane 3's clock
   repeaters, the FIFO clock window on extracted parasitics and the SerDes input hold margin, tried on `release-1`'s
   routed top.
 
 Pictures: [pcs_lane_place.png](pcs_lane_place.png) (`lane-place-2`), [pcs_lane_route.png](pcs_lane_route.png)
 (`lane-route-2`), [empoli_pcs_place.png](empoli_pcs_place.png) (`top-place-2`),
-[empoli_pcs_route.png](empoli_pcs_route.png) (`release-1` after its ECO check). Report excerpts of `lane-route-2`:
+[empoli_pcs_route.png](empoli_pcs_route.png) (`release-2` after its ECO check). Report excerpts of `lane-route-2`:
 [pcs_lane_route_paths.txt](pcs_lane_route_paths.txt), [pcs_lane_route_congestion.txt](pcs_lane_route_congestion.txt);
 of `top-grt-1`: [empoli_pcs_grt_congestion.txt](empoli_pcs_grt_congestion.txt); of `top-grt-3`:
-[empoli_pcs_route_congestion.txt](empoli_pcs_route_congestion.txt); of `top-signoff-5` and the flat timing of
-`release-1`: [empoli_pcs_release_paths.txt](empoli_pcs_release_paths.txt). Sign-off record of the lane:
+[empoli_pcs_route_congestion.txt](empoli_pcs_route_congestion.txt); of `top-signoff-7` and the flat timing of
+`release-2`: [empoli_pcs_release_paths.txt](empoli_pcs_release_paths.txt). Sign-off record of the lane:
 [signoff.csv](signoff.csv).
