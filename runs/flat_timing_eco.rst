@@ -10,7 +10,7 @@ Causes
 ------
 
 We traced lane 3's clock on the routed top of ``release-1`` at both corners, with the sign-off run's parasitics and
-the lane's views:
+the lane's views. The report took the falling edge, so its times count from the clock's fall at 620.6 ps:
 
 ::
 
