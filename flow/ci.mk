@@ -23,4 +23,4 @@ signoff: platform
 
 own-checks:
 	$(MAKE) --no-print-directory -k check-xprop check-scan-final vt-census-final check-flat-timing \
-	  check-ir-share check-dormant-power check-lane-balance
+	  check-ir-share check-dormant-power check-lane-balance check-hold-count

@@ -31,6 +31,30 @@ Vt census
 
 An empty module gives "no standard cells found" and a statement that the script cannot parse also exits 2.
 
+Hold-buffer count
+-----------------
+
+``make check-hold-count`` (scripts/hold_count.py) counts the instances named ``holdN`` with a buffer master in the
+lane's final netlist and in the top's after its ECO. It holds them to this release's targets of 1,200 in the lane and
+1,700 at the top. Plain buffers between two hold buffers are printed for information and do not enter the verdict.
+The script reads the netlist with the Vt census's reader, and the census's two cases above gave the same output after
+that change::
+
+    scripts/hold_count.py --limit 2 tests/cases/hold_count_over.v
+      FAIL hold_count_over: 3 hold buffers, over the limit of 2                                          (exit 1)
+    scripts/hold_count.py --limit 1200 tests/cases/hold_count_not_buffer.v
+      FAIL tests/cases/hold_count_not_buffer.v: hold2 has the master INVx1_ASAP7_75t_R, not a buffer     (exit 2)
+    scripts/hold_count.py --limit 1200 build/pcs_lane/results/asap7/pcs_lane/base/6_final.v
+      FAIL cannot read build/pcs_lane/results/asap7/pcs_lane/base/6_final.v: [Errno 2] No such file ... (exit 2)
+
+With ``--limit 3`` the first case passes and reports one plain buffer between two hold buffers, one of which has an
+escaped name. A module without instances, a statement or a buffer's connection list that the script cannot parse,
+and a file with more than one module also exit 2. ``make check-hold-count`` on a build folder without final
+netlists printed the "cannot read" line for both levels and failed.
+
+The check has not yet been run on a routed database. On the lane's synthesis netlist it read 27,273 instances and
+found no hold buffers, as expected before the clock tree.
+
 Placed-design checks in CI
 --------------------------
 

@@ -25,24 +25,28 @@ def strip(text):
     return re.sub(r"^\s*`[^\n]*", " ", text, flags=re.M)
 
 
-def read_modules(paths):
-    """{module: Counter(type: count)} over every file."""
+class NetlistError(Exception):
+    pass
+
+
+def read_instances(paths):
+    """{module: [(type, name, connections)]} over every file."""
     modules = {}
     for path in paths:
         try:
             with open(path, encoding="utf-8") as handle:
                 text = strip(handle.read())
         except (OSError, UnicodeDecodeError) as error:
-            fail(2, f"cannot read {path}: {error}")
+            raise NetlistError(f"cannot read {path}: {error}")
         bodies = re.findall(r"\bmodule\s+(" + IDENTIFIER + r")(.*?)\bendmodule\b", text, flags=re.S)
         rest = re.sub(r"\bmodule\s+" + IDENTIFIER + r".*?\bendmodule\b", " ", text, flags=re.S)
         if rest.strip():
-            fail(2, f"{path}: text outside any module: {rest.strip()[:60]!r}")
+            raise NetlistError(f"{path}: text outside any module: {rest.strip()[:60]!r}")
         if not bodies:
-            fail(2, f"{path}: no module found")
+            raise NetlistError(f"{path}: no module found")
         for name, body in bodies:
             header, _, statements = body.partition(";")
-            counts = Counter()
+            instances = []
             for statement in statements.split(";"):
                 statement = statement.strip()
                 if not statement:
@@ -52,10 +56,19 @@ def read_modules(paths):
                     continue
                 match = INSTANCE.match(statement)
                 if not match:
-                    fail(2, f"{path}: module {name}: statement not understood: {statement[:60]!r}")
-                counts[match.group(1)] += 1
-            modules[name] = counts
+                    raise NetlistError(f"{path}: module {name}: statement not understood: {statement[:60]!r}")
+                instances.append((match.group(1), match.group(2), statement[match.end() - 1:]))
+            modules[name] = instances
     return modules
+
+
+def read_modules(paths):
+    """{module: Counter(type: count)} over every file."""
+    try:
+        instances = read_instances(paths)
+    except NetlistError as error:
+        fail(2, str(error))
+    return {name: Counter(kind for kind, _, _ in members) for name, members in instances.items()}
 
 
 def flatten(modules, top, cache, stack=()):

@@ -197,9 +197,9 @@ empoli_pcs-signoff: $(TOP)/eco_check.done
 
 # CHECKS
 # The floorplan and scan targets on both placed levels, each under its own flow's settings (the
-# lane's in a folder of the top's, so that the lane's build is only read), the Vt census of the
-# netlists, and the top's constraints in each mode on its placed database.
-.PHONY: check-floorplan vt-census vt-census-final ci-empoli_pcs
+# lane's in a folder of the top's, so that the lane's build is only read), the Vt census and hold
+# buffer count of the netlists, and the top's constraints in each mode on its placed database.
+.PHONY: check-floorplan vt-census vt-census-final check-hold-count ci-empoli_pcs
 check-floorplan: $(LANE_PLACED) $(TOP)/place.done
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pcs_lane/config.mk \
 	  WORK_HOME=$(CURDIR)/$(TOP)/check_pcs_lane FLOW_VARIANT=base run \
@@ -219,6 +219,18 @@ vt-census-final:
 	scripts/vt_census.py $(LANE_RESULTS)/6_final.v
 	scripts/vt_census.py $(TOP_RESULTS)/6_final.v
 	scripts/vt_census.py $(TOP_ECO_RESULTS)/6_final.v
+
+# This release's target for the lane's hold buffers
+HOLD_LIMIT_LANE ?= 1200
+# This release's target for the top's own hold buffers, the lanes being black boxes there
+HOLD_LIMIT_TOP ?= 1700
+
+# Both levels are counted even when the lane fails, so that one run reports both.
+check-hold-count:
+	status=0; \
+	scripts/hold_count.py --limit $(HOLD_LIMIT_LANE) $(LANE_RESULTS)/6_final.v || status=1; \
+	scripts/hold_count.py --limit $(HOLD_LIMIT_TOP) $(TOP_ECO_RESULTS)/6_final.v || status=1; \
+	exit $$status
 
 ci-empoli_pcs: $(TOP)/report.done check-floorplan vt-census
 	for mode in func shift; do \
