@@ -87,7 +87,8 @@ $(LANE)/floorplan.done: $(LANE)/floorplan.sha
 	$(STAGE) $@ $< $(LANE_ORFS) do-floorplan
 
 $(LANE)/place.sha: $(LANE)/floorplan.done FORCE
-	@$(STAMP) $@ $(LANE)/floorplan.done flow/pcs_lane/scan_stitch.tcl flow/pcs_lane/supplies.tcl
+	@$(STAMP) $@ $(LANE)/floorplan.done flow/common/scan_groups.tcl flow/pcs_lane/scan_stitch.tcl \
+	  flow/pcs_lane/supplies.tcl
 
 $(LANE)/place.done: $(LANE)/place.sha
 	$(STAGE) $@ $< $(LANE_ORFS) do-place

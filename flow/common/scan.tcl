@@ -1,6 +1,6 @@
 # Replaces each DFFHQN by the SDFH of its drive and Vt, and joins the scan enables of the
 # scan flops and of the clock gates to the enable port. Flops whose names match one of the
-# keep patterns (synchronizer first stages) stay plain. Scan inputs are joined by scan_stitch.
+# keep patterns (synchronizer first stages) stay plain. Scan inputs are joined by scan_stitch_groups.
 proc scan_replace {enable_port {keep_patterns {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -39,52 +39,6 @@ proc scan_replace {enable_port {keep_patterns {}}} {
   }
   scan_remove_idle_ties
   utl::info FLW 910 "Scan: $replaced flops replaced, $kept kept plain, $gates clock gates on $enable_port."
-}
-
-# Stitches the scan flops into chains by location. The flops are cut into as many vertical
-# stripes of equal count as there are chains; each chain runs down the west half of its
-# stripe and back up the east half, so that it starts and ends near the north edge.
-proc scan_stitch {in_port out_port chains} {
-  set block [ord::get_db_block]
-  set flops {}
-  foreach inst [$block getInsts] {
-    if { [string match SDFH* [[$inst getMaster] getName]] } {
-      if { [$inst getPlacementStatus] eq "NONE" } {
-        utl::error FLW 911 "Scan stitching needs placed flops; [$inst getName] is not placed."
-      }
-      lassign [$inst getLocation] x y
-      lappend flops [list $inst $x $y]
-    }
-  }
-  set flops [lsort -integer -index 1 $flops]
-  set count [llength $flops]
-
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr { $chain * $count / $chains }]
-    set last [expr { ($chain + 1) * $count / $chains - 1 }]
-    set stripe [lrange $flops $first $last]
-    set half [expr { [llength $stripe] / 2 }]
-    set down [lsort -integer -decreasing -index 2 [lrange $stripe 0 [expr { $half - 1 }]]]
-    set up [lsort -integer -increasing -index 2 [lrange $stripe $half end]]
-
-    set previous [scan_port_net "$in_port\[$chain\]"]
-    foreach entry [concat $down $up] {
-      set flop [lindex $entry 0]
-      set scan_input [$flop findITerm SI]
-      $scan_input disconnect
-      $scan_input connect $previous
-      set previous [[$flop findITerm QN] getNet]
-      if { $previous eq "NULL" } {
-        set previous [odb::dbNet_create $block "scan_[$flop getName]_QN"]
-        [$flop findITerm QN] connect $previous
-      }
-    }
-    set output [$block findBTerm "$out_port\[$chain\]"]
-    $output disconnect
-    $output connect $previous
-    utl::info FLW 912 "Scan: chain $chain has [llength $stripe] flops."
-  }
-  scan_remove_idle_ties
 }
 
 proc scan_matches {name patterns} {

@@ -86,7 +86,8 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.sha
 
 # PLACEMENT
 $(TOP)/place.sha: $(TOP)/floorplan.done FORCE
-	@$(STAMP) $@ $(TOP)/floorplan.done $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/supplies.tcl
+	@$(STAMP) $@ $(TOP)/floorplan.done flow/common/scan_groups.tcl $(TOP_FLOW)/scan_stitch.tcl \
+	  $(TOP_FLOW)/supplies.tcl
 
 $(TOP)/place.done: $(TOP)/place.sha
 	$(TOP_ORFS) LANE_VIEWS=$(CURDIR)/$(TOP_LANE_VIEWS) do-place
