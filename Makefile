@@ -123,7 +123,7 @@ pcs_lane-signoff: $(LANE)/final.done
 	signoff run signoff/pcs_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pcs_lane
 
 $(LANE)/cts.sha: $(LANE)/place.done FORCE
-	@$(STAMP) $@ $(LANE)/place.done flow/pcs_lane/backend.mk flow/pcs_lane/cts_prepare.tcl \
+	@$(STAMP) $@ $(LANE)/place.done flow/common/clock_groups.tcl flow/pcs_lane/backend.mk flow/pcs_lane/cts_prepare.tcl \
 	  flow/pcs_lane/cts_repair.tcl
 
 $(LANE)/cts.done: $(LANE)/cts.sha
