@@ -23,7 +23,7 @@ TOP_LANE_VIEW_FILES := $(addprefix $(TOP_LANE_VIEWS)/,pcs_lane.lef pcs_lane_slow
 TOP_ROUTED_VIEWS := $(LANE)/views
 TOP_ROUTED_VIEW_FILES := $(addprefix $(TOP_ROUTED_VIEWS)/,pcs_lane.lef pcs_lane_slow.lib pcs_lane_fast.lib \
   pcs_lane_typical.lib pcs_lane_slow.latency pcs_lane_fast.latency pcs_lane_slow.latency_slew \
-  pcs_lane_fast.latency_slew)
+  pcs_lane_fast.latency_slew pcs_lane_slow.latest)
 
 $(TOP_ROUTED_VIEWS)/pcs_lane_slow.latency:
 	@echo "$@ is missing: run make pcs_lane-views first" >&2; exit 1
@@ -126,7 +126,7 @@ empoli_pcs-final: $(TOP)/final.done
 empoli_pcs-route-report: $(TOP)/route_report.done
 
 $(TOP)/cts.sha: $(TOP)/place.done $(TOP_ROUTED_VIEWS)/pcs_lane_slow.latency FORCE
-	@$(STAMP) $@ $(TOP)/place.done $(TOP_ROUTED_VIEW_FILES) \
+	@$(STAMP) $@ $(TOP)/place.done $(TOP_ROUTED_VIEW_FILES) flow/common/clock_groups.tcl \
 	  $(addprefix $(TOP_FLOW)/,backend.mk flow.sdc cts_prepare.tcl cts_repair.tcl lane_arrival.tcl)
 
 $(TOP)/cts.done: $(TOP)/cts.sha
@@ -174,6 +174,7 @@ TOP_ECO_RESULTS := $(TOP)/results/asap7/empoli_pcs/eco
 
 $(TOP)/eco.sha: $(TOP)/final.done FORCE
 	@$(STAMP) $@ $(TOP)/final.done $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/lane_arrival.tcl \
+	  flow/common/clock_groups.tcl \
 	  $(TOP_ROUTED_VIEW_FILES)
 
 $(TOP)/eco.done: $(TOP)/eco.sha

@@ -1,7 +1,9 @@
 # CLOCK WIRES
-# The tree is routed on M4 to M7, and M5 stands for it in the estimate. The platform's clock wire
-# estimate (51 ohm/um) would size the tree for wires that it does not have.
-set_wire_rc -clock -layer M5
+# The tree's upper nets and the lane clock trunk run on M6 and M7 (route_layers.tcl), and M6 stands
+# for every clock net in the estimate; the leaf nets are short. The platform's clock wire estimate
+# (51 ohm/um) would size the tree for wires that it does not have, and M5 (19 ohm/um) put each
+# lane's clock pin 10 ps later at SS than M6 does in top-cts-18.
+set_wire_rc -clock -layer M6
 
 set block [ord::get_db_block]
 

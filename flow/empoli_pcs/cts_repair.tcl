@@ -81,12 +81,13 @@ dict for {name pins} $fifos {
   utl::info FLW 944 "Clock tree: $name $pins on [$buffer getName], beside leaf [$nearest getName]\
     on [$parent getName]."
 }
-# LANE CLOCKS
+# LANE GATES
+# The lane gates rejoin the clock port's net. Their lane pins join the trunk below.
 foreach held $::top_lane_clocks {
   lassign $held name pin net_name
-  set net [$block findNet $net_name]
-  $net setSigType CLOCK
-  [[$block findInst $name] findITerm $pin] connect $net
+  if { $pin eq "CLK" } {
+    [[$block findInst $name] findITerm $pin] connect [$block findNet $net_name]
+  }
 }
 
 global_connect
@@ -99,9 +100,99 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # LONG CLOCK WIRES
-# A lane gate's clock runs up to 280 um along the band to its lane's clock pin. Every clock wire
-# is cut to 60 um.
+# Every clock wire of the top's own tree is cut to 60 um. The lane clocks are not on it yet.
 repair_clock_nets -max_wire_length 60
+estimate_parasitics -placement
+
+# LANE CLOCK TRUNK
+# Each lane gate stands by the root at the band's west end and drives its lane's clock pin at the
+# middle of the lane's north edge through five repeaters. The four paths follow an H-tree from the
+# gates: east along the band's lowest rows to the band's centre, on to the quarter point between
+# two lanes' pins and from there to the pin. Lanes 0 and 1 turn west at the centre and lanes 2 and
+# 3 go on east, and the quarter point lies midway between its two lanes, so every path has the same
+# length (about 298 um) and the same segments: three from the gate to the centre, two from there to
+# the quarter point and one to the pin. Every lane therefore has the same wire and cell delay at
+# every corner. Before, the gated clocks ran straight to their lanes, lane 3's 280 um of wire
+# against lane 0's 40 um, and the nearer lanes made up the difference with balance buffers, whose
+# cell delay shrinks at the fast corner more than lane 3's wire delay (lane 3 was 20.8 ps early at
+# SS and 3.0 ps late at FF in flat timing of release-2). The segments are routed on M6 and M7 with
+# twice the width and spacing (route_layers.tcl).
+set trunk_cell BUFx12f_ASAP7_75t_L
+set band_bottom 0
+set lane_pins {}
+foreach lane {0 1 2 3} {
+  set iterm [[$block findInst u_lane$lane] findITerm clk]
+  set box [$iterm getBBox]
+  dict set lane_pins $lane [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yMax]]]
+  set band_bottom [expr { max($band_bottom, [ord::dbu_to_microns [[[$block findInst u_lane$lane] getBBox] yMax]]) }]
+}
+set quarter_west [expr { ([lindex [dict get $lane_pins 0] 0] + [lindex [dict get $lane_pins 1] 0]) / 2 }]
+set quarter_east [expr { ([lindex [dict get $lane_pins 2] 0] + [lindex [dict get $lane_pins 3] 0]) / 2 }]
+set centre [expr { ($quarter_west + $quarter_east) / 2 }]
+
+# The point at a distance along a path that runs first vertically, then horizontally
+proc path_point { x0 y0 x1 y1 distance } {
+  set rise [expr { abs($y1 - $y0) }]
+  if { $distance <= $rise } {
+    return [list $x0 [expr { $y0 + ($y1 > $y0 ? $distance : -$distance) }]]
+  }
+  set run [expr { $distance - $rise }]
+  return [list [expr { $x0 + ($x1 > $x0 ? $run : -$run) }] $y1]
+}
+
+set ::trunk_nets {}
+foreach lane {0 1 2 3} {
+  set gate [$block findInst u_clock_control.u_gate_lane$lane.u_cell]
+  set gate_net [[$gate findITerm GCLK] getNet]
+  if { $gate_net eq "NULL" } {
+    utl::error FLW 955 "The gate of lane $lane drives no net."
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set gate_x [ord::dbu_to_microns $gate_x]
+  set gate_y [ord::dbu_to_microns $gate_y]
+  # Each lane's repeaters take a row of their own in the band's lowest rows
+  set row_y [expr { $band_bottom + 0.54 + 0.27 * $lane }]
+  set quarter [expr { $lane < 2 ? $quarter_west : $quarter_east }]
+  set first_leg [expr { abs($gate_y - $row_y) + ($centre - $gate_x) }]
+  set points {}
+  foreach part {1 2} {
+    lappend points [path_point $gate_x $gate_y $centre $row_y [expr { $first_leg * $part / 3.0 }]]
+  }
+  lappend points [list $centre $row_y]
+  lappend points [list [expr { ($centre + $quarter) / 2 }] $row_y]
+  lappend points [list $quarter $row_y]
+
+  set driver_net $gate_net
+  set length 0.0
+  set previous [list $gate_x $gate_y]
+  set index 0
+  foreach point $points {
+    incr index
+    lassign $point x y
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] clk_trunk_lane${lane}_$index]
+    $repeater setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $driver_net
+    set driver_net [odb::dbNet_create $block clk_trunk_lane${lane}_$index]
+    $driver_net setSigType CLOCK
+    [$repeater findITerm Y] connect $driver_net
+    lappend ::trunk_nets $driver_net
+    set length [expr { $length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1]) }]
+    set previous $point
+  }
+  lappend ::trunk_nets $gate_net
+  [[$block findInst u_lane$lane] findITerm clk] connect $driver_net
+  lassign [dict get $lane_pins $lane] pin_x pin_y
+  set length [expr { $length + abs($pin_x - [lindex $previous 0]) + abs($pin_y - [lindex $previous 1]) }]
+  utl::info FLW 956 [format "Clock trunk: lane %d through %d repeaters, %.1f um from its gate at (%.1f, %.1f) to its pin at (%.1f, %.1f)." \
+    $lane $index $length $gate_x $gate_y $pin_x $pin_y]
+}
+create_ndr -name clk_trunk -spacing {M6:0.064 M7:0.064} -width {M6:0.064 M7:0.064}
+foreach net $::trunk_nets {
+  assign_ndr -ndr clk_trunk -net [$net getName]
+}
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # CLOCK BALANCE
@@ -119,71 +210,15 @@ estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/flow/empoli_pcs/lane_arrival.tcl
 set delay_cell BUFx2_ASAP7_75t_L
 
-# The clock pins from a register up to the clock port or the top root buffer, through buffers,
-# inverters and clock gates
-proc clock_path { iterm } {
-  set path [list $iterm]
-  while { 1 } {
-    set driver [[$iterm getNet] getFirstOutput]
-    if { $driver eq "NULL" } {
-      return $path
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if { [$inst getName] eq "clk_lane_top_root" } {
-      return $path
-    } elseif { [regexp {^ICG} $master] } {
-      set iterm [$inst findITerm CLK]
-    } elseif { [regexp {^(BUF|INV)} $master] } {
-      set iterm [$inst findITerm A]
-    } else {
-      return $path
-    }
-    lappend path $iterm
-  }
-}
-
 # GROUPS
 # A group is the registers behind one synthesized clock gate, or those behind the datapath gate
 # alone, or the ungated ones. Its delay goes in at the highest pin above all its registers that
 # no other group's register lies behind.
 set groups {}
-set paths {}
-set users {}
-foreach pin [all_registers -clock clk_lane -clock_pins] {
-  if { [regexp {^(pcs_lane|fakeregfile)} [get_property [get_cells -of_objects $pin] ref_name]] } {
-    continue
-  }
-  set path [clock_path [sta::sta_to_db_pin $pin]]
-  set group ungated
-  foreach iterm [lrange $path 1 end] {
-    set gate [[$iterm getInst] getName]
-    if { [regexp {^ICG} [[[$iterm getInst] getMaster] getName]] } {
-      set group [expr { $gate eq "u_clock_control.u_gate_datapath.u_cell" ? "datapath" : $gate }]
-      break
-    }
-  }
-  dict lappend groups $group $pin
-  dict set paths $group $path
-  foreach iterm $path {
-    dict set users $iterm $group [expr { [dict exists $users $iterm $group] ? [dict get $users $iterm $group] + 1 : 1 }]
-  }
+dict for {entry group} [register_groups [top_register_pins] clk_lane_top_root \
+    {u_clock_control.u_gate_datapath.u_cell datapath}] {
+  dict set groups $entry [lindex $group 1]
 }
-set entries {}
-dict for {group pins} $groups {
-  set entry ""
-  foreach iterm [lreverse [dict get $paths $group]] {
-    if { [dict get $users $iterm] eq [list $group [llength $pins]] } {
-      set entry [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      break
-    }
-  }
-  if { $entry eq "" } {
-    utl::error FLW 949 "Clock balance: no pin of the tree serves the group $group alone."
-  }
-  dict set entries $entry $pins
-}
-set groups $entries
 foreach lane {0 1 2 3} {
   dict set groups [list u_lane$lane clk] lane
 }
@@ -236,25 +271,6 @@ proc report_balance { groups } {
     puts [format "Balance: u_lane$lane registers %.1f ps slow (%+.1f), %.1f ps fast (%+.1f)" \
       $late [expr { $late - $mean_late }] $early [expr { $early - $mean_early }]]
   }
-}
-
-# One buffer more in front of a clock pin, at the pin or the given height above it.
-# insert_buffer stops on a hierarchical netlist here, so the buffer is made in the database.
-proc delay_pin { inst_name pin_name cell { rise 0.0 } } {
-  set block [ord::get_db_block]
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set net [$iterm getNet]
-  set box [$iterm getBBox]
-  set index [incr ::clock_balance_buffers]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clk_balance_$index]
-  $buffer setLocation [$box xMin] [expr { [$box yMax] + [ord::microns_to_dbu $rise] }]
-  $buffer setPlacementStatus PLACED
-  set delayed_net [odb::dbNet_create $block clk_balanced_$index]
-  $delayed_net setSigType CLOCK
-  $iterm disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $delayed_net
-  $iterm connect $delayed_net
 }
 
 # The worse of a lane's two offsets from the top's register mean
@@ -327,6 +343,162 @@ if { $step == 80 } {
 report_balance $groups
 utl::info FLW 948 "Clock balance: $::clock_balance_buffers buffers in $step steps."
 
+# Feeds a FIFO's buffer or a port group's entry from the given net through the feeder beside the
+# net's driver. The feeder's net must not share the feeder's name: parasitics name a net's nodes NET:N, which a reader takes
+# for the pin N of an instance of that name (STA-1652 on every node of the net in top-cts-17).
+proc feed_from { feeder net } {
+  [$feeder findITerm A] disconnect
+  [$feeder findITerm A] connect $net
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $feeder setLocation $x [expr { $y + [ord::microns_to_dbu 0.27] }]
+  $feeder setPlacementStatus PLACED
+}
+
+# PORT REGISTERS
+# The link layer's port delays count from the register nearest the top's mean register arrival,
+# and OpenSTA credits no common clock path between that reference and a port register. An input's
+# hold check therefore sets the reference's early arrival (0.95 of it) against the capturing
+# register's late one (1.05 of it): with both at the mean, 49 ps apart at SS. The striper's input
+# registers took 901 hold buffers in release-1 and still 862 at the mean (top-cts-18). A group that
+# holds mostly input registers is brought to 0.95 / 1.05 of the top's register mean at both
+# corners, so that its late arrival meets the reference's early one; a group of output registers
+# is brought to the mean itself. A group that comes later is fed from a net higher up the tree
+# through a feeder beside that net's driver, one that comes earlier gets buffers at its entry. The
+# nets tried stop at the datapath gate, which must still stop these registers.
+proc port_net { net direction } {
+  while { $net ne "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [string match ll_* [$bterm getName]] } {
+        return 1
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      if { $direction eq "in" && [$iterm isOutputSignal] } {
+        set next [[$inst findITerm A] getNet]
+      } elseif { $direction eq "out" && [$iterm isInputSignal] } {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+# 1 for a register behind a link-layer input, 2 for one in front of an output, 0 for neither
+proc port_register { pin } {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set data [$inst findITerm D]
+  set output [$inst findITerm QN]
+  if { $data ne "NULL" && [port_net [$data getNet] in] } {
+    return 1
+  }
+  if { $output ne "NULL" && [port_net [$output getNet] out] } {
+    return 2
+  }
+  return 0
+}
+proc port_error { late early mean_late mean_early } {
+  return [expr { max(abs($late - $mean_late), abs($early - $mean_early)) }]
+}
+
+set port_groups {}
+dict for {entry pins} $groups {
+  if { $pins eq "lane" } {
+    continue
+  }
+  set inputs 0
+  set outputs 0
+  foreach pin $pins {
+    switch [port_register $pin] {
+      1 { incr inputs }
+      2 { incr outputs }
+    }
+  }
+  if { $inputs + $outputs > 0 } {
+    utl::info FLW 957 "Port registers: [join $entry /] serves $inputs input and $outputs output registers of [llength $pins]."
+  }
+  if { 2 * $inputs > [llength $pins] } {
+    dict set port_groups $entry [list [expr { 0.95 / 1.05 }] $pins]
+  } elseif { 2 * $outputs > [llength $pins] } {
+    dict set port_groups $entry [list 1.0 $pins]
+  }
+}
+set port_index 0
+dict for {entry port_group} $port_groups {
+  lassign $port_group scale pins
+  lassign [measure_groups $groups] arrivals latest mean_late mean_early
+  set mean_late [expr { $scale * $mean_late }]
+  set mean_early [expr { $scale * $mean_early }]
+  lassign [register_arrival $pins] late early
+  set before [port_error $late $early $mean_late $mean_early]
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  if { $late > $mean_late && $early > $mean_early } {
+    set original [$iterm getNet]
+    set uppers {}
+    set net $original
+    while { 1 } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      lappend uppers $net
+    }
+    set best [list 0 $original $before]
+    if { [llength $uppers] > 0 } {
+      set feeder [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
+        clk_port_feed_[incr port_index]]
+      set feed_net [odb::dbNet_create $block clk_port_fed_$port_index]
+      $feed_net setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $feed_net
+      [$feeder findITerm Y] connect $feed_net
+      set level 0
+      foreach net $uppers {
+        incr level
+        feed_from $feeder $net
+        estimate_parasitics -placement
+        lassign [register_arrival $pins] late early
+        set error [port_error $late $early $mean_late $mean_early]
+        puts [format "Port advance: %s fed from %s, %d levels up: %.1f ps slow, %.1f ps fast" \
+          [join $entry /] [$net getName] $level $late $early]
+        if { $error < [lindex $best 2] } {
+          set best [list $level $net $error]
+        }
+      }
+      if { [lindex $best 0] == 0 } {
+        [$feeder findITerm A] disconnect
+        [$feeder findITerm Y] disconnect
+        $iterm disconnect
+        $iterm connect $original
+        odb::dbInst_destroy $feeder
+        odb::dbNet_destroy $feed_net
+      } else {
+        feed_from $feeder [lindex $best 1]
+      }
+      estimate_parasitics -placement
+    }
+  } else {
+    for { set count 0 } { $count < 6 } { incr count } {
+      lassign [register_arrival $pins] late early
+      set now [port_error $late $early $mean_late $mean_early]
+      if { [port_error [expr { $late + $buffer_late }] [expr { $early + $buffer_early }] $mean_late $mean_early] >= $now } {
+        break
+      }
+      delay_pin {*}$entry $delay_cell
+      estimate_parasitics -placement
+    }
+  }
+  lassign [register_arrival $pins] late early
+  utl::info FLW 958 [format "Port registers: %s at %.1f ps slow, %.1f ps fast, target %.1f and %.1f ps (%.1f ps off before, %.1f after)." \
+    [join $entry /] $late $early $mean_late $mean_early $before [port_error $late $early $mean_late $mean_early]]
+}
+
 # FIFO CLOCK ADVANCE
 # A FIFO's inputs come straight from registers beside it and need its 50 ps of hold. Hung on the
 # register tree's leaves, the FIFOs were clocked about 110 ps after those registers at the fast
@@ -335,16 +507,16 @@ utl::info FLW 948 "Clock balance: $::clock_balance_buffers buffers in $step step
 # setup. The advance is bounded by the clk_lane skew limit of 100 ps at the slow corner: moved
 # until they stood 20 ps ahead of the top's register mean at the fast corner, before the balance
 # raised the top, FIFO 3 came 105 ps ahead of that mean at the slow corner in top-signoff-4, and
-# the skew over all clk_lane clock pins was 138.1 ps. The latest clock pin there was a lane's
-# decoder buffer macro, 25.8 ps after its lane's register mean.
+# the skew over all clk_lane clock pins was 138.1 ps. The latest clock pin is either a top register
+# or a lane's latest pin, which the lane's views give after its register mean.
 # So the advance comes after the balance. A feeder buffer beside the driver of a net higher up the
 # tree drives the wire down to the FIFO's own buffer, so that the upper net takes only one buffer's
 # pin (the FIFO's buffer joined to an upper net with its wire put the top's groups 38 ps apart,
 # top-cts-13, and driving the FIFO's pins over that wire made them later, top-cts-15). Of the
 # nets from the leaf's parent up to the datapath gate, which must still stop the FIFOs, the one
 # that clocks the FIFO earliest at the fast corner is taken, as long as the FIFO stays no earlier
-# than 90 ps before the latest sink at the slow corner (the latest top group, or a lane's register
-# mean plus those 25.8 ps, with 10 ps for the change from estimated to extracted parasitics).
+# than 65 ps before the latest sink at the slow corner: the release's skew target of 75 ps, less
+# 10 ps for the change from estimated to extracted parasitics.
 proc fifo_arrival { name pin } {
   set pin [get_pins $name/$pin]
   return [list [expr { [get_property $pin arrival_max_rise] / 1.05 }] \
@@ -353,22 +525,12 @@ proc fifo_arrival { name pin } {
 proc latest_sink { groups } {
   lassign [measure_groups $groups] arrivals latest mean_late mean_early
   foreach lane {0 1 2 3} {
-    set latest [expr { max($latest, [lindex [dict get $arrivals [list u_lane$lane clk]] 0] + 25.8) }]
+    set latest [expr { max($latest, [lindex [dict get $arrivals [list u_lane$lane clk]] 0] + [lane_latest_offset]) }]
   }
   return [list $latest $mean_early]
 }
-# Feeds a FIFO's buffer from the given net through the feeder beside the net's driver. The feeder's
-# net must not share the feeder's name: parasitics name a net's nodes NET:N, which a reader takes
-# for the pin N of an instance of that name (STA-1652 on every node of the net in top-cts-17).
-proc feed_fifo { feeder net } {
-  [$feeder findITerm A] disconnect
-  [$feeder findITerm A] connect $net
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  $feeder setLocation $x [expr { $y + [ord::microns_to_dbu 0.27] }]
-  $feeder setPlacementStatus PLACED
-}
 lassign [latest_sink $groups] latest mean_early
-set fifo_floor [expr { $latest - 90.0 }]
+set fifo_floor [expr { $latest - 65.0 }]
 utl::info FLW 953 [format "Clock tree: latest clk_lane sink %.1f ps at the slow corner, FIFOs no earlier than %.1f ps." \
   $latest $fifo_floor]
 dict for {name pins} $fifos {
@@ -397,7 +559,7 @@ dict for {name pins} $fifos {
     set level 0
     foreach net $uppers {
       incr level
-      feed_fifo $feeder $net
+      feed_from $feeder $net
       estimate_parasitics -placement
       lassign [fifo_arrival $name [lindex $pins 0]] late early
       puts [format "FIFO advance: %s fed from %s, %d levels up: %.1f ps slow, %.1f ps fast" \
@@ -414,7 +576,7 @@ dict for {name pins} $fifos {
       odb::dbInst_destroy $feeder
       odb::dbNet_destroy $feed_net
     } else {
-      feed_fifo $feeder [lindex $best 1]
+      feed_from $feeder [lindex $best 1]
     }
     estimate_parasitics -placement
   }

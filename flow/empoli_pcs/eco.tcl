@@ -133,44 +133,6 @@ lassign [register_arrival [top_register_pins]] top_slow top_fast
 utl::info FLW 966 [format "ECO: top registers %.1f ps slow, %.1f ps fast; a balance buffer %.1f ps slow, %.1f ps fast." \
   $top_slow $top_fast $buffer_slow $buffer_fast]
 
-# LATE LANE CLOCK WIRES
-# The lane gates stand by the root at the band's west end, and each gated clock runs east through
-# the repeaters that the tree stage cut its wire with. Lane 3's wire is 280 um long, and on
-# release-1 its registers came 20.7 ps after the top's at SS and 17.8 ps at FF in flat timing,
-# with 48 ps of wire delay that does not speed up at the fast corner. The balance can only add
-# delay, so a lane that comes after the top at both corners has its repeaters sized up to
-# BUFx12f. On release-1's routed top (top-eco-4) that took lane 3 from +17.7 to -16.2 ps at SS and
-# from +25.9 to +16.1 ps at FF on the flow's own extraction. The wire delay stays, so the fast
-# corner gains less.
-set repeater_master BUFx12f_ASAP7_75t_L
-foreach lane $lanes {
-  lassign [lane_arrival $lane] slow fast
-  if { $slow - $top_slow <= 3.0 || $fast - $top_fast <= 3.0 } {
-    continue
-  }
-  set inst_name $lane
-  set pin_name clk
-  while { 1 } {
-    set driver [pin_driver $inst_name $pin_name]
-    if { $driver eq "" } {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if { [regexp {^ICG} $master] } {
-      break
-    }
-    if { [regexp {^BUFx(\d+)} $master -> drive] && $drive < 12 && ![string match clk_balance_* [$driver getName]] } {
-      replace_cell [$driver getName] $repeater_master
-      utl::info FLW 968 "ECO: [$driver getName] on the clock wire of $lane, $master to $repeater_master."
-    }
-    set inst_name [$driver getName]
-    set pin_name A
-  }
-  lassign [lane_arrival $lane] new_slow new_fast
-  utl::info FLW 969 [format "ECO: %s registers %+.1f to %+.1f ps slow, %+.1f to %+.1f ps fast from the top with its repeaters sized up." \
-    $lane [expr { $slow - $top_slow }] [expr { $new_slow - $top_slow }] [expr { $fast - $top_fast }] [expr { $new_fast - $top_fast }]]
-}
-
 set balance_index 0
 set rewired_nets {}
 foreach lane $lanes {
@@ -217,21 +179,21 @@ foreach lane $lanes {
 }
 
 # FIFO CLOCK WINDOW
-# The tree stage puts each FIFO's clock as far ahead of the top's registers as keeps it 90 ps
+# The tree stage puts each FIFO's clock as far ahead of the top's registers as keeps it 65 ps
 # before the latest clk_lane sink, on placement estimates. Routed and extracted, FIFO 0 came 35 ps
-# earlier than its estimate on release-1, and its clock, 108.4 ps before lane 3's buffer macro,
-# set the skew. Each FIFO whose clock stands more than 95 ps before the latest sink at the slow
-# corner gets buffers in front of its clock buffer until it is inside. The latest sink is the
-# latest register of the top, or a lane's buffer macro, whose clock comes 25.8 ps after the lane's
-# register mean at SS (flat timing of top-signoff-4). Arrivals are midpoints, as in flat timing.
+# earlier than its estimate on release-1, and its clock set the skew. Each FIFO whose clock stands
+# more than 72 ps before the latest sink at the slow corner gets buffers in front of its clock
+# buffer until it is inside the release's skew target of 75 ps. The latest sink is the latest
+# register of the top, or a lane's latest clock pin, which the lane's views give after its
+# register mean. Arrivals are midpoints, as in flat timing.
 set latest_sink 0.0
 foreach pin [top_register_pins] {
   set latest_sink [expr { max($latest_sink, [get_property $pin arrival_max_rise] / 1.05) }]
 }
 foreach lane $lanes {
-  set latest_sink [expr { max($latest_sink, [lindex [lane_arrival $lane] 0] + 25.8) }]
+  set latest_sink [expr { max($latest_sink, [lindex [lane_arrival $lane] 0] + [lane_latest_offset]) }]
 }
-set fifo_floor [expr { $latest_sink - 95.0 }]
+set fifo_floor [expr { $latest_sink - 72.0 }]
 utl::info FLW 973 [format "ECO: latest clk_lane sink %.1f ps at the slow corner, FIFO clocks no earlier than %.1f ps." \
   $latest_sink $fifo_floor]
 set fifo_index 0

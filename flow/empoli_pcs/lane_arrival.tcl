@@ -1,3 +1,5 @@
+source $::env(PROJECT_ROOT)/flow/common/clock_groups.tcl
+
 # A lane's registers are clocked at its clock pin's arrival plus the lane's mean register arrival
 # for the pin's slew, which the lane's views give for each corner, midway between early and late
 # with the derates. With both corners loaded, a pin's late arrival and slew are the slow corner's
@@ -42,17 +44,6 @@ proc lane_arrival { lane } {
   return [list $slow $fast]
 }
 
-# Mean register arrival of the given clock pins at the slow and the fast corner
-proc register_arrival { pins } {
-  set slow 0.0
-  set fast 0.0
-  foreach pin $pins {
-    set slow [expr { $slow + [get_property $pin arrival_max_rise] / 1.05 }]
-    set fast [expr { $fast + [get_property $pin arrival_min_rise] / 0.95 }]
-  }
-  return [list [expr { $slow / [llength $pins] }] [expr { $fast / [llength $pins] }]]
-}
-
 # The top's own clk_lane registers, without the lanes and the FIFOs
 proc top_register_pins { } {
   set pins {}
@@ -62,4 +53,19 @@ proc top_register_pins { } {
     }
   }
   return $pins
+}
+
+# How far a lane's latest clock pin lies after its register mean at the slow corner, from its views
+proc lane_latest_offset { } {
+  set file_name $::env(LANE_VIEWS)/pcs_lane_slow.latest
+  if { ![file exists $file_name] } {
+    utl::error FLW 979 "$file_name is missing: write the lane's views again."
+  }
+  set channel [open $file_name]
+  set text [string trim [read $channel]]
+  close $channel
+  if { ![string is double -strict $text] } {
+    utl::error FLW 981 "Line not understood in $file_name: $text"
+  }
+  return $text
 }

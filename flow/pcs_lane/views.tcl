@@ -40,6 +40,17 @@ puts $latency_file [format "%.1f" [expr { $total / $count }]]
 close $latency_file
 puts [format "Views: mean register clock arrival %.1f ps over %d flops at $corner" [expr { $total / $count }] $count]
 
+# LATEST CLOCK PIN
+# How far the lane's latest clock pin, a register's or a register file's, lies after its register
+# mean. The top's tree keeps the FIFOs' clocks within the skew window of that pin.
+set latest 0.0
+foreach pin [all_registers -clock_pins] {
+  set latest [expr { max($latest, [get_property $pin arrival_max_rise]) }]
+}
+set latest_file [open $views/pcs_lane_$corner.latest w]
+puts $latest_file [format "%.1f" [expr { $latest - $total / $count }]]
+close $latest_file
+
 # VIEWS
 write_timing_model -library_name pcs_lane_$corner $views/pcs_lane_$corner.lib
 note_register_file_estimate $views/pcs_lane_$corner.lib
