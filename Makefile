@@ -123,8 +123,8 @@ pcs_lane-signoff: $(LANE)/final.done
 	signoff run signoff/pcs_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pcs_lane
 
 $(LANE)/cts.sha: $(LANE)/place.done FORCE
-	@$(STAMP) $@ $(LANE)/place.done flow/common/clock_groups.tcl flow/pcs_lane/backend.mk flow/pcs_lane/cts_prepare.tcl \
-	  flow/pcs_lane/cts_repair.tcl
+	@$(STAMP) $@ $(LANE)/place.done flow/common/clock_groups.tcl flow/common/scan.tcl flow/common/scan_groups.tcl \
+	  flow/pcs_lane/backend.mk flow/pcs_lane/cts_prepare.tcl flow/pcs_lane/cts_repair.tcl
 
 $(LANE)/cts.done: $(LANE)/cts.sha
 	$(STAGE) $@ $< $(LANE_BACKEND_ORFS) do-cts

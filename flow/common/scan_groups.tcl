@@ -18,6 +18,37 @@ proc remove_idle_buffers {net} {
   odb::dbNet_destroy $net
 }
 
+# The clock port behind a register's clock pin, through buffers, inverters and clock gates
+proc clock_port {inst} {
+  set sink [$inst findITerm CLK]
+  while { 1 } {
+    set net [$sink getNet]
+    if { $net eq "NULL" } {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      set sink [$driver findITerm CLK]
+    } elseif { [string match BUF* $master] || [string match INV* $master] } {
+      set sink [$driver findITerm A]
+    } else {
+      return ""
+    }
+  }
+}
+
 # The clock gate, port or other driver of a register's clock net before the tree is built
 proc clock_group {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -32,43 +63,47 @@ proc clock_group {inst} {
   return ""
 }
 
-# Chains first_chain onward through the flops, one clock-gate group after the other. A link
-# between two flops behind different gates crosses two branches of the tree, whose arrivals part
-# by up to 45 ps at the fast corner, and in top-cts-11 nearly every such link took hold buffers.
-# Each group is crossed into once.
-# The groups are taken west to east by their centre, and each group in columns 4 um wide, down
-# one column and up the next. The sequence is then cut into chains of equal length.
-proc scan_stitch_groups {flops first_chain chains} {
+# Column order of a point: columns 4 um wide, down one column and up the next
+proc scan_column_key { x y } {
+  set index [expr { $x / [ord::microns_to_dbu 4.0] }]
+  return [expr { $index * 1000000000 + ($index % 2 == 0 ? $y : 500000000 - $y) }]
+}
+
+# The flops in entries ({flop x y} each) in column order
+proc scan_column_order { entries } {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry flop x y
+    lappend keyed [list $flop [scan_column_key $x $y]]
+  }
+  return [lmap entry [lsort -integer -index 1 $keyed] { lindex $entry 0 }]
+}
+
+# The nearest clock gate up the built tree from a register's clock pin, or the port or root
+# driver that the walk ends at
+proc scan_tree_group { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { 1 } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    if { ![regexp {^(BUF|INV)} $master] || [string match *_root [$gate getName]] } {
+      return [$gate getName]
+    }
+    set net [[$gate findITerm A] getNet]
+  }
+}
+
+# Chains first_chain onward through the flops in the given order, cut into chains of equal length
+proc scan_connect { ordered first_chain chains groups } {
   set block [ord::get_db_block]
-  set members {}
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
-    dict lappend members [clock_group $flop] [list $flop $x $y]
-  }
-
-  set centres {}
-  dict for {group entries} $members {
-    set sum 0.0
-    foreach entry $entries {
-      set sum [expr { $sum + [lindex $entry 1] }]
-    }
-    lappend centres [list $group [expr { $sum / [llength $entries] }]]
-  }
-  set column [ord::microns_to_dbu 4.0]
-  set ordered {}
-  foreach centre [lsort -real -index 1 $centres] {
-    set keyed {}
-    foreach entry [dict get $members [lindex $centre 0]] {
-      lassign $entry flop x y
-      set index [expr { $x / $column }]
-      lappend keyed [list $flop [expr { $index * 1000000000 + ($index % 2 == 0 ? $y : 500000000 - $y) }]]
-    }
-    foreach entry [lsort -integer -index 1 $keyed] {
-      lappend ordered [lindex $entry 0]
-    }
-  }
   set count [llength $ordered]
-
   for {set part 0} {$part < $chains} {incr part} {
     set chain [expr { $first_chain + $part }]
     set chain_flops [lrange $ordered [expr { $part * $count / $chains }] \
@@ -77,8 +112,10 @@ proc scan_stitch_groups {flops first_chain chains} {
     set previous [scan_port_net "scan_in\[$chain\]"]
     foreach flop $chain_flops {
       set scan_input [$flop findITerm SI]
+      set old [$scan_input getNet]
       $scan_input disconnect
       $scan_input connect $previous
+      remove_idle_buffers $old
       set previous [[$flop findITerm QN] getNet]
       if { $previous eq "NULL" } {
         set previous [odb::dbNet_create $block "scan_[$flop getName]_QN"]
@@ -90,6 +127,59 @@ proc scan_stitch_groups {flops first_chain chains} {
     $output disconnect
     $output connect $previous
     remove_idle_buffers $tied
-    utl::info FLW 940 "Scan: chain $chain has [llength $chain_flops] flops in [dict size $members] clock groups."
+    utl::info FLW 940 "Scan: chain $chain has [llength $chain_flops] flops in $groups clock groups."
   }
+}
+
+# Chains first_chain onward through the flops, one clock-gate group after the other. A link
+# between two flops behind different gates crosses two branches of the tree, whose arrivals part
+# by up to 45 ps at the fast corner, and in top-cts-11 nearly every such link took hold buffers.
+# Each group is crossed into once. The groups are taken west to east by their centre, and each
+# group in columns 4 um wide, down one column and up the next. Once the tree is built, each group
+# is taken leaf by leaf as well, the leaves in column order of their centres (by_leaf): a link
+# between two leaves of one group took 0.44 hold buffers at the top and 0.22 in the lane, and a
+# link on one leaf none (hold_buffers.rst).
+proc scan_stitch_groups {flops first_chain chains {by_leaf 0}} {
+  set members {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set group [expr { $by_leaf ? [scan_tree_group $flop] : [clock_group $flop] }]
+    dict lappend members $group [list $flop $x $y]
+  }
+
+  set centres {}
+  dict for {group entries} $members {
+    set sum 0.0
+    foreach entry $entries {
+      set sum [expr { $sum + [lindex $entry 1] }]
+    }
+    lappend centres [list $group [expr { $sum / [llength $entries] }]]
+  }
+  set ordered {}
+  foreach centre [lsort -real -index 1 $centres] {
+    set entries [dict get $members [lindex $centre 0]]
+    if { !$by_leaf } {
+      lappend ordered {*}[scan_column_order $entries]
+      continue
+    }
+    set leaves {}
+    foreach entry $entries {
+      dict lappend leaves [[[lindex $entry 0] findITerm CLK] getNet] $entry
+    }
+    set keyed {}
+    dict for {leaf leaf_entries} $leaves {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $leaf_entries {
+        set sum_x [expr { $sum_x + [lindex $entry 1] }]
+        set sum_y [expr { $sum_y + [lindex $entry 2] }]
+      }
+      set size [llength $leaf_entries]
+      lappend keyed [list $leaf [scan_column_key [expr { int($sum_x / $size) }] [expr { int($sum_y / $size) }]]]
+    }
+    foreach leaf [lsort -integer -index 1 $keyed] {
+      lappend ordered {*}[scan_column_order [dict get $leaves [lindex $leaf 0]]]
+    }
+  }
+  scan_connect $ordered $first_chain $chains [dict size $members]
 }

@@ -126,7 +126,8 @@ empoli_pcs-final: $(TOP)/final.done
 empoli_pcs-route-report: $(TOP)/route_report.done
 
 $(TOP)/cts.sha: $(TOP)/place.done $(TOP_ROUTED_VIEWS)/pcs_lane_slow.latency FORCE
-	@$(STAMP) $@ $(TOP)/place.done $(TOP_ROUTED_VIEW_FILES) flow/common/clock_groups.tcl \
+	@$(STAMP) $@ $(TOP)/place.done $(TOP_ROUTED_VIEW_FILES) flow/common/clock_groups.tcl flow/common/scan.tcl \
+	  flow/common/scan_groups.tcl \
 	  $(addprefix $(TOP_FLOW)/,backend.mk flow.sdc cts_prepare.tcl cts_repair.tcl lane_arrival.tcl)
 
 $(TOP)/cts.done: $(TOP)/cts.sha

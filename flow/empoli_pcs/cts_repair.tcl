@@ -93,8 +93,15 @@ foreach held $::top_lane_clocks {
 global_connect
 detailed_placement
 
-# CONSTRAINTS WITH THE TREE
-set ::clock_tree_built 1
+# CONSTRAINTS WHILE THE TREE CHANGES
+# Port delays count from the register nearest the mean clock arrival, which the constraints pick
+# when they are read with the tree built, and a delay with such a reference can't be replaced in
+# the same session. They are read here without it and again once the tree is final, just before
+# timing repair. Read with the tree at the start of this hook, as before, the reference was picked
+# before the balance moved the registers by up to 60 ps, and repair worked against another
+# register than sign-off's: ll_tx_data[18] carried 7 hold buffers and 52.6 ps of hold slack at FF
+# against sign-off's reference (top-cts-19).
+set ::clock_tree_built 0
 read_sdc $::env(TOP_REPAIR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -360,11 +367,13 @@ proc feed_from { feeder net } {
 # hold check therefore sets the reference's early arrival (0.95 of it) against the capturing
 # register's late one (1.05 of it): with both at the mean, 49 ps apart at SS. The striper's input
 # registers took 901 hold buffers in release-1 and still 862 at the mean (top-cts-18). A group that
-# holds mostly input registers is brought to 0.95 / 1.05 of the top's register mean at both
+# holds mostly input registers is brought to 0.95 / 1.05 of that register's arrival at both
 # corners, so that its late arrival meets the reference's early one; a group of output registers
-# is brought to the mean itself. A group that comes later is fed from a net higher up the tree
-# through a feeder beside that net's driver, one that comes earlier gets buffers at its entry. The
-# nets tried stop at the datapath gate, which must still stop these registers.
+# is brought to the reference's arrival itself. A group that comes later is fed from a net higher
+# up the tree through a feeder beside that net's driver, the net that with buffers at the group's
+# entry brings it nearest; one that comes earlier gets those buffers alone. The tree's levels lie
+# 25 to 50 ps apart at SS, so the nearest level alone left the input group 17.9 ps off
+# (top-cts-20). The nets tried stop at the datapath gate, which must still stop these registers.
 proc port_net { net direction } {
   while { $net ne "NULL" } {
     foreach bterm [$net getBTerms] {
@@ -428,11 +437,29 @@ dict for {entry pins} $groups {
   }
 }
 set port_index 0
+# The reference that the constraints will pick: the register nearest the mean at both corners
+proc reference_arrival { } {
+  set mean_slow 0.0
+  set mean_fast 0.0
+  set pins [top_register_pins]
+  lassign [register_arrival $pins] mean_slow mean_fast
+  set best ""
+  foreach pin $pins {
+    lassign [register_arrival [list $pin]] slow fast
+    set off [expr { max(abs($slow - $mean_slow), abs($fast - $mean_fast)) }]
+    if { $best eq "" || $off < [lindex $best 0] } {
+      set best [list $off $slow $fast [get_full_name $pin]]
+    }
+  }
+  return [lrange $best 1 end]
+}
+lassign [reference_arrival] reference_slow reference_fast reference_name
+utl::info FLW 959 [format "Port registers: the reference is %s at %.1f ps slow, %.1f ps fast." \
+  $reference_name $reference_slow $reference_fast]
 dict for {entry port_group} $port_groups {
   lassign $port_group scale pins
-  lassign [measure_groups $groups] arrivals latest mean_late mean_early
-  set mean_late [expr { $scale * $mean_late }]
-  set mean_early [expr { $scale * $mean_early }]
+  set mean_late [expr { $scale * $reference_slow }]
+  set mean_early [expr { $scale * $reference_fast }]
   lassign [register_arrival $pins] late early
   set before [port_error $late $early $mean_late $mean_early]
   lassign $entry inst_name pin_name
@@ -464,7 +491,15 @@ dict for {entry port_group} $port_groups {
         feed_from $feeder $net
         estimate_parasitics -placement
         lassign [register_arrival $pins] late early
-        set error [port_error $late $early $mean_late $mean_early]
+        # The level is judged with the buffers at the entry that would follow it
+        set error ""
+        for { set count 0 } { $count <= 4 } { incr count } {
+          set after [port_error [expr { $late + $count * $buffer_late }] [expr { $early + $count * $buffer_early }] \
+            $mean_late $mean_early]
+          if { $error eq "" || $after < $error } {
+            set error $after
+          }
+        }
         puts [format "Port advance: %s fed from %s, %d levels up: %.1f ps slow, %.1f ps fast" \
           [join $entry /] [$net getName] $level $late $early]
         if { $error < [lindex $best 2] } {
@@ -483,16 +518,15 @@ dict for {entry port_group} $port_groups {
       }
       estimate_parasitics -placement
     }
-  } else {
-    for { set count 0 } { $count < 6 } { incr count } {
-      lassign [register_arrival $pins] late early
-      set now [port_error $late $early $mean_late $mean_early]
-      if { [port_error [expr { $late + $buffer_late }] [expr { $early + $buffer_early }] $mean_late $mean_early] >= $now } {
-        break
-      }
-      delay_pin {*}$entry $delay_cell
-      estimate_parasitics -placement
+  }
+  for { set count 0 } { $count < 6 } { incr count } {
+    lassign [register_arrival $pins] late early
+    set now [port_error $late $early $mean_late $mean_early]
+    if { [port_error [expr { $late + $buffer_late }] [expr { $early + $buffer_early }] $mean_late $mean_early] >= $now } {
+      break
     }
+    delay_pin {*}$entry $delay_cell
+    estimate_parasitics -placement
   }
   lassign [register_arrival $pins] late early
   utl::info FLW 958 [format "Port registers: %s at %.1f ps slow, %.1f ps fast, target %.1f and %.1f ps (%.1f ps off before, %.1f after)." \
@@ -595,6 +629,31 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew -setup
 report_clock_skew -hold
+
+# SCAN ORDER ON THE TREE
+# The chains are stitched again now that the tree's leaves are known: by clock-gate group as at
+# placement, and inside each group leaf by leaf. In release-2 most of the top's 555 scan hold
+# buffers sat on links between two leaves of one group. Chain 0 keeps the clk_fabric flops and
+# chains 1 to 3 the clk_lane flops.
+source $::env(PROJECT_ROOT)/flow/common/scan.tcl
+source $::env(PROJECT_ROOT)/flow/common/scan_groups.tcl
+set domains [dict create clk_fabric {} clk_lane {}]
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    dict lappend domains [clock_port $inst] $inst
+  }
+}
+if { [dict size $domains] != 2 } {
+  utl::error FLW 982 "Scan flops clocked from [dict keys $domains], not from clk_lane and clk_fabric alone."
+}
+scan_stitch_groups [dict get $domains clk_fabric] 0 1 1
+scan_stitch_groups [dict get $domains clk_lane] 1 3 1
+
+# CONSTRAINTS WITH THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(TOP_REPAIR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # TIMING REPAIR
 # Setup and hold at both corners. The scan inputs are timed in the flow constraints, so shift

@@ -5,37 +5,6 @@ source $::env(PROJECT_ROOT)/flow/common/scan_groups.tcl
 # stitched by location, which needs a first placement without timing.
 global_placement -skip_io -density [place_density_with_lb_addon]
 
-# The clock port behind a register's clock pin, through buffers, inverters and clock gates
-proc clock_port {inst} {
-  set sink [$inst findITerm CLK]
-  while { 1 } {
-    set net [$sink getNet]
-    if { $net eq "NULL" } {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver eq "" } {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if { [string match ICG* $master] } {
-      set sink [$driver findITerm CLK]
-    } elseif { [string match BUF* $master] || [string match INV* $master] } {
-      set sink [$driver findITerm A]
-    } else {
-      return ""
-    }
-  }
-}
-
 # TOP CHAINS
 # The top's four chains are kept per clock domain, so no chain needs a lockup latch: chain 0
 # holds the clk_fabric registers and chains 1 to 3 the clk_lane registers. The lanes' chains

@@ -87,9 +87,12 @@ dict for {name pins} $macros {
 global_connect
 detailed_placement
 
-# CONSTRAINTS WITH THE TREE
-# Port delays count from the mean clock arrival at the registers, which is known now.
-set ::clock_tree_built 1
+# CONSTRAINTS WHILE THE TREE CHANGES
+# Port delays count from the register nearest the mean clock arrival, which the constraints pick
+# when they are read with the tree built, and a delay with such a reference can't be replaced in
+# the same session. They are read here without it and again once the tree is final, just before
+# timing repair, so that repair and sign-off count from the same register.
+set ::clock_tree_built 0
 read_sdc $::env(LANE_REPAIR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -275,6 +278,26 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew -setup
 report_clock_skew -hold
+
+# SCAN ORDER ON THE TREE
+# The chains are stitched again now that the tree's leaves are known: by clock-gate group as at
+# placement, and inside each group leaf by leaf. In lane-route-4, 371 of the 391 scan hold buffers
+# sat on links between two leaves of one group.
+source $::env(PROJECT_ROOT)/flow/common/scan.tcl
+source $::env(PROJECT_ROOT)/flow/common/scan_groups.tcl
+set flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    lappend flops $inst
+  }
+}
+scan_stitch_groups $flops 0 4 1
+
+# CONSTRAINTS WITH THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(LANE_REPAIR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # TIMING REPAIR
 # Setup and hold at both corners. The scan enable is free in the flow constraints, so shift
