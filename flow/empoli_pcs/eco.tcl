@@ -89,7 +89,7 @@ for { set round 0 } { $round < 3 } { incr round } {
 # while lanes 0 and 1 did not move, and the lanes lay 7 to 27 ps ahead of the top at the fast
 # corner. On the extracted parasitics each lane now gets, or loses, the balance buffers in front of
 # its clock pin that bring it nearest to the top's register mean at both corners. A buffer's delay
-# is the mean of the balance buffers already in front of the lanes, measured here.
+# is the mean of the tree's balance buffers, measured here.
 source $::env(PROJECT_ROOT)/flow/empoli_pcs/lane_arrival.tcl
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
@@ -114,18 +114,21 @@ proc lane_buffers { lane } {
   }
 }
 
+# The tree stage may have delayed the top rather than the lanes, so every balance buffer of the
+# tree counts, those in front of the top's groups too.
 set delay_slow {}
 set delay_fast {}
-foreach lane $lanes {
-  foreach buffer [lane_buffers $lane] {
-    set input [get_pins [$buffer getName]/A]
-    set output [get_pins [$buffer getName]/Y]
-    lappend delay_slow [expr { ([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]) / 1.05 }]
-    lappend delay_fast [expr { ([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]) / 0.95 }]
+foreach buffer [$block getInsts] {
+  if { ![string match clk_balance_* [$buffer getName]] || [[$buffer getMaster] getName] ne "BUFx2_ASAP7_75t_L" } {
+    continue
   }
+  set input [get_pins [$buffer getName]/A]
+  set output [get_pins [$buffer getName]/Y]
+  lappend delay_slow [expr { ([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]) / 1.05 }]
+  lappend delay_fast [expr { ([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]) / 0.95 }]
 }
 if { [llength $delay_slow] == 0 } {
-  utl::error FLW 965 "ECO: no balance buffer in front of any lane to measure."
+  utl::error FLW 965 "ECO: no balance buffer in the clock tree to measure."
 }
 set buffer_slow [expr { [tcl::mathop::+ {*}$delay_slow] / [llength $delay_slow] }]
 set buffer_fast [expr { [tcl::mathop::+ {*}$delay_fast] / [llength $delay_fast] }]
