@@ -205,3 +205,76 @@ three straps of its net, the 4.0 ohm stack of seven cuts and the 3.9 ohm of 1 um
      - Stated in the section; the top routes across the lanes mostly on M7, and global routing checks both the
        lanes and the band.
      - global routing of the top's new pass (overflow)
+
+Release 1.2 lane clock distribution
+-----------------------------------
+
+The new lane clock trunk, the partition's tree changes and the port groups of release 1.2 were given to one fresh
+reading, with the requirements and the specification's clocking section only, before the top's first tree run
+with them. It worked the delays, lengths and corners of the section through by hand. Its findings and what we did:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23
+     - The lanes match each other but not the top: the lane path scales with the corner like its cells, while the
+       padding it needs scales less, so whole BUFx2 steps leave a lane 13 ps from the top at one corner. The
+       section's FF figure for the trunk was also low (67 ps from its own parts, not 60).
+     - medium
+     - The count is still chosen for the smaller worse offset of the two corners, and the ECO trims it on
+       extracted parasitics. The trunk's figures are replaced by the tree stage's own (the gate and trunk take
+       228 ps at SS and 119 ps at FF on placement estimates). A mixed or smaller balance cell was not tried.
+     - tree stage log (``top-cts-18``: lanes -14.8 to -16.4 ps at SS and +16.2 to +17.4 ps at FF from the top);
+       flat timing at SS and FF after the release run
+   * - R24
+     - FIFOs advanced 90 ps before the latest sink make the window at least 90 ps at SS, over the release's
+       75 ps, and the ECO's 95 ps threshold leaves 5 ps to the requirement.
+     - high
+     - The tree stage's floor is now 65 ps before the latest sink and the ECO's 72 ps.
+     - tree stage log (FIFO floor); flat timing at SS
+   * - R25
+     - The section does not say which clock arcs the top's Liberty views carry, over which sinks, and whether a
+       partition pin counts with its own tree.
+     - medium
+     - The integration notes state the arcs: since release 1.1 the flow writes the four arcs of each clock port
+       again from every sink, each lane pin with the lane view's tree added, and gives the flat range beside them
+       with the sink that sets each end.
+     - the views' clock arcs against flat timing (``make handoff``)
+   * - R26
+     - The band's lowest rows between the partitions and the FIFOs' halos are few, and the trunk's repeaters and
+       the lanes' balance buffers must fit there.
+     - medium
+     - The repeaters take a row each and are legalized with the rest; the stage logs the trunk lengths after
+       legalization.
+     - tree stage log (``top-cts-18``: 298.0 to 299.6 um)
+   * - R27
+     - The H-tree's coordinates did not follow from the floorplan section's outline (74.7 um partitions).
+     - low
+     - That outline was the first synthesis's estimate; the floorplan section now gives the frozen one (75.168 um
+       partitions, pins at 37.6 to 281.2 um), and the flow takes every point from the partitions' pins.
+     - tree stage log
+   * - R28
+     - A balance buffer at the datapath gate's clock input sits on the port's net, toggles while the port is
+       dormant and loads the net of the lane gates.
+     - low
+     - No change: it is placed only when every lane lies after the top at both corners, and the dormant check
+       counts the root's power.
+     - dormant power check
+   * - R29
+     - The scan subsection quotes the old tree's 45 ps branch spread at FF.
+     - low
+     - Kept as the cause that it was; the new spread is given by the hold-buffer record.
+     - hold-buffer breakdown after the release run
+   * - R30
+     - A two-sided 2 ps tolerance on the register files' clock against their earliest writer is met only by
+       chance, and a file clocked up to 2 ps late needs 62 ps of hold from its writers.
+     - low
+     - Kept one-sided (no later than the writers plus 2 ps); the rest of the 50 ps hold is left to hold repair.
+       Without the tolerance one file went a second level up, 43 ps ahead of its writers (``lane-cts-5``).
+     - lane tree stage log (``lane-cts-6``); hold at FF

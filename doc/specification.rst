@@ -360,6 +360,9 @@ from the lane's synthesized area, and the floorplan scripts compute it from each
 - Die: four partitions and three channels of 6.05 um (whole multiples of the 0.432 um site) make 317.1 um, so the die
   is 317.1 x 158.8 um (50,340 um2). The strip is 4.32 um and the band is the remaining 37.8 um, which holds the
   33.6 um macros upright with their halos.
+- The outline frozen with the RTL (run ``lane-synth-3``) is a partition of 75.168 x 116.640 um with channels of
+  6.048 um, so the partitions' clock pins stand at x = 37.6, 118.8, 200.0 and 281.2 um, and a die of
+  318.816 x 159.840 um with a band of 38.88 um.
 - The partition's SerDes pins are on its south edge (transmit in the west half, receive in the east half), its pins
   to the top on the north edge and its clock pin at the middle of the north edge. The buffer macros stand upright at
   the east side of the partition with their pin edge facing west, beside the receive path.
@@ -441,61 +444,112 @@ Global routing of the top checks both.
 Clock tree
 ----------
 
-``clk_lane`` enters at the west end of the band. The five lane clock gates sit within 20 um of the root. Each gated
-clock runs along the band to the clock pin of its partition, and the top's tree balances the partition clock pins
-against the partition's own insertion delay and the top's flops. The skew over every ``clk_lane`` register of the
-whole design, partitions included, must stay within 100 ps. Each partition's registers must be clocked within 30 ps
-of the top's registers, at the slow and at the fast corner, because every bus between the levels is timed for hold
-across that difference. The limit applies to the registers, not to the partition clock pins: a partition's mean
-register arrival is its clock pin's arrival plus the partition's own mean insertion delay (about 235 ps at the slow
-corner), and it is compared with the mean arrival at the top's ``clk_lane`` registers. The pin itself therefore lies
-about one partition insertion delay ahead of the top's registers. Flat timing across both levels checks both rules at
-both corners and times the buses between the levels for hold with the real register arrivals.
+``clk_lane`` enters at the middle of the band's west edge. The root drives the five clock gates, which stand in a
+column at x = 2.2 um beside the pin, within 3 um of the root, and one root buffer that carries the top's ungated
+registers. Every register of the domain, partitions included, must lie within 100 ps of every other at SS and at FF,
+and each partition's registers within 30 ps of the top's (the release targets are 75 ps and 10 ps). A partition's
+register arrival is its clock pin's arrival plus its own mean insertion delay, compared with the mean arrival at the
+top's ``clk_lane`` registers. Flat timing across both levels checks both rules at both corners.
+
+Lane clock trunk
+~~~~~~~~~~~~~~~~
+
+Each lane gate drives its partition's clock pin, at the middle of the partition's north edge, through five
+repeaters (BUFx12f, LVT). The four paths follow an H-tree laid along the band's lowest rows, just above the
+partitions and below the FIFOs:
+
+- from the gate, down from the band's middle to the lowest rows and east to the band's centre (x = 159.4 um), about
+  176 um in three equal segments;
+- from the centre to the quarter point between two partitions' pins (x = 78.2 um for lanes 0 and 1, x = 240.6 um for
+  lanes 2 and 3), 81.2 um in two segments;
+- from the quarter point to the pin, 40.6 um.
+
+Lanes 0 and 1 turn west at the centre and lanes 2 and 3 go on east, and lane 1 and lane 2 turn back at their quarter
+point. Every path is about 298 um long and has the same six segments, so every lane has the same wire and cell delay
+at every corner. Each lane's repeaters take a row of their own, so the paths differ by less than 1 um. The segments
+run on M6 and M7 with a rule of double width and spacing (0.064 um each), which halves their resistance and their
+coupling. M6 and M7 are the top's upper signal layers and lie above the partitions' M1 to M5 and the FIFOs' M1 to M4,
+so the trunk needs no opening anywhere. The top's other upper clock nets, those that drive no register, run on M6 and
+M7 as well, without the rule.
+
+On placement estimates with M6's resistance (run ``top-cts-18``), the port reaches the gates in 24 ps at SS and
+8 ps at FF, the gate takes 44 and 18 ps, each repeater about 26 and 13 ps, the first five segments 5 to 8 ps each at
+either corner and the last one, into the partition's pin, 21 ps at SS and 19 ps at FF with a slew of 70 and 65 ps.
+The pin is reached 240 ps after the port at SS and 129 ps at FF, the four lanes within 1.2 ps of each other. The
+partition's own insertion delay is about 228 ps at SS and 148 ps at FF (its views on placement estimates), so a lane's
+registers come about 468 and 277 ps after the port, against the top's registers at about 430 and 250 ps before the
+balance. Where a lane comes earlier than the top's registers, the flow adds the same number of buffers in front of
+every lane's pin, chosen so that the worse of the two corners' offsets from the top's register mean is smallest;
+where it comes later at both corners, the top is delayed at the datapath gate and the root buffer. The lanes' paths are alike, so
+they get the same count and stay together at every corner. Before this trunk the gated clocks ran straight to their
+pins, 280 um for lane 3 against 40 um for lane 0, and the nearer lanes made up the difference with buffers, whose
+delay shrinks at the fast corner more than a wire's: in release 1.1 lane 3 stood 20.8 ps ahead of the top at SS and
+3.0 ps behind it at FF in flat timing, and the skew was 88.0 ps at SS.
+
+The ECO stage, on extracted parasitics, adds or removes the same kind of balance buffers in front of a lane's pin if
+extraction moves it, and does not touch the trunk.
+
+The top's tree
+~~~~~~~~~~~~~~
 
 Given the lanes' clock pins with their insertion delay, the tree builder spread the top's own registers over 380 ps,
 so the lane pins and the lane gates are held back while the top's tree is built. The datapath gate stays on the
-port's net, and the ungated registers hang behind one root buffer beside it. Once the tree is built, the lane gates
-rejoin the clock port and the lane pins their gates, and every clock wire is cut to 60 um. The flow then groups the
+port's net, and the ungated registers hang behind one root buffer beside it. Once the tree is built, every clock wire
+of the top's tree is cut to 60 um, the lane gates rejoin the port and the trunk is built. The flow then groups the
 top's ``clk_lane`` registers by their nearest clock gate and brings every group within 8 ps of the latest one at the
-slow corner, by buffers at the highest pin that serves a group alone. Each lane then gets the number of buffers that
-brings its registers nearest to the top's register mean at both corners. A lane's register arrival is its clock
-pin's arrival plus the lane's mean register arrival for the slew at that pin, which its views give for each corner,
-and every arrival is taken midway between early and late, as flat timing takes it. A lane's clock runs mostly
-through cells inside the lane and the top's through long wires along the band, so the lanes speed up more at the
-fast corner than the top's tree. The tree stage works on placement estimates, which miss the detours of the band's
-clock wires once routed (25 ps at the top's registers), so the ECO stage balances the lanes once more on the
-extracted parasitics. The five root gates are ICGx4 and the clock gates that synthesis inserts are ICGx2, all in
-LVT.
+slow corner, by buffers at the highest pin that serves a group alone. Every arrival is taken midway between early
+and late, as flat timing takes it, and a lane's register arrival is its clock pin's arrival plus the lane's mean
+register arrival for the slew at that pin, which its views give for each corner. The five root gates are ICGx4 and
+the clock gates that synthesis inserts are ICGx2, all in LVT.
 
 SRAM clock pins are taken off the macro tree and hung on the register tree. The SRAMs have only a typical view and a
 50 ps hold time that also binds at the fast corner. Their inputs come straight from registers beside them, so each
 FIFO is clocked ahead of the top's registers; its inputs then need fewer hold buffers, and its read data, 218 ps
-after its clock, gains that time. The FIFOs' clock pins count in the 100 ps skew, and at the slow corner the advance
-is about twice as long as at the fast one: moved until it stood 20 ps ahead of the top's mean at the fast corner
-before the balance, FIFO 3's clock became the domain's earliest pin (run ``top-signoff-4``: 138.1 ps of skew at SS,
-79.8 ps at FF). The advance therefore comes after the balance and is bounded at the slow corner. The latest sink of
-the domain is a lane's decoder buffer macro, about 26 ps after its lane's registers, so the bound is 90 ps before
-the latest top group or lane register mean plus those 26 ps, 10 ps inside the window for the change from estimated
-to extracted parasitics. A feeder buffer beside the driver of a net higher up the tree drives the FIFO's own buffer,
-so that the upper net takes only one more pin and the balanced tree stays as it was; of the nets from the leaf's
-parent up to the datapath gate, the one that clocks the FIFO earliest at the fast corner within the bound is taken.
-In run ``top-cts-17`` the FIFOs stand 7 to 25 ps ahead of the top's mean at the fast corner.
+after its clock, gains that time. The FIFOs' clock pins count in the skew window, and at the slow corner the advance
+is about twice as long as at the fast one, so the advance comes after the balance and is bounded at the slow corner,
+90 ps before the domain's latest sink. A feeder buffer beside the driver of a net higher up the tree drives the FIFO's
+own buffer, so that the upper net takes only one more pin. The ECO stage gives a FIFO a buffer more if extraction
+puts it more than 95 ps before the latest sink.
 
-Routed and extracted (release run ``release-1``), FIFO 0's clock came 35 ps earlier than its estimate and lane 3's
-registers 20.7 ps after the top's, and the skew was 108.4 ps at SS. Lane 3's gated clock runs 280 um from the root,
-and its wires add about 48 ps at either corner, which the balance buffers of the nearer lanes, all cell delay, do not
-match at the fast corner. The ECO stage therefore settles the clock once more on the extracted parasitics, before its
-hold repair. A lane that comes after the top's registers at both corners has the repeaters on its clock wire sized
-up to BUFx12f, and the others get or lose balance buffers as before. Then each FIFO whose clock stands more than
-95 ps before the latest ``clk_lane`` sink at SS gets a buffer in front of its clock buffer. In run ``top-eco-4``
-lane 3 moved from +17.7 to -16.2 ps at SS and from +25.9 to +16.1 ps at FF on the flow's extraction, and FIFO 0 took
-one buffer; flat timing then read 88.0 ps of skew at SS, with lane 3 20.8 ps before the top at SS and 3.0 ps after
-it at FF.
+The link layer's port delays count from the register nearest the top's mean register arrival at both corners, and
+OpenSTA credits no common clock path between that reference and a port register. An input's hold check sets the
+reference's early arrival (0.95 of it) against the capturing register's late one (1.05 of it), 49 ps apart at SS
+with both at 490 ps. A clock group that holds mostly link-layer input registers (the striper's ``in_block0`` and
+``in_block1``, behind one synthesized gate) is therefore brought to 0.95 / 1.05 of the reference's arrival at both
+corners, by feeding its gate from a net higher up the tree, and a group of output registers to the reference's
+arrival. The constraints are read without the tree while the tree changes and again with it just before timing
+repair, so that repair counts from the same reference as sign-off.
+
 ``clk_fabric`` has its own small tree at the west end.
 
-The top's chains run through one clock-gate group after another. A scan link between two groups crosses two
-branches of the tree, whose arrivals part by up to 45 ps at the fast corner, and in the layout of run
-``top-eco-2``, stitched by location alone, scan links took 6,316 of the top's 9,783 hold buffers.
+The partition's tree
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's clock pin feeds the ungated register tree and 30 clock gates that synthesis inserts for register
+enables, each with a subtree of its own. The tree builder balances each gate's subtree against the ungated registers
+with whole delay buffers (``delaybuf_*``, BUFx24) computed at the slow corner: three of them in a chain at the root of
+the ungated register tree, since that tree has one level less than a gate and its subtree, and six more at branch
+points between gated subtrees of different depth. Synthesis maps the gates to ICGx1 in RVT, which slows down more at
+the slow corner than the LVT buffers around it, so the gated groups and the ungated registers parted by 20 ps more at
+SS than at FF. The flow makes them ICGx2 in LVT before the tree is built, and after it gives each gated group the
+number of BUFx2 buffers at its gate's clock input that brings its mean arrival nearest to the ungated registers' at
+both corners, or a gate one size stronger where a group comes later than them at both corners.
+
+The two register files are written by registers of a few gated groups and need 50 ps of hold at the fast corner.
+Each is clocked from a buffer of its own, fed through a feeder beside the driver of a net higher up the tree, at the
+lowest level that clocks it no later than the earliest of its writers at both corners (within 2 ps).
+
+Scan
+~~~~
+
+The chains of both levels run through one clock-gate group after another, each group in 4 um columns, so each chain
+crosses into a group once. Once the tree is built, the chains are stitched again in the same group order, each group
+now leaf by leaf (leaves in column order of their centres, flops in column order inside a leaf), so that most links
+join two flops on one leaf and share their whole clock path. A scan link between two groups crosses two branches of
+the tree, whose arrivals parted by up to 45 ps at the fast corner in release 1.0, and stitched by location alone,
+scan links took 6,316 of the top's 9,783 hold buffers (``top-eco-2``) and 1,916 of the partition's 3,328
+(``lane-route-3``). By group alone, 371 of the partition's 391 scan hold buffers sat on links between two leaves of
+one group (``lane-route-4``).
 
 Threshold voltages
 ------------------

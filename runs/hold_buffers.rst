@@ -352,3 +352,41 @@ with the same inputs as above:
 The top holds 2,605 hold buffers (2,255 at the tree, 192 at global route, 158 in the ECO), 54 more than in
 ``release-1``, all at the lane boundary, where the SerDes inputs now carry 15 ps of margin. The tree and global route
 stages are those of ``release-1``, so the other classes are unchanged.
+
+Release 1.2, first pass
+-----------------------
+
+The lane was built again with its chains stitched by clock-gate group and then, once the tree is built, leaf by leaf
+inside each group, its gated groups balanced against the ungated registers at both corners, its register files fed
+from one level higher up to their writers' arrival, and its constraints read with the tree only once the tree is
+final (``lane-route-5``, commit ``a8919c7``; ``runs/clock_recovery.rst``). The script on its final files, with its
+tree and global route databases as stages:
+
+::
+
+    class          buffers    cts    grt  route    SS ps    FF ps endpts FF-bnd    now  align
+    scan               41     28     13      0     1372      649     38     32     37      4
+    macro             559    558      1      0    16937     8060    150    559    486    357
+    lane_boundary     303    294      9      0     7766     3808    671    303    300    104
+    other              73     59     14      0     2146     1037     81     73     66      0
+
+    Scan links by where their flops hang
+    place     links  buffered  buffers   per link      skew SS      skew FF
+    leaf       4182         1        1       0.00         38.2         22.8
+    group       293        24       24       0.08         39.0         23.3
+    across       30         7        7       0.23         39.5         23.7
+
+The lane holds 976 hold buffers (939 at the tree, 37 at global route), against 3,328 in release 1.1 and this
+release's target of 1,200.
+
+- Scan links: 41 (1,916 before). Stitched by group alone, 371 of 391 sat on links between two leaves of one group
+  (``lane-route-4``). Taken leaf by leaf, 4,182 of the 4,505 links join two flops on one leaf, and 32 links keep
+  a buffer.
+- Register-file pins: 559 (961 before). The files are now clocked within 2 ps of their earliest writer, and
+  with every capture clock no later than its launch clock 357 would still be needed: the files' 50 ps hold time
+  at the fast corner needs them, as the top's FIFOs do.
+- Lane boundary: 303 (281 before). The SerDes inputs bind. Their reference register is clocked 33 ps earlier
+  at SS than the codeword lock's word registers that capture them (worst path ``serdes_rx_data[1]`` to
+  ``u_rx_cw_lock.word[0][1]``), and these registers are ungated, so the top's treatment of its link-layer input
+  group (its own gate fed higher up the tree) has no gate to act on here.
+- Other: 73 (170 before), the key-equation solver's outputs into the Chien search's registers among them.

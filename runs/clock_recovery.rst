@@ -1,0 +1,117 @@
+Hold-buffer and clock recovery (release 1.2, first pass)
+========================================================
+
+Release 1.1 holds 15,917 hold buffers over the whole design (3,328 in each lane and 2,605 at the top), and the
+breakdown of ``hold_buffers.rst`` traces nearly all of them to clock skew that the trees and the scan order make.
+This pass changes the chains and the clock structure at both levels without touching the RTL. The runs below were
+made on one machine with 15 cores, the lane first, then the top on views of the new lane. They are trials at the
+tree and global route stages; the release run that signs the pass off was not made in this round.
+
+Lane
+----
+
+Chains by clock-gate group (``lane-cts-3``). The lane's chains now run through one gate group after another, with
+the procedure that the top's chains use (``flow/common/scan_groups.tcl``): four chains of 1,127 and 1,128 flops over
+31 groups. The tree stage inserted 1,776 hold buffers instead of 3,057 in ``lane-route-3``.
+
+Gated groups (``lane-cts-4`` and ``lane-cts-5``). The tree builder balances each gate's subtree against the ungated
+registers with whole BUFx24 delay buffers computed at the slow corner. Three of them stand in a chain at the root of
+the ungated register tree (``delaybuf_7_clk`` to ``delaybuf_9_clk`` in ``lane-cts-3``), because that tree has one
+level less than a gate and its subtree, and six more at branch points between gated subtrees of different depth.
+They stay: each balances a branch that is still there. After them the gated groups still came out up to 26 ps early
+at SS and 25 ps at FF:
+
+::
+
+    GROUP ungated      n= 1952 slow 289.3 fast 169.3
+    GROUP _48201_      n=  149 slow 263.3 fast 144.6
+    GROUP _48199_      n=  259 slow 288.5 fast 162.5
+
+BUFx2 buffers at each early gate's clock input matched the groups at SS but left them 7 to 14 ps early at FF
+(``lane-cts-4``, 1,209 hold buffers), because synthesis maps the gates to ICGx1 in RVT, which slows down more at SS
+than the LVT buffers around it. With the gates made ICGx2 in LVT before the tree is built, and a stronger gate for a
+group that comes later than the ungated registers at both corners, every group lies within -8.5 to +13.2 ps at SS
+and -6.9 to +5.2 ps at FF of the ungated registers, and the lane's insertion delay fell from 289 to 266 ps at SS
+(``lane-cts-5``: 1,047 hold buffers, setup +119.6 ps against +64.6).
+
+Register files (``lane-cts-5`` and ``lane-cts-6``). Hung beside their nearest leaf, the register files were clocked
+30 to 36 ps after the registers that write them at SS (301.6 ps against 265 to 275 ps). They are now fed from a net
+higher up the tree through a feeder, at the lowest level that clocks them no later than their earliest writer at
+both corners. Taken strictly, one file went a second level up, 43 ps ahead of its writers at SS (224.0 ps), which
+saves hold buffers at its pins but widens the lane's clock spread by as much, so the rule allows 2 ps: both files
+are now one level up, within 2 ps of their writers (``lane-cts-6``: 1,241 hold buffers at the tree, 100 more at
+global route).
+
+Chains on the tree's leaves (``lane-cts-8``, ``lane-route-5``). Stitched by group alone, 371 of the lane's 391 scan
+hold buffers in ``lane-route-4`` sat on links between two leaves of one group. The chains are now stitched again
+once the tree is built, group by group as before and leaf by leaf inside each group, and the constraints are read
+with the tree only after that, so that repair counts from the port reference that sign-off picks. The tree stage
+then inserted 939 hold buffers and global route 37; the routed lane holds 976 (``hold_buffers.rst``).
+
+Delay buffers. With the gates in LVT the tree builder inserts nine delay buffers (BUFx24), against ten with RVT
+gates. Two stand in a chain between the clock pin and the ungated register tree (``delaybuf_7_clk`` and
+``delaybuf_8_clk``; with RVT gates it took a third), because that tree has one level less than a gate and its
+subtree. The other seven stand at branch points in front of leaves or gates whose subtrees are shallower than their
+siblings': ``delaybuf_0_clk``, ``delaybuf_4_clk`` and ``delaybuf_5_clk`` in front of gated groups that the flow then
+delays further with its own balance buffers, ``delaybuf_1_clk`` and ``delaybuf_2_clk`` in front of two small gated
+groups, ``delaybuf_3_clk`` and ``delaybuf_6_clk`` in front of register leaves. Each balances a branch that is still
+there, so none was removed.
+
+The lane's insertion delay, the mean register arrival from its clock pin:
+
+=======================================  =============  =============
+figure                                   SS             FF
+=======================================  =============  =============
+tree stage, ungated registers, before    289.3 ps       169.3 ps
+(``lane-cts-3``, tree of release 1.1)
+tree stage, ungated registers, after     266.6 ps       155.8 ps
+(``lane-cts-8``)
+routed lane's views, after               217.8 ps       141.3 ps
+(``lane-route-5``, no driving cell)
+=======================================  =============  =============
+
+Top
+---
+
+Lane clock trunk (``top-cts-18``). Each lane gate drives its partition's pin through five BUFx12f repeaters laid
+as an H-tree along the band's lowest rows (specification, clock tree). The stage logged:
+
+::
+
+    [INFO FLW-0956] Clock trunk: lane 0 through 5 repeaters, 298.0 um from its gate at (2.2, 139.9) to its pin at (37.6, 121.0).
+    [INFO FLW-0956] Clock trunk: lane 3 through 5 repeaters, 299.6 um from its gate at (2.2, 141.5) to its pin at (281.2, 121.0).
+
+On lane 0's and lane 3's paths every pin's arrival agrees within 1.2 ps at both corners. The lanes now come later
+than the top's registers before the balance, at 476 ps at SS and 298 ps at FF against 430 and 250 ps, so the
+balance delayed the top once and left every lane 14.8 to 16.4 ps before the top at SS and 16.2 to 17.4 ps after it
+at FF: the lane path carries more wire delay than the top's tree, which the same corner scaling of cells does not
+follow. The estimate used M5's resistance for the trunk, which runs on M6 with double width; with M6 the pins come
+10 ps earlier at SS and 9 ps at FF, and the top's tree now estimates its clock wires that way.
+
+Port registers (``top-cts-18`` and ``top-cts-19``). The link-layer inputs took 862 of the tree stage's 2,077 hold
+buffers with their group at the top's mean. An input's hold check sets the reference register's early arrival
+against the capturing register's late one, so the input group was fed three levels up to 0.95 / 1.05 of the mean
+(446.0 ps at SS, 255.1 ps at FF), which is where its late arrival meets the reference's early one. The inputs still
+took 797 hold buffers. The path of ``ll_tx_data[18]`` after repair, timed against the reference that the constraints
+pick on the final tree, shows why:
+
+::
+
+    u_tx_stripe.tx_block[144]$_SDFFCE_PN0P_/CLK   448.2 (reference, early, SS)
+    -15.0  433.2 ^ input external delay
+    ... 6 hold buffers ...
+    u_tx_stripe.in_block0[18]$_DFFE_PP_/CLK       469.4 (capture, late, SS)
+    147.6   slack (MET) at SS, 52.6 at FF
+
+The hook read the constraints before the balance, so the reference was picked on the unbalanced tree, and repair
+counted from a register that the balance then moved. The constraints are now read without the tree while it
+changes and again with it just before repair, at both levels, and the input group is aimed at the reference
+register itself rather than the mean.
+
+What was not run in this round
+------------------------------
+
+The lane with its constraints read after the balance, the top's tree on the routed lane's views, global and
+detailed routing of the top, its ECO, both sign-off runs and the own checks. The FIFO writers were not moved to
+later leaves; the FIFO floor is 65 ps before the latest sink (it was 90 ps), which the first top trials met
+(FIFOs 444.2 to 451.3 ps at SS against a floor of 439.0 ps).

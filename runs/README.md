@@ -80,6 +80,14 @@ without taps and macros.
 | `top-own-7` | both | same | own checks in `release-2`: **every one passes**; flat timing 6 of 6 (skew 88.0 ps SS and 59.5 ps FF, hold +4.5 ps SS and +5.5 ps FF, setup +137.2 ps SS), four-state 28/28, scan shift 24, 0 SLVT, drop share 2.11%, dormant 3.83% SS and 1.27% TT, lane balance pass | +137.2 flat | 0 | +4.5 flat | | | | |
 | `handoff-4` | both | `9edf611`, layouts of `release-2` | `make handoff` in `release-2`: 33 files of both levels in 3 min 41 s | | | | | | 28,534 top, 30,479 lane | |
 | `handoff-5` | both | `d1b480b`, layouts of `release-2` | `make handoff` again in the clone at `d1b480b`: the top's Liberty views with their clock tree path arcs written from every sink (slow `clk_lane` 383.3 to 488.9 ps), latency files and manifest rebuilt in 61 s; every other file as in `handoff-4` | | | | | | | |
+| `lane-cts-3` | pcs_lane | `924dfde` and the work tree (chains by clock-gate group) | clock tree and repair; the tree as in release 1.1; 1,776 hold buffers (3,057 at the tree of `lane-route-3`) | +64.6 (scan_en to gate) | 0 | +10.0 fast | | | | |
+| `lane-cts-4` | pcs_lane | work tree | tree with each gated group balanced by BUFx2 at its gate's clock input, gates ICGx1 RVT: groups within 3 ps of the ungated registers at SS but 7 to 14 ps early at FF; register files fed two levels up; 1,209 hold buffers | +81.4 (scan_en to gate) | 0 | +10.0 fast | | | | |
+| `lane-cts-5` | pcs_lane | work tree | gates ICGx2 LVT before the tree, late groups get a stronger gate: groups -8.5 to +13.2 ps at SS, -6.9 to +5.2 ps at FF from the ungated registers; one register file 43 ps ahead of its writers at SS; 1,047 hold buffers | +119.6 (scan_en to gate) | 0 | +10.0 fast | | | | |
+| `lane-cts-6` | pcs_lane | `b84a0ec` | as `lane-cts-5` with 2 ps of tolerance on the register files' clock: both one level up, at their writers' arrival; 1,241 hold buffers | +119.7 (scan_en to gate) | 0 | +10.0 fast | | | | |
+| `lane-grt-4` | pcs_lane | same | global route and repair; 100 hold buffers more | |  | | 0 | |  | |
+| `top-place-4` | empoli_pcs | `6dbde0e` (placement as `71c5103`), placed lane of `lane-cts-3` | floorplan and placement with the new placed lane's views | |  | |  | |  | |
+| `top-cts-18` | empoli_pcs | `6dbde0e` less the input-group target, variant `trial`, lane views of `lane-grt-4` on placement estimates | tree with the lane clock trunk: four paths of 298.0 to 299.6 um, lanes within 1.2 ps of each other; lanes -14.8 to -16.4 ps at SS and +16.2 to +17.4 ps at FF from the top after the top was delayed once; port groups at the mean; 2,077 hold buffers: 862 from `ll_tx_data`, 1,065 from deskew and striper registers and inverters | +142.8 (flow) | 0 | +9.9 fast | | | | |
+| `top-cts-19` | empoli_pcs | `6dbde0e`, variant `trial2` | as `top-cts-18`, the input group fed three levels up to 0.95 / 1.05 of the mean; 2,251 hold buffers, 797 from `ll_tx_data`: repair counted from the reference picked before the balance | +147.1 (flow) | 0 | +9.8 fast | | | | |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
