@@ -1,11 +1,12 @@
 # The buffers left driving nothing on a net that lost its port. The RTL ties scan outputs low
 # through a buffer each, and the tie cells behind them go afterwards with scan_remove_idle_ties.
-proc remove_idle_buffers {net} {
+# Buffers named in keep stay, and so does their net.
+proc remove_idle_buffers {net {keep {}}} {
   if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
     return
   }
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] || [[$iterm getInst] getName] in $keep } {
       return
     }
   }
@@ -100,33 +101,71 @@ proc scan_tree_group { inst } {
   }
 }
 
-# Chains first_chain onward through the flops in the given order, cut into chains of equal length
-proc scan_connect { ordered first_chain chains groups } {
+# The port's buffer, once placement has put one between the port and the chain: the one buffer
+# on the port's net, or ""
+proc scan_port_buffer { port } {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  if { $net eq "NULL" || [llength [$net getITerms]] != 1 } {
+    return ""
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  return [expr { [string match BUF* [[$buffer getMaster] getName]] ? $buffer : "" }]
+}
+
+# Chains first_chain onward through the flops in the given order, cut into chains of equal length.
+# Once placement has buffered the ports (port_buffers 1), each chain starts at its input port's
+# buffer and ends at its output port's buffer, which stay.
+proc scan_connect { ordered first_chain chains groups { port_buffers 0 } } {
   set block [ord::get_db_block]
   set count [llength $ordered]
+  set inputs {}
+  set outputs {}
+  for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
+    dict set inputs $chain [expr { $port_buffers ? [scan_port_buffer "scan_in\[$chain\]"] : "" }]
+    dict set outputs $chain [expr { $port_buffers ? [scan_port_buffer "scan_out\[$chain\]"] : "" }]
+    if { $port_buffers && ([dict get $inputs $chain] eq "" || [dict get $outputs $chain] eq "") } {
+      utl::error FLW 983 "Scan: chain $chain has no buffer at its input or output port."
+    }
+  }
+  set keep {}
+  foreach buffer [concat [dict values $inputs] [dict values $outputs]] {
+    if { $buffer ne "" } {
+      lappend keep [$buffer getName]
+    }
+  }
   for {set part 0} {$part < $chains} {incr part} {
     set chain [expr { $first_chain + $part }]
     set chain_flops [lrange $ordered [expr { $part * $count / $chains }] \
       [expr { ($part + 1) * $count / $chains - 1 }]]
 
-    set previous [scan_port_net "scan_in\[$chain\]"]
+    set input_buffer [dict get $inputs $chain]
+    set output_buffer [dict get $outputs $chain]
+    if { $input_buffer ne "" } {
+      set previous [[$input_buffer findITerm Y] getNet]
+    } else {
+      set previous [scan_port_net "scan_in\[$chain\]"]
+    }
     foreach flop $chain_flops {
       set scan_input [$flop findITerm SI]
       set old [$scan_input getNet]
       $scan_input disconnect
       $scan_input connect $previous
-      remove_idle_buffers $old
+      remove_idle_buffers $old $keep
       set previous [[$flop findITerm QN] getNet]
       if { $previous eq "NULL" } {
         set previous [odb::dbNet_create $block "scan_[$flop getName]_QN"]
         [$flop findITerm QN] connect $previous
       }
     }
-    set output [$block findBTerm "scan_out\[$chain\]"]
+    if { $output_buffer ne "" } {
+      set output [$output_buffer findITerm A]
+    } else {
+      set output [$block findBTerm "scan_out\[$chain\]"]
+    }
     set tied [$output getNet]
     $output disconnect
     $output connect $previous
-    remove_idle_buffers $tied
+    remove_idle_buffers $tied $keep
     utl::info FLW 940 "Scan: chain $chain has [llength $chain_flops] flops in $groups clock groups."
   }
 }
@@ -181,5 +220,5 @@ proc scan_stitch_groups {flops first_chain chains {by_leaf 0}} {
       lappend ordered {*}[scan_column_order [dict get $leaves [lindex $leaf 0]]]
     }
   }
-  scan_connect $ordered $first_chain $chains [dict size $members]
+  scan_connect $ordered $first_chain $chains [dict size $members] $by_leaf
 }
