@@ -108,10 +108,39 @@ counted from a register that the balance then moved. The constraints are now rea
 changes and again with it just before repair, at both levels, and the input group is aimed at the reference
 register itself rather than the mean.
 
+With the constraints read after the balance, the input group aimed at that reference (``u_rx_deskew.side_store[1][68]``
+at 462.6 ps SS and 261.7 ps FF, so the input group's target is 418.6 and 236.8 ps) and the clock wires estimated on
+M6, the tree stage inserted 1,628 hold buffers (``top-cts-20``), 622 of them at the link-layer inputs. The tree's
+levels lie 25 to 50 ps apart, so the nearest level left the input group 17.9 ps off; the level is now chosen with
+the buffers that follow it at the group's entry, which brought the group within 8.2 ps. With the chains stitched
+again on the tree, leaf by leaf, the tree stage inserted 1,071 hold buffers (``top-cts-21`` and, on the routed
+lane's views, ``top-cts-22``): 417 at the link-layer inputs, about 580 at the FIFOs' inputs and the logic in front
+of them, 33 on scan links and 30 at the AHB inputs. Global routing then added 55, with no overflow (``top-grt-5``).
+
+The lanes came out 15.2 to 18.2 ps before the top at SS and 12.3 to 13.3 ps after it at FF in the tree stage's
+estimate. All four are alike, so the balance can only move them together, and a BUFx2 in front of them adds about
+twice as much at SS as at FF, as do the top's own delay cells: no count brings the lanes within 10 ps at both
+corners on these estimates. The estimate takes the trunk's wires with M6's resistance at single width, so the routed
+trunk, at double width, should bring the lanes earlier at both corners, where the ECO's balance buffers can then
+act; this is to be read in flat timing after the release run.
+
+Scan ports. The lane's sign-off run on ``lane-route-5`` (``lane-signoff-8``) failed its electrical check on two
+ports:
+
+::
+
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[1], scan_out[3]
+
+Stitching the chains again on the tree moved each chain's end from its port's buffer onto the port itself, and the
+top's tree (``top-cts-22``) had all eight of its scan ports on logic. The chains stitched on the tree now start at
+their input port's buffer and end at their output port's buffer, which stay (commit ``709279b``); the lane's tree
+stage with that change (``lane-scan-ports-1``) leaves every scan port on a buffer. The top was run again from its
+tree with it; the lane was not built again in this round.
+
 What was not run in this round
 ------------------------------
 
-The lane with its constraints read after the balance, the top's tree on the routed lane's views, global and
-detailed routing of the top, its ECO, both sign-off runs and the own checks. The FIFO writers were not moved to
-later leaves; the FIFO floor is 65 ps before the latest sink (it was 90 ps), which the first top trials met
-(FIFOs 444.2 to 451.3 ps at SS against a floor of 439.0 ps).
+The lane was not built again with its scan ports on their buffers, so its sign-off record was not written. The
+FIFO writers were not moved to later leaves; the FIFO floor is 65 ps before the latest sink (it was 90 ps), which
+the top's trees met (FIFOs 413.1 to 425.8 ps at SS against a floor of 409.6 ps in ``top-cts-20``).

@@ -390,3 +390,22 @@ release's target of 1,200.
   ``u_rx_cw_lock.word[0][1]``), and these registers are ungated, so the top's treatment of its link-layer input
   group (its own gate fed higher up the tree) has no gate to act on here.
 - Other: 73 (170 before), the key-equation solver's outputs into the Chien search's registers among them.
+
+The FIFOs' writers. On the top's tree of this pass (``top-cts-21``, placement estimates, midpoint arrivals) the FIFO
+clocks and the registers that write each FIFO stand at:
+
+::
+
+    FIFO u_rx_deskew.u_fifo0.u_macro clock 418.6 SS 239.1 FF; 80 writer pins, writers 450.6..472.6 SS, 256.1..268.5 FF
+    FIFO u_rx_deskew.u_fifo1.u_macro clock 427.9 SS 239.8 FF; 80 writer pins, writers 444.7..470.1 SS, 251.2..264.3 FF
+    FIFO u_rx_deskew.u_fifo2.u_macro clock 431.3 SS 242.3 FF; 80 writer pins, writers 447.1..470.1 SS, 254.1..264.4 FF
+    FIFO u_rx_deskew.u_fifo3.u_macro clock 415.1 SS 241.1 FF; 80 writer pins, writers 453.7..500.8 SS, 259.5..285.5 FF
+
+The writers already come 12 to 45 ps after their FIFO at FF. For a FIFO input to need no hold buffer at FF, the
+writer's early arrival (0.95 of it) plus its clock-to-output (about 22 ps) must reach the FIFO's late arrival
+(1.05 of it) plus the 50 ps hold time, 10 ps of uncertainty and the 10 ps repair margin: with the FIFO at 240 ps,
+the writer must stand at about 313 ps, 73 ps after the FIFO. The same registers stand about 1.8 times as late at SS
+as at FF, so that is about 130 ps at SS, and with the FIFO no earlier than 65 ps before the latest sink the writers
+would become the latest sinks, 65 ps beyond them. Putting the writers on later leaves therefore cannot meet the
+FIFOs' hold time inside the 75 ps window of this release, nor inside the specification's 100 ps; without the repair
+margin it would still take about 115 ps at SS. The FIFO inputs keep their hold buffers for that reason.

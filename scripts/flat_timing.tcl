@@ -6,6 +6,13 @@ set top_folder [expr { [info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "build
 set output [expr { [info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : "build/flat" }]
 set constraints [expr { [info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "constraints" }]
 
+# LIMITS
+# The specification's 100 ps of skew and 30 ps between a lane and the top unless set, and no
+# hold margin; a release can hold the design to tighter targets.
+set skew_limit [expr { [info exists ::env(FLAT_SKEW_LIMIT)] ? $::env(FLAT_SKEW_LIMIT) : 100.0 }]
+set lane_limit [expr { [info exists ::env(FLAT_LANE_LIMIT)] ? $::env(FLAT_LANE_LIMIT) : 30.0 }]
+set hold_limit [expr { [info exists ::env(FLAT_HOLD_MIN)] ? $::env(FLAT_HOLD_MIN) : 0.0 }]
+
 # SESSIONS
 # Each mode and corner is timed in a session of its own, as at sign-off, so that no corner's
 # views or parasitics reach another. The sessions print CHECK lines, which are gathered here.
@@ -241,6 +248,8 @@ foreach {check side} {setup max hold min} {
   puts [format "%s: worst slack %.1f ps, TNS %.1f ps, %d violating endpoints" $check $worst $total $violations]
   if { $worst < 0 } {
     lappend problems "negative $check slack"
+  } elseif { $check eq "hold" && $worst < $hold_limit } {
+    lappend problems [format "hold slack under %.1f ps" $hold_limit]
   }
 }
 report_checks -path_delay max -group_path_count 5 -format end
@@ -333,11 +342,11 @@ if { $latest eq "" || ![dict exists $arrivals top] } {
   exit 1
 }
 set skew [expr { [lindex $latest 0] - [lindex $earliest 0] }]
-puts [format "clk_lane skew: %.1f ps over %d clock pins (target 100 ps)" $skew $count]
+puts [format "clk_lane skew: %.1f ps over %d clock pins (target %.1f ps)" $skew $count $skew_limit]
 puts [format "  latest   %.1f ps at %s" {*}$latest]
 puts [format "  earliest %.1f ps at %s" {*}$earliest]
-if { $skew > 100 } {
-  lappend skew_problems "skew over 100 ps"
+if { $skew > $skew_limit } {
+  lappend skew_problems [format "skew over %.1f ps" $skew_limit]
 }
 
 set top_values [dict get $arrivals top]
@@ -355,13 +364,13 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
   set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
   set offset [expr { $mean - $top_mean }]
   set lane_spread [expr { [tcl::mathfunc::max {*}[dict get $spread $lane]] - [tcl::mathfunc::min {*}[dict get $spread $lane]] }]
-  puts [format "%s registers: %d, mean arrival %.1f ps, %+.1f ps against the top (limit 30 ps), spread %.1f ps" \
-    $lane [llength $values] $mean $offset $lane_spread]
+  puts [format "%s registers: %d, mean arrival %.1f ps, %+.1f ps against the top (limit %.1f ps), spread %.1f ps" \
+    $lane [llength $values] $mean $offset $lane_limit $lane_spread]
   if { abs($offset) > abs($worst_offset) } {
     set worst_offset $offset
   }
-  if { abs($offset) > 30 } {
-    lappend skew_problems "$lane over 30 ps"
+  if { abs($offset) > $lane_limit } {
+    lappend skew_problems [format "%s over %.1f ps" $lane $lane_limit]
   }
 }
 

@@ -101,6 +101,12 @@ grep -v $'\tdomain_gate\t' "$run/SS/dormant/clock_cells.tsv" > "$out/no_domain_g
 ratio no_domain_gates
 expect no_domain_gates "^FAIL unparsed power report: .*no clk_lane domain_gate cells"
 
+copy_results no_lane3_level
+rm "$out/no_lane3_level/TT/workload/levels.tsv"
+grep -v "^u_lane3"$'\t' "$run/TT/workload/levels.tsv" > "$out/no_lane3_level/TT/workload/levels.tsv"
+ratio no_lane3_level
+expect no_lane3_level "^FAIL unparsed power report: .*TT/workload/levels.tsv: lanes"
+
 copy_results no_slow_corner
 rm -r "$out/no_slow_corner/SS"
 ratio no_slow_corner

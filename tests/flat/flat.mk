@@ -8,8 +8,15 @@ FLAT_BUILD ?= $(BUILD)/flat
 
 .PHONY: check-flat-timing check-ir-share check-lane-balance view-flat-table flat-dev-top
 
+# This release's targets: 75 ps of skew at SS, lanes within 10 ps of the top, hold of 5 ps. The
+# specification's limits (100 ps, 30 ps, 0 ps) are the script's defaults.
+FLAT_SKEW_LIMIT ?= 75
+FLAT_LANE_LIMIT ?= 10
+FLAT_HOLD_MIN ?= 5
+
 check-flat-timing:
 	FLAT_LANE=$(FLAT_LANE_SIGNOFF) FLAT_TOP=$(FLAT_TOP_SIGNOFF) FLAT_BUILD=$(FLAT_BUILD) \
+	  FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_LANE_LIMIT=$(FLAT_LANE_LIMIT) FLAT_HOLD_MIN=$(FLAT_HOLD_MIN) \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 check-ir-share:

@@ -42,6 +42,25 @@ report_activity_annotation -report_annotated -report_unannotated > $results/anno
 report_power -digits 6 > $results/power.rpt
 report_power -digits 6 -format json > $results/power.json
 
+# LEVELS
+# The standard cells of the four lanes, summed over their leaf instances; the top's share is the
+# rest of the report. The lanes' register files are macros and stay out, as in the report's total.
+set levels [open $results/levels.tsv w]
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set sums {0.0 0.0 0.0 0.0}
+  set cells 0
+  foreach cell [get_cells -hierarchical $lane/*] {
+    if { [get_property $cell is_hierarchical] || [string match fakeregfile* [get_property $cell ref_name]] } {
+      continue
+    }
+    set power [sta::instance_power [sta::find_instance [get_full_name $cell]] [sta::cmd_scene]]
+    set sums [lmap sum $sums value [lrange $power 0 3] { expr { $sum + $value } }]
+    incr cells
+  }
+  puts $levels [join [concat [list $lane $cells] $sums] \t]
+}
+close $levels
+
 # CLOCK CELLS
 set scene [sta::cmd_scene]
 set listing [open $::env(POWER_CLOCK_CELLS)]

@@ -103,6 +103,29 @@ def read_clock_cells(path):
     return totals
 
 
+# The four lanes' standard-cell power from levels.tsv: lane, cells, internal, switching, leakage, total (W)
+def read_levels(path):
+    try:
+        lines = [line.split("\t") for line in open(path).read().strip().split("\n")]
+    except OSError as error:
+        raise ReportError(f"{path}: {error}")
+    lanes = {}
+    for fields in lines:
+        if len(fields) != 6 or not re.fullmatch(r"u_lane[0-3]", fields[0]):
+            raise ReportError(f"{path}: line not understood: {chr(9).join(fields)}")
+        try:
+            cells = int(fields[1])
+            values = [float(value) * 1e3 for value in fields[2:]]
+        except ValueError:
+            raise ReportError(f"{path}: line not understood: {chr(9).join(fields)}")
+        if cells == 0 or any(not math.isfinite(value) or value < 0 for value in values):
+            raise ReportError(f"{path}: {fields[0]} has {cells} cells and power {fields[2:]}")
+        lanes[fields[0]] = values[3]
+    if sorted(lanes) != ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]:
+        raise ReportError(f"{path}: lanes {sorted(lanes)}")
+    return lanes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "FOLDER"),
@@ -112,6 +135,7 @@ def main():
     options = parser.parse_args()
 
     runs = {}
+    levels = {}
     clock_cells = {}
     failures = []
     try:
@@ -120,6 +144,7 @@ def main():
                 power = read_power(f"{folder}/{name}/power.json")
                 annotated, pins = read_annotation(f"{folder}/{name}/annotation.txt")
                 runs[(corner, name)] = (power, annotated, pins)
+                levels[(corner, name)] = read_levels(f"{folder}/{name}/levels.tsv")
             clock_cells[corner] = read_clock_cells(f"{folder}/dormant/clock_cells.tsv")
     except ReportError as error:
         print(f"FAIL unparsed power report: {error}")
@@ -135,6 +160,24 @@ def main():
             failures.append(f"{corner} {name} activity annotates {share:.1f}% of the cell pins "
                             f"(at least {options.min_annotated_pct:g}%)")
     print("standard-cell power in mW; clock is the clock network's share")
+
+    # LEVELS
+    print(f"{'corner':7} {'run':9} {'lane mean':>10} {'four lanes':>11} {'top':>10}")
+    for (corner, name), lanes in levels.items():
+        whole = runs[(corner, name)][0]["total"]
+        four = sum(lanes.values())
+        if four > whole:
+            failures.append(f"{corner} {name} lanes {four:.4f} mW exceed the whole {whole:.4f} mW")
+        print(f"LEVEL {corner:7} {name:9} {four / 4:10.4f} {four:11.4f} {whole - four:10.4f}")
+    for corner, _ in options.corner:
+        full = levels[(corner, "workload")]
+        idle = levels[(corner, "dormant")]
+        lane_full = sum(full.values())
+        top_full = runs[(corner, "workload")][0]["total"] - lane_full
+        top_idle = runs[(corner, "dormant")][0]["total"] - sum(idle.values())
+        if lane_full > 0 and top_full > 0:
+            print(f"LEVEL {corner} dormant against full load: lanes {100.0 * sum(idle.values()) / lane_full:.2f}%, "
+                  f"top {100.0 * top_idle / top_full:.2f}%")
 
     # CLOCK CELLS
     # The traced clock cells must add up to sta's own clock group, or the breakdown below is not

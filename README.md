@@ -15,12 +15,32 @@ abstracts). The routed lane is in [runs/pcs_lane_route.png](runs/pcs_lane_route.
 
 ## Status
 
-The design is **signed off**. In the release run `release-2`, from a clean checkout, both levels end on SIGNOFF PASS
-with `--record` and with `--release`, and every one of the project's own checks passes, flat timing across both
-levels included: `clk_lane` skew 88.0 ps at SS against 100 ps, hold +4.5 ps at SS and +5.5 ps at FF.
-`signoff/pending` is empty. This round moved the last corrections of the clock into the top's ECO, which works on
-extracted parasitics ([runs/flat_timing_eco.rst](runs/flat_timing_eco.rst)): lane 3's clock repeaters sized up, the
-FIFO clocks kept inside the skew window, and the SerDes inputs repaired for hold with 15 ps of margin.
+Release 1.1 (`release-2`) is **signed off**: from a clean checkout both levels end on SIGNOFF PASS with `--record`
+and with `--release`, and every one of the project's own checks passes. Its figures are in the section below.
+
+Release 1.2, which recovers the area and power that hold buffers take and widens the clock margins, is in its first
+pass and **not released**: no release run `release-3` was made, and the records of this pass
+([runs/clock_recovery.rst](runs/clock_recovery.rst)) come from trial runs on one machine. What landed:
+
+- Both levels' chains are stitched by clock-gate group at placement and again on the built tree, leaf by leaf
+  inside each group, starting and ending at the ports' buffers.
+- The lane's synthesized clock gates are LVT, each gated group is balanced against the ungated registers at both
+  corners, and the register files are clocked at their writers' arrival. The lane holds 976 hold buffers in
+  `lane-route-5` (3,328 in release 1.1; target 1,200), its setup slack is +144.1 ps at SS and hold +5.1 ps at FF
+  (`lane-signoff-8`).
+- The top's lane clocks run from the gates at the root through an H-tree trunk on M6 and M7 with double width and
+  spacing, every lane's path 298 to 300 um with the same five repeaters
+  ([doc/specification.rst](doc/specification.rst), clock tree); the link-layer input registers are clocked at
+  the port reference's early arrival; the constraints are read with the tree only once it is final. The top's tree
+  stage inserts 1,070 hold buffers and global routing 45 (release 1.1: 2,255 and 192).
+- A new own check counts each level's hold buffers against this release's targets (`make check-hold-count`).
+
+Open in this pass: the lane's own first pass (`lane-signoff-8`) failed sign-off's port-buffer check on two scan
+outputs, which the chains stitched on the tree had moved off their buffers; the code is corrected (`709279b`) and
+the lane's tree stage then keeps every scan port on a buffer, but the lane was not signed off again here. The top's
+routed and extracted figures, the flat timing against this release's targets (75 ps skew at SS, lanes within 10 ps
+of the top, hold +5 ps) and the power figures of both levels wait for the release run. The tree stage's estimate
+puts the lanes 15 to 18 ps before the top at SS and 12 to 13 ps after it at FF.
 
 ## Release 1.1
 
@@ -83,16 +103,14 @@ Changes after the freeze:
 
 ## Open items
 
-- Hold buffers: the top holds 2,605 against the plan's 2,000. Within the skew window the FIFOs stand only a few
-  picoseconds ahead of their writers at FF, so their 50 ps hold time takes 880 buffers; the link-layer inputs
-  take 901, since the port delay counts from the register nearest the mean arrival and the striper's input
-  registers are clocked about 55 ps after it ([runs/hold_buffers.rst](runs/hold_buffers.rst)). The lane's 3,328 have
-  the cause that the top had (scan links across clock gate groups and late SRAM clocks); the lane was not built
-  again for them.
-- Lane 3's clock runs 280 um from its gate at the root, and its wire delay does not scale with the corner as the
-  other lanes' balance buffers do: its registers stand 20.8 ps before the top's at SS and 3.0 ps after them at FF.
-  The skew has 12 ps left at SS, and hold into the deskew's input registers 4.5 ps. A trunk for the lane clocks on
-  the upper layers would remove the difference; it was not tried.
+- Hold buffers (release 1.1): the top holds 2,605 against the plan's 2,000 and the lane 3,328; the causes are in
+  [runs/hold_buffers.rst](runs/hold_buffers.rst). Release 1.2's first pass brings the lane to 976 and the top's tree
+  and global route to 1,115, with the FIFO inputs now its largest class (their 50 ps hold time within the skew
+  window) and the link-layer inputs second; the ECO's share and the final count wait for the release run.
+- Release 1.1's lane 3 clock ran 280 um from its gate, and its wire delay did not scale with the corner as the
+  other lanes' balance buffers did (20.8 ps before the top at SS, 3.0 ps after it at FF). Release 1.2 replaces it
+  with the H-tree trunk, whose four paths are alike; on the tree stage's estimates all four lanes now stand 15 to
+  18 ps before the top at SS and 12 to 13 ps after it at FF, which the ECO on extracted parasitics is to settle.
 - OpenSTA's model writer picks a clock port's extreme sinks with each lane's own tree but writes the lane pin's
   arrival alone, which put release 1.0's slow `clk_lane` maximum below its minimum. The top's views now have those
   arcs written again from every sink (`flow/empoli_pcs/views.tcl`); the lane's views have no partition inside and
@@ -104,8 +122,9 @@ Changes after the freeze:
 - Mutant survivors without a test are listed in [runs/mutants.rst](runs/mutants.rst). In the receive-chain unit
   bench the BIP clear on a loss of codeword lock cannot be observed, since every relock starts at a marker, which
   clears it too, and the decoder stand-in drives its outputs in the edge it samples on.
-- The locked cell limits (48,000 lane, 24,000 top) look doubled against the requirements' 24,000 and 12,000; the size
-  check passes either way.
+- The locked cell setting (48,000 for the lane, 24,000 for the top) is a ceiling at twice each level's estimate in
+  the requirements (24,000 and 12,000), since synthesis settings move the count by up to half; both levels stay
+  under it.
 
 ## Using it
 

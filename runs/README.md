@@ -88,6 +88,16 @@ without taps and macros.
 | `top-place-4` | empoli_pcs | `6dbde0e` (placement as `71c5103`), placed lane of `lane-cts-3` | floorplan and placement with the new placed lane's views | |  | |  | |  | |
 | `top-cts-18` | empoli_pcs | `6dbde0e` less the input-group target, variant `trial`, lane views of `lane-grt-4` on placement estimates | tree with the lane clock trunk: four paths of 298.0 to 299.6 um, lanes within 1.2 ps of each other; lanes -14.8 to -16.4 ps at SS and +16.2 to +17.4 ps at FF from the top after the top was delayed once; port groups at the mean; 2,077 hold buffers: 862 from `ll_tx_data`, 1,065 from deskew and striper registers and inverters | +142.8 (flow) | 0 | +9.9 fast | | | | |
 | `top-cts-19` | empoli_pcs | `6dbde0e`, variant `trial2` | as `top-cts-18`, the input group fed three levels up to 0.95 / 1.05 of the mean; 2,251 hold buffers, 797 from `ll_tx_data`: repair counted from the reference picked before the balance | +147.1 (flow) | 0 | +9.8 fast | | | | |
+| `lane-route-4` | pcs_lane | `b84a0ec` | detailed route (8 threads, 0 markers), fill, GDS, views; 1,341 hold buffers (391 scan, 564 register-file pins, 316 lane boundary, 70 other) | | | | 0 | 0 | 28,507 instances | |
+| `lane-cts-7` | pcs_lane | `6dbde0e` and the work tree (constraints read after the balance) | clock tree and repair; stopped in global route for the next change; 1,221 hold buffers | +116.5 (scan_en to gate) | 0 | +10.0 fast | | | | |
+| `top-cts-20` | empoli_pcs | `6dbde0e` and the work tree, lane views of `lane-route-4` | tree with the constraints read after the balance, the input group aimed at the reference register (`u_rx_deskew.side_store[1][68]`, 462.6 ps SS, 261.7 ps FF), M6 for the clock wire estimate; lanes -15.2 to -18.2 ps at SS, +12.3 to +13.3 ps at FF from the top; FIFOs 413.1 to 425.8 ps at SS (floor 409.6); 1,628 hold buffers (622 from `ll_tx_data`) | +166.1 (flow) | 0 | +10.0 fast | | | | |
+| `lane-cts-8` | pcs_lane | `a8919c7` | tree with the chains stitched again leaf by leaf and the constraints read after it; 939 hold buffers | +116.6 (scan_en to gate) | 0 | +9.9 fast | | | | |
+| `lane-route-5` | pcs_lane | `a8919c7` | global route (37 hold buffers, overflow 0), detailed route (8 threads, 0 markers), fill, GDS, views; 976 hold buffers; views' register mean 217.8 ps SS, 141.3 ps FF | | | | 0 | 0 | 28,134 instances | |
+| `lane-signoff-8` | pcs_lane | `a8919c7`, layout of `lane-route-5` | full `signoff run` (no `--record`): 27 passed; fails electrical (`scan_out[1]` and `scan_out[3]` meet logic with no buffer, since the chains stitched on the tree moved the ports off their buffers) and record (cell area 4,351.9 against 4,527.9 um2, power 15.654 against 16.012 mW, wire 157,700 against 165,020 um: all lower) | +144.1 | 0 | +5.1 fast | | 0 router, 0 deck | | 4,351.9 |
+| `top-cts-21` | empoli_pcs | `a8919c7`, variant `trial3`, lane views of `lane-route-4` | as `top-cts-20` with the chains stitched again leaf by leaf and the input group's level chosen with buffers after it (415.5 ps SS, 228.6 ps FF against 418.6 and 236.8 ps); 1,071 hold buffers (417 from `ll_tx_data`, 33 scan) | +145.5 (flow) | 0 | +10.0 fast | | | | |
+| `top-cts-22` | empoli_pcs | `a8919c7`, lane views of `lane-route-5` | the same tree in the base variant: 1,071 hold buffers; the top's scan ports meet logic directly (same cause as `lane-signoff-8`) | +145.5 (flow) | 0 | +10.0 fast | | | | |
+| `top-grt-5` | empoli_pcs | same | global route: overflow 0 (M6 8.97%, M7 0.25% of capacity), 55 hold buffers; detailed routing stopped for the scan-port fix | | | | 0 | | | |
+| `lane-scan-ports-1` | pcs_lane | `709279b` (ports' buffers kept), variant `scantest` | the lane's tree stage alone: every `scan_in` and `scan_out` port on a buffer after the chains are stitched on the tree | | | | | | | |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
