@@ -49,7 +49,7 @@ set levels [open $results/levels.tsv w]
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
   set sums {0.0 0.0 0.0 0.0}
   set cells 0
-  foreach cell [get_cells -hierarchical $lane/*] {
+  foreach cell [get_cells $lane/*] {
     if { [get_property $cell is_hierarchical] || [string match fakeregfile* [get_property $cell ref_name]] } {
       continue
     }
