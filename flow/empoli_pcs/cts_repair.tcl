@@ -123,7 +123,8 @@ estimate_parasitics -placement
 # against lane 0's 40 um, and the nearer lanes made up the difference with balance buffers, whose
 # cell delay shrinks at the fast corner more than lane 3's wire delay (lane 3 was 20.8 ps early at
 # SS and 3.0 ps late at FF in flat timing of release-2). The segments are routed on M6 and M7 with
-# twice the width and spacing (route_layers.tcl).
+# twice the width and spacing (route_layers.tcl). A repeater's net must not share its name, or a
+# parasitics reader takes the net's nodes NET:N for the repeater's pins (STA-1652, top-route-6).
 set trunk_cell BUFx12f_ASAP7_75t_L
 set band_bottom 0
 set lane_pins {}
@@ -180,7 +181,7 @@ foreach lane {0 1 2 3} {
     $repeater setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $repeater setPlacementStatus PLACED
     [$repeater findITerm A] connect $driver_net
-    set driver_net [odb::dbNet_create $block clk_trunk_lane${lane}_$index]
+    set driver_net [odb::dbNet_create $block clk_trunk_net_lane${lane}_$index]
     $driver_net setSigType CLOCK
     [$repeater findITerm Y] connect $driver_net
     lappend ::trunk_nets $driver_net

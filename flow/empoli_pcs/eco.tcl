@@ -43,7 +43,8 @@ proc slew_violators { } {
   set drivers {}
   foreach line [split $report "\n"] {
     if { [regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+(-[0-9.]+)} $line -> inst pin slack] } {
-      lappend drivers $inst
+      # The report escapes brackets in names, the database does not.
+      lappend drivers [string map {\\ ""} $inst]
     }
   }
   return [lsort -unique $drivers]
@@ -72,6 +73,9 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
   foreach cell $drivers {
     set inst [$block findInst $cell]
+    if { $inst eq "NULL" } {
+      utl::error FLW 984 "ECO: slew violator $cell is not an instance of the database."
+    }
     set master [[$inst getMaster] getName]
     set bigger [next_size $master]
     if { $bigger eq "" } {
