@@ -138,9 +138,41 @@ their input port's buffer and end at their output port's buffer, which stay (com
 stage with that change (``lane-scan-ports-1``) leaves every scan port on a buffer. The top was run again from its
 tree with it; the lane was not built again in this round.
 
+Routed top (``top-route-6``). The top was run again from its tree with the scan ports on their buffers
+(``top-cts-23``: 1,070 hold buffers; ``top-grt-6``: 45 more, no overflow) and routed without a marker; it holds
+1,115 hold buffers among 26,963 instances before its ECO (2,447 in release 1.1 at the same point). The flow's final
+report then read hold -46.9 ps at FF, and a flat timing trial on its extraction (``flat-pre-eco-1``) stopped on 44
+unannotated nets:
+
+::
+
+    Warning 1652: .../parasitics/SS.spef line 1587788, pin clk_trunk_lane2_5:27 not found.
+    parasitics: 1640 drivers unannotated, 44 of them with loads (bound 0)
+    FAIL unannotated loaded net at clk_trunk_lane0_1/Y
+
+Each trunk repeater and the net it drives had one name, and a parasitics reader takes a net's nodes ``NET:N`` for the
+pin ``N`` of an instance of that name, as the FIFO feeders had shown in ``top-cts-17``. Without their wires the lanes
+read 92.3 to 95.6 ps before the top at SS and 54.1 to 56.1 ps at FF, within 3.3 ps of each other; the figures say
+nothing about the targets. The trunk's nets now have names of their own (commit ``ba9566d``). The ECO on this layout
+(``top-eco-5``) stopped in its slew repair on a driver that the timing report named with escaped brackets, which
+the database does not know; the repair now looks names up without the escapes and stops on one it cannot find.
+
+Next steps, from what these runs show:
+
+- The lanes' balance. The four lanes stay together at every corner, and the top's registers and the lanes' paths
+  now scale alike from SS to FF (272.4 / 451.7 against 216.3 / 356.1 in ``flat-pre-eco-1``). A BUFx2 in front of a
+  lane adds about twice as much at SS as at FF (21.6 and 10.5 ps), so buffers alone leave a lane off at one corner.
+  One more trunk stage (a repeater with its segment) adds about 32 ps at SS and 18 ps at FF, in the same ratio as
+  the gap, so the balance is better made by the trunk's own stages than by buffers at the pins.
+- The skew window. The input group aimed at 0.95 / 1.05 of the reference sits about 45 ps before the top's mean at
+  SS, which with the latest registers about 30 ps after the mean fills most of the 75 ps window on its own (the
+  top's registers spread 96.8 ps at SS in ``flat-pre-eco-1``, before its ECO). Its target has to be bounded by the
+  window as the FIFOs' is.
+
 What was not run in this round
 ------------------------------
 
-The lane was not built again with its scan ports on their buffers, so its sign-off record was not written. The
-FIFO writers were not moved to later leaves; the FIFO floor is 65 ps before the latest sink (it was 90 ps), which
-the top's trees met (FIFOs 413.1 to 425.8 ps at SS against a floor of 409.6 ps in ``top-cts-20``).
+The top's ECO, its ECO check and its sign-off run; flat timing, the dormant power check with its new split by
+level, the drop share and the lane balance on final layouts; the release run. The FIFO writers were not moved to
+later leaves, for the reason given in ``hold_buffers.rst``; the FIFO floor is 65 ps before the latest sink (it was
+90 ps), which the top's trees met (FIFOs 413.1 to 425.8 ps at SS against a floor of 409.6 ps in ``top-cts-20``).

@@ -32,15 +32,23 @@ pass and **not released**: no release run `release-3` was made, and the records 
   spacing, every lane's path 298 to 300 um with the same five repeaters
   ([doc/specification.rst](doc/specification.rst), clock tree); the link-layer input registers are clocked at
   the port reference's early arrival; the constraints are read with the tree only once it is final. The top's tree
-  stage inserts 1,070 hold buffers and global routing 45 (release 1.1: 2,255 and 192).
+  stage inserts 1,070 hold buffers and global routing 45 (release 1.1: 2,255 and 192); routed with no marker
+  (`top-route-6`), it holds 1,115 before its ECO among 26,963 instances.
 - A new own check counts each level's hold buffers against this release's targets (`make check-hold-count`).
 
-Open in this pass: the lane's own first pass (`lane-signoff-8`) failed sign-off's port-buffer check on two scan
-outputs, which the chains stitched on the tree had moved off their buffers; the code is corrected (`709279b`) and
-the lane's tree stage then keeps every scan port on a buffer, but the lane was not signed off again here. The top's
-routed and extracted figures, the flat timing against this release's targets (75 ps skew at SS, lanes within 10 ps
-of the top, hold +5 ps) and the power figures of both levels wait for the release run. The tree stage's estimate
-puts the lanes 15 to 18 ps before the top at SS and 12 to 13 ps after it at FF.
+Open in this pass:
+
+- The lane's first pass (`lane-signoff-8`) failed sign-off's port-buffer check on two scan outputs, which the
+  chains stitched on the tree had moved off their buffers; the code is corrected (`709279b`).
+- The routed top's trunk nets shared their repeaters' names, so the parasitics of all 24 were not read
+  (STA-1652); the names are corrected (`ba9566d`), and the top needs its tree and routing again. Its ECO stopped
+  on an escaped name in the slew repair, also corrected. No top ECO, top sign-off run or own check on final
+  layouts was made in this pass, so the flat-timing targets of this release (75 ps skew at SS, lanes within 10 ps
+  of the top, hold +5 ps) and the power figures of both levels are not measured.
+- Lanes against the top: the four lanes stay together at every corner, but balance buffers add twice as much at
+  SS as at FF; the tree stage's estimate leaves them 15 to 18 ps before the top at SS and 12 to 13 ps after it at
+  FF. The next attempt balances them with trunk stages, whose SS-to-FF ratio matches the gap, and bounds the input
+  group's advance by the skew window ([runs/clock_recovery.rst](runs/clock_recovery.rst)).
 
 ## Release 1.1
 

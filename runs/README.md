@@ -98,6 +98,12 @@ without taps and macros.
 | `top-cts-22` | empoli_pcs | `a8919c7`, lane views of `lane-route-5` | the same tree in the base variant: 1,071 hold buffers; the top's scan ports meet logic directly (same cause as `lane-signoff-8`) | +145.5 (flow) | 0 | +10.0 fast | | | | |
 | `top-grt-5` | empoli_pcs | same | global route: overflow 0 (M6 8.97%, M7 0.25% of capacity), 55 hold buffers; detailed routing stopped for the scan-port fix | | | | 0 | | | |
 | `lane-scan-ports-1` | pcs_lane | `709279b` (ports' buffers kept), variant `scantest` | the lane's tree stage alone: every `scan_in` and `scan_out` port on a buffer after the chains are stitched on the tree | | | | | | | |
+| `top-place-5` | empoli_pcs | `a8919c7` and later (placement as before) | floorplan and placement with the placed lane of `lane-route-5` | | | | | | | |
+| `top-cts-23` | empoli_pcs | `709279b`, lane views of `lane-route-5` | tree as `top-cts-22` with the chains ending on the ports' buffers; 1,070 hold buffers | +145.5 (flow) | 0 | +10.0 fast | | | | |
+| `top-grt-6` | empoli_pcs | same | global route: overflow 0, 45 hold buffers | | | | 0 | | | |
+| `top-route-6` | empoli_pcs | same | detailed route (8 threads, 0 markers after 5 iterations), fill, final report, GDS; 1,115 hold buffers among 26,963 instances; the flow's report reads setup +151.1 ps and hold -46.9 ps, with every trunk net unannotated: each trunk net shared its repeater's name, so the parasitics' nodes read as that repeater's pins (STA-1652) | +151.1 (flow's extraction) | 0 | -46.9 fast | 0 | 0 | | |
+| `top-eco-5` | empoli_pcs | same | ECO on `top-route-6`: 11 drivers sized for slew in the first round; stopped in the second on a driver whose name the report gave with escaped brackets (`invalid command name "NULL"`) | | | | | | | |
+| `flat-pre-eco-1` | both | `top-route-6` with the flow's extraction, `lane-signoff-8` | flat timing in `func` at SS and FF as a trial, not a check: the 24 trunk nets and 20 others unannotated, so the lanes' arrivals lack the trunk's wires (lanes 92.3 to 95.6 ps before the top at SS, 54.1 to 56.1 ps at FF; the four lanes within 3.3 ps of each other); the top's own registers spread 96.8 ps at SS; not usable for the targets | | | | | | | |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
