@@ -25,9 +25,10 @@ pass and **not released**: no release run `release-3` was made, and the records 
 - Both levels' chains are stitched by clock-gate group at placement and again on the built tree, leaf by leaf
   inside each group, starting and ending at the ports' buffers.
 - The lane's synthesized clock gates are LVT, each gated group is balanced against the ungated registers at both
-  corners, and the register files are clocked at their writers' arrival. The lane holds 976 hold buffers in
-  `lane-route-5` (3,328 in release 1.1; target 1,200), its setup slack is +144.1 ps at SS and hold +5.1 ps at FF
-  (`lane-signoff-8`).
+  corners, and the register files are clocked at their writers' arrival. Built from a clean clone at `709279b`
+  (`lane-route-6`), the lane holds 972 hold buffers (3,328 in release 1.1; target 1,200) and its full sign-off run
+  `lane-signoff-9` ends on **SIGNOFF PASS** with `--record`: setup +139.0 ps at SS, hold +6.7 ps at FF, standard-cell
+  power 15.66 mW typical (16.01), cell area 4,351.4 um2 (4,527.9).
 - The top's lane clocks run from the gates at the root through an H-tree trunk on M6 and M7 with double width and
   spacing, every lane's path 298 to 300 um with the same five repeaters
   ([doc/specification.rst](doc/specification.rst), clock tree); the link-layer input registers are clocked at
@@ -39,7 +40,7 @@ pass and **not released**: no release run `release-3` was made, and the records 
 Open in this pass:
 
 - The lane's first pass (`lane-signoff-8`) failed sign-off's port-buffer check on two scan outputs, which the
-  chains stitched on the tree had moved off their buffers; the code is corrected (`709279b`).
+  chains stitched on the tree had moved off their buffers; corrected in `709279b`, which `lane-signoff-9` signs off.
 - The routed top's trunk nets shared their repeaters' names, so the parasitics of all 24 were not read
   (STA-1652); the names are corrected (`ba9566d`), and the top needs its tree and routing again. Its ECO stopped
   on an escaped name in the slew repair, also corrected. No top ECO, top sign-off run or own check on final

@@ -104,6 +104,9 @@ without taps and macros.
 | `top-route-6` | empoli_pcs | same | detailed route (8 threads, 0 markers after 5 iterations), fill, final report, GDS; 1,115 hold buffers among 26,963 instances; the flow's report reads setup +151.1 ps and hold -46.9 ps, with every trunk net unannotated: each trunk net shared its repeater's name, so the parasitics' nodes read as that repeater's pins (STA-1652) | +151.1 (flow's extraction) | 0 | -46.9 fast | 0 | 0 | | |
 | `top-eco-5` | empoli_pcs | same | ECO on `top-route-6`: 11 drivers sized for slew in the first round; stopped in the second on a driver whose name the report gave with escaped brackets (`invalid command name "NULL"`) | | | | | | | |
 | `flat-pre-eco-1` | both | `top-route-6` with the flow's extraction, `lane-signoff-8` | flat timing in `func` at SS and FF as a trial, not a check: the 24 trunk nets and 20 others unannotated, so the lanes' arrivals lack the trunk's wires (lanes 92.3 to 95.6 ps before the top at SS, 54.1 to 56.1 ps at FF; the four lanes within 3.3 ps of each other); the top's own registers spread 96.8 ps at SS; not usable for the targets | | | | | | | |
+| `lane-route-6` | pcs_lane | `709279b`, clean clone with an empty `build/` | the lane from RTL to GDS and views with the chains ending on the ports' buffers (6 threads): every scan port on a buffer; 972 hold buffers | | | | 0 | 0 | 28,134 instances | |
+| `lane-signoff-9` | pcs_lane | `709279b`, layout of `lane-route-6` | full `signoff run --record`: **SIGNOFF PASS**, 28 passed (lock included); record rows rewritten: cell area 4,351.4 um2 (4,527.9), power 15.659 mW (16.012), wire 157,940 um (165,020), setup +139.0 ps, hold +6.7 ps | +139.0 | 0 | +6.7 fast | | 0 router, 0 deck | | 4,351.4 |
+| `top-cts-24` | empoli_pcs | `ba9566d`, lane views of `lane-route-5` | tree with the trunk nets named apart from their repeaters; 1,070 hold buffers, global route 45; detailed routing stopped at the end of the session | +145.5 (flow) | 0 | +10.0 fast | 0 | | | |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
