@@ -455,39 +455,46 @@ Lane clock trunk
 ~~~~~~~~~~~~~~~~
 
 Each lane gate drives its partition's clock pin, at the middle of the partition's north edge, through five
-repeaters (BUFx12f, LVT). The four paths follow an H-tree laid along the band's lowest rows, just above the
-partitions and below the FIFOs:
+repeaters (BUFx12f, LVT) and a pin driver (BUFx3, RVT) that stands right above the pin. The four paths follow an
+H-tree laid along the band's lowest rows, just above the partitions and below the FIFOs:
 
 - from the gate, down from the band's middle to the lowest rows and east to the band's centre (x = 159.4 um), about
   176 um in three equal segments;
 - from the centre to the quarter point between two partitions' pins (x = 78.2 um for lanes 0 and 1, x = 240.6 um for
   lanes 2 and 3), 81.2 um in two segments;
-- from the quarter point to the pin, 40.6 um.
+- from the quarter point to the pin driver, 40.6 um, and from the pin driver down into the pin, under 2 um.
 
 Lanes 0 and 1 turn west at the centre and lanes 2 and 3 go on east, and lane 1 and lane 2 turn back at their quarter
-point. Every path is about 298 um long and has the same six segments, so every lane has the same wire and cell delay
+point. Every path is about 298 um long and has the same segments, so every lane has the same wire and cell delay
 at every corner. Each lane's repeaters take a row of their own, so the paths differ by less than 1 um. The segments
 run on M6 and M7 with a rule of double width and spacing (0.064 um each), which halves their resistance and their
 coupling. M6 and M7 are the top's upper signal layers and lie above the partitions' M1 to M5 and the FIFOs' M1 to M4,
 so the trunk needs no opening anywhere. The top's other upper clock nets, those that drive no register, run on M6 and
 M7 as well, without the rule.
 
-On placement estimates with M6's resistance (run ``top-cts-18``), the port reaches the gates in 24 ps at SS and
-8 ps at FF, the gate takes 44 and 18 ps, each repeater about 26 and 13 ps, the first five segments 5 to 8 ps each at
-either corner and the last one, into the partition's pin, 21 ps at SS and 19 ps at FF with a slew of 70 and 65 ps.
-The pin is reached 240 ps after the port at SS and 129 ps at FF, the four lanes within 1.2 ps of each other. The
-partition's own insertion delay is about 228 ps at SS and 148 ps at FF (its views on placement estimates), so a lane's
-registers come about 468 and 277 ps after the port, against the top's registers at about 430 and 250 ps before the
-balance. Where a lane comes earlier than the top's registers, the flow adds the same number of buffers in front of
-every lane's pin, chosen so that the worse of the two corners' offsets from the top's register mean is smallest;
-where it comes later at both corners, the top is delayed at the datapath gate and the root buffer. The lanes' paths are alike, so
-they get the same count and stay together at every corner. Before this trunk the gated clocks ran straight to their
-pins, 280 um for lane 3 against 40 um for lane 0, and the nearer lanes made up the difference with buffers, whose
-delay shrinks at the fast corner more than a wire's: in release 1.1 lane 3 stood 20.8 ps ahead of the top at SS and
-3.0 ps behind it at FF in flat timing, and the skew was 88.0 ps at SS.
+The two levels' trees do not scale alike between the corners: a lane's registers come 1.54 times later at SS than at
+FF after its clock pin (its views: 217.9 and 141.4 ps), the top's registers 1.82 times later after the port. A lane's
+path to its pin must therefore scale more steeply than any buffer does, or the lane ends early at SS and late at FF.
+Release 1.2's first pass had no pin driver: the last repeater drove the 41 um from the quarter point into the pin,
+a delay of wire alone (14 to 18 ps at SS, 14 to 16 ps at FF once routed) with 48 to 60 ps of slew at the pin at both
+corners, and the lanes came 5 to 7 ps early at SS and 24 to 27 ps late at FF (top-route-6, extracted again). The pin
+driver removes that wire from the pin, and as a small RVT cell it gives the pin about 67 ps of slew at SS and 29 ps at
+FF (42 ps at typical, under the 60 ps limit for a clock pin), which the lane's registers follow (the views' latency
+table rises 16 ps at SS and 5 ps at FF over that range). On placement estimates (run ``top-cts-25``) the lanes then
+lie 1.8 to 3.4 ps early at SS and 9.5 to 10.5 ps late at FF; with a BUFx12f LVT pin driver instead (``top-cts-26``) they
+lay 10.5 to 11.1 ps early at SS and 10.8 to 11.2 ps late at FF.
 
-The ECO stage, on extracted parasitics, adds or removes the same kind of balance buffers in front of a lane's pin if
-extraction moves it, and does not touch the trunk.
+The flow adds, where a lane comes earlier than the top's registers, the same number of buffers in front of every
+lane's pin, chosen so that the worse of the two corners' offsets from the top's register mean is smallest; where the
+lanes come later, the top is delayed at the datapath gate and the root buffer as long as that brings the worst lane
+nearer. The lanes' paths are alike, so they get the same count and stay together at every corner. Before this trunk
+the gated clocks ran straight to their pins, 280 um for lane 3 against 40 um for lane 0, and the nearer lanes made up
+the difference with buffers, whose delay shrinks at the fast corner more than a wire's: in release 1.1 lane 3 stood
+20.8 ps ahead of the top at SS and 3.0 ps behind it at FF in flat timing, and the skew was 88.0 ps at SS.
+
+The ECO stage, on extracted parasitics, sizes each lane's pin driver among the BUFx3 to BUFx12f buffers of both Vts
+(BUFx2 would give the pin 60 ps of slew at typical), keeping the one whose lane lies nearest to the top's register
+mean at both corners, and then adds balance buffers in front of a lane's pin where that brings it nearer still.
 
 The top's tree
 ~~~~~~~~~~~~~~

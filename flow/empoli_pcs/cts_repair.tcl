@@ -125,7 +125,18 @@ estimate_parasitics -placement
 # SS and 3.0 ps late at FF in flat timing of release-2). The segments are routed on M6 and M7 with
 # twice the width and spacing (route_layers.tcl). A repeater's net must not share its name, or a
 # parasitics reader takes the net's nodes NET:N for the repeater's pins (STA-1652, top-route-6).
+#
+# A sixth cell, the pin driver, stands right above each lane's clock pin. Without it the last
+# repeater drove 41 um of wire into the pin, a delay of wire alone: 14 to 18 ps at SS and 14 to 16
+# ps at FF once routed, with 48 to 60 ps of slew at the pin at both corners (top-route-6, extracted
+# again). The lanes' own tree runs 1.54 times slower at SS than at FF, and the top's registers 1.82
+# times, so a lane whose path to its pin is slowed alike at both corners ends early at SS and late
+# at FF (attempt 1: -5 to -7 ps at SS, +24 to +27 ps at FF). The pin driver is a small RVT buffer:
+# its own delay and the slew that it gives the pin (about 67 ps at SS, 42 at typical, 29 at FF)
+# both grow more at SS than at FF, and a lane's registers follow the pin's slew (the views'
+# latency table), so the lanes gain at SS what they need against the top.
 set trunk_cell BUFx12f_ASAP7_75t_L
+set pin_driver_cell BUFx3_ASAP7_75t_R
 set band_bottom 0
 set lane_pins {}
 foreach lane {0 1 2 3} {
@@ -189,11 +200,20 @@ foreach lane {0 1 2 3} {
     set previous $point
   }
   lappend ::trunk_nets $gate_net
-  [[$block findInst u_lane$lane] findITerm clk] connect $driver_net
+  # The pin driver stands in the lane's trunk row right above its clock pin
   lassign [dict get $lane_pins $lane] pin_x pin_y
+  incr index
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $pin_driver_cell] clk_trunk_lane${lane}_$index]
+  $driver setLocation [ord::microns_to_dbu [expr { $pin_x - 0.5 }]] [ord::microns_to_dbu $row_y]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $driver_net
+  set pin_net [odb::dbNet_create $block clk_trunk_net_lane${lane}_$index]
+  $pin_net setSigType CLOCK
+  [$driver findITerm Y] connect $pin_net
+  [[$block findInst u_lane$lane] findITerm clk] connect $pin_net
   set length [expr { $length + abs($pin_x - [lindex $previous 0]) + abs($pin_y - [lindex $previous 1]) }]
-  utl::info FLW 956 [format "Clock trunk: lane %d through %d repeaters, %.1f um from its gate at (%.1f, %.1f) to its pin at (%.1f, %.1f)." \
-    $lane $index $length $gate_x $gate_y $pin_x $pin_y]
+  utl::info FLW 956 [format "Clock trunk: lane %d through %d repeaters and its pin driver, %.1f um from its gate at (%.1f, %.1f) to its pin at (%.1f, %.1f)." \
+    $lane [expr { $index - 1 }] $length $gate_x $gate_y $pin_x $pin_y]
 }
 create_ndr -name clk_trunk -spacing {M6:0.064 M7:0.064} -width {M6:0.064 M7:0.064}
 foreach net $::trunk_nets {
@@ -289,13 +309,16 @@ proc lane_error { late early mean_late mean_early } {
 # The top's groups are brought within 8 ps of the latest one as it stood before the balance, and
 # each lane to the number of buffers that gives it the smallest worse offset from the top's
 # register mean, which rises to that target as the top's groups move. A buffer's delay at each
-# corner is taken from the last one that went in front of a lane. When nothing else moves and a
-# lane still lies more than 8 ps after the top at both corners, the whole top is delayed at the
-# datapath gate and the root buffer, and its target moves with it.
+# corner is taken from the last one that went in front of a lane. When nothing else moves, the
+# whole top is delayed at the datapath gate and the root buffer if that brings the worst lane
+# nearer to the top, and its target moves with it; the step's delay at each corner is taken from
+# the last such step (24 and 12 ps before the first, as in top-cts-24).
 report_balance $groups
 set ::clock_balance_buffers 0
 set buffer_late 15.0
 set buffer_early 8.0
+set top_late 24.0
+set top_early 12.0
 set target [lindex [measure_groups $groups] 1]
 set step 0
 while { $step < 80 } {
@@ -319,16 +342,25 @@ while { $step < 80 } {
       lappend moved [join $entry /]
     }
   }
+  set top_delayed 0
   if { $moved eq "" } {
+    set worst_now 0.0
+    set worst_next 0.0
     dict for {entry pins} $groups {
-      lassign [dict get $arrivals $entry] late early
-      if { $pins eq "lane" && $late - $mean_late > 8.0 && $early - $mean_early > 8.0 } {
-        delay_pin u_clock_control.u_gate_datapath.u_cell CLK $delay_cell
-        delay_pin clk_lane_top_root A $delay_cell
-        set target [expr { $target + $buffer_late }]
-        lappend moved top
-        break
+      if { $pins ne "lane" } {
+        continue
       }
+      lassign [dict get $arrivals $entry] late early
+      set worst_now [expr { max($worst_now, [lane_error $late $early $mean_late $mean_early]) }]
+      set worst_next [expr { max($worst_next, [lane_error $late $early [expr { $mean_late + $top_late }] \
+        [expr { $mean_early + $top_early }]]) }]
+    }
+    if { $worst_next < $worst_now - 0.5 } {
+      delay_pin u_clock_control.u_gate_datapath.u_cell CLK $delay_cell
+      delay_pin clk_lane_top_root A $delay_cell
+      set target [expr { $target + $top_late }]
+      set top_delayed 1
+      lappend moved top
     }
   }
   if { $moved eq "" } {
@@ -337,6 +369,11 @@ while { $step < 80 } {
   puts [format "Balance step %d: target %.1f ps, top mean %.1f ps slow and %.1f ps fast, delayed %s" \
     $step $target $mean_late $mean_early [join $moved {, }]]
   estimate_parasitics -placement
+  if { $top_delayed } {
+    lassign [measure_groups $groups] - - new_mean_late new_mean_early
+    set top_late [expr { $new_mean_late - $mean_late }]
+    set top_early [expr { $new_mean_early - $mean_early }]
+  }
   foreach entry $delayed_lanes {
     lassign [dict get $arrivals $entry] late early
     lassign [group_arrival $entry lane] new_late new_early

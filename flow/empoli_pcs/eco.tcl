@@ -140,6 +140,39 @@ lassign [register_arrival [top_register_pins]] top_slow top_fast
 utl::info FLW 966 [format "ECO: top registers %.1f ps slow, %.1f ps fast; a balance buffer %.1f ps slow, %.1f ps fast." \
   $top_slow $top_fast $buffer_slow $buffer_fast]
 
+# Each lane's pin driver is then sized on the extracted parasitics: every candidate is tried in
+# its place, and the one whose lane lies nearest to the top's register mean at both corners stays.
+# A driver's own delay and the slew that it gives the pin (which the lane's registers follow) grow
+# more at SS than at FF the smaller and the higher in Vt it is, so the candidates move a lane by
+# different amounts at the two corners, in finer steps than a balance buffer.
+# BUFx2 is left out: it would give the pin about 60 ps of slew at typical, the sign-off limit at a
+# clock pin.
+set pin_drivers {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+  BUFx12f_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L}
+foreach lane $lanes {
+  set driver [pin_driver $lane clk]
+  if { $driver eq "" || ![string match clk_trunk_lane* [$driver getName]] } {
+    utl::error FLW 985 "ECO: the clock pin of $lane is not driven by its trunk's pin driver."
+  }
+  set original [[$driver getMaster] getName]
+  set best $original
+  set best_error ""
+  foreach master $pin_drivers {
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    lassign [lane_arrival $lane] slow fast
+    set error [expr { max(abs($slow - $top_slow), abs($fast - $top_fast)) }]
+    if { $best_error eq "" || $error < $best_error - 0.2 } {
+      set best $master
+      set best_error $error
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster $best]
+  lassign [lane_arrival $lane] slow fast
+  utl::info FLW 986 [format "ECO: %s pin driver %s (was %s): %+.1f ps slow, %+.1f ps fast from the top." \
+    $lane $best $original [expr { $slow - $top_slow }] [expr { $fast - $top_fast }]]
+}
+
 set balance_index 0
 set rewired_nets {}
 foreach lane $lanes {
