@@ -481,8 +481,8 @@ corners, and the lanes came 5 to 7 ps early at SS and 24 to 27 ps late at FF (to
 driver removes that wire from the pin, and as a small RVT cell it gives the pin about 67 ps of slew at SS and 29 ps at
 FF (42 ps at typical, under the 60 ps limit for a clock pin), which the lane's registers follow (the views' latency
 table rises 16 ps at SS and 5 ps at FF over that range). On placement estimates (run ``top-cts-25``) the lanes then
-lie 1.8 to 3.4 ps early at SS and 9.5 to 10.5 ps late at FF; with a BUFx12f LVT pin driver instead (``top-cts-26``) they
-lay 10.5 to 11.1 ps early at SS and 10.8 to 11.2 ps late at FF.
+lie 2.5 to 4.0 ps early at SS and 9.2 to 10.2 ps late at FF once the tree stage ends; with a BUFx12f LVT pin driver
+instead (``top-cts-26``) they lay 13.3 to 14.6 ps early at SS and 9.2 to 10.1 ps late at FF.
 
 The flow adds, where a lane comes earlier than the top's registers, the same number of buffers in front of every
 lane's pin, chosen so that the worse of the two corners' offsets from the top's register mean is smallest; where the
