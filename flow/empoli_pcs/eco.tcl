@@ -42,12 +42,27 @@ proc slew_violators { } {
   set report [sta::redirect_string_end]
   set drivers {}
   foreach line [split $report "\n"] {
-    if { [regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+(-[0-9.]+)} $line -> inst pin slack] } {
-      # The report escapes brackets in names, the database does not.
-      lappend drivers [string map {\\ ""} $inst]
+    if { ![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+(-[0-9.]+)} $line -> name slack] } {
+      continue
     }
+    # The report may escape brackets in names; the pattern escapes each one once.
+    set name [string map {\\ ""} $name]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { [llength $pin] != 1 } {
+      utl::error FLW 984 "ECO: slew violator $name is not one pin of the design."
+    }
+    # A load pin's slew is its net driver's to mend (top-eco-6 test: a flop's SI pin).
+    if { [get_property $pin direction] ne "output" } {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if { [llength $pin] != 1 } {
+      utl::warn FLW 987 "ECO: no driving cell pin on the net of $name; left as it is."
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    dict set drivers [$inst getName] $inst
   }
-  return [lsort -unique $drivers]
+  return [dict values $drivers]
 }
 
 proc next_size { master } {
@@ -71,18 +86,14 @@ for { set round 0 } { $round < 3 } { incr round } {
   if { [llength $drivers] == 0 } {
     break
   }
-  foreach cell $drivers {
-    set inst [$block findInst $cell]
-    if { $inst eq "NULL" } {
-      utl::error FLW 984 "ECO: slew violator $cell is not an instance of the database."
-    }
+  foreach inst $drivers {
     set master [[$inst getMaster] getName]
     set bigger [next_size $master]
     if { $bigger eq "" } {
       utl::warn FLW 960 "ECO: no larger cell than $master for [$inst getName]."
       continue
     }
-    replace_cell $cell $bigger
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
     utl::info FLW 961 "ECO: [$inst getName] $master to $bigger for its output slew."
   }
 }

@@ -107,6 +107,10 @@ without taps and macros.
 | `lane-route-6` | pcs_lane | `709279b`, clean clone with an empty `build/` | the lane from RTL to GDS and views with the chains ending on the ports' buffers (6 threads): every scan port on a buffer; 972 hold buffers | | | | 0 | 0 | 28,134 instances | |
 | `lane-signoff-9` | pcs_lane | `709279b`, layout of `lane-route-6` | full `signoff run --record`: **SIGNOFF PASS**, 28 passed (lock included); record rows rewritten: cell area 4,351.4 um2 (4,527.9), power 15.659 mW (16.012), wire 157,940 um (165,020), setup +139.0 ps, hold +6.7 ps | +139.0 | 0 | +6.7 fast | | 0 router, 0 deck | | 4,351.4 |
 | `top-cts-24` | empoli_pcs | `ba9566d`, lane views of `lane-route-5` | tree with the trunk nets named apart from their repeaters; 1,070 hold buffers, global route 45; detailed routing stopped at the end of the session | +145.5 (flow) | 0 | +10.0 fast | 0 | | | |
+| `trunk-extract-1` | empoli_pcs | `ba9566d` on `top-route-6`'s database, trunk nets renamed in a session of its own, extracted with the flow's RC rules, lane views of `lane-route-5` | trial, not a check: the lanes' clock paths once routed. The last trunk segment, 41 um from the quarter point into the lane's pin, took 14 to 18 ps at SS and 14 to 16 ps at FF with 48 to 60 ps of slew at the pin at both corners; lanes 5 to 7 ps early at SS and 24 to 27 ps late at FF against the top's registers (465.1 and 255.4 ps) | | | | | | | |
+| `top-cts-25` | empoli_pcs | `ed1154f`, lane views of `lane-route-6` | tree with a pin driver (BUFx3 RVT) above each lane's pin and the top delayed only where that brings the worst lane nearer (two steps): lanes -2.5 to -4.0 ps at SS, +9.2 to +10.2 ps at FF; 1,167 hold buffers | +143.4 (flow) | 0 | +9.7 fast | | | | |
+| `top-cts-26` | empoli_pcs | `ed1154f` with a BUFx12f LVT pin driver, variant `trialA` | the same tree with a strong pin driver: lanes -13.3 to -14.6 ps at SS, +9.2 to +10.1 ps at FF (one top step); 1,073 hold buffers | +145.5 (flow) | 0 | +10.0 fast | | | | |
+| `pin-driver-1` | empoli_pcs | `top-route-6` and the extraction of `trunk-extract-1` | trial of the ECO's pin-driver sizing on the last repeater (41 um from the pin): BUFx3 RVT to BUFx12f LVT move lane 0 from +17.5/+21.3 to -20.4/+10.3 ps (SS/FF), lane 3 from +29.7/+31.1 to -7.0/+20.0 ps | | | | | | | |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
