@@ -169,6 +169,59 @@ Next steps, from what these runs show:
   top's registers spread 96.8 ps at SS in ``flat-pre-eco-1``, before its ECO). Its target has to be bounded by the
   window as the FIFOs' is.
 
+Second pass: lanes against the top
+----------------------------------
+
+The top was run again from its tree on the routed lane of ``lane-route-6`` (the lane signed off in ``lane-signoff-9``),
+with the trunk's nets named apart from their repeaters. The release targets put every lane within 10 ps of the top's
+register mean at SS and at FF. Three attempts were made.
+
+Attempt 1, balance buffers at the pins (``top-cts-24``, ``top-route-6``, measured in ``trunk-extract-1``). The
+H-tree's paths are alike, and the four lanes stayed within 3 ps of each other at every corner. On placement estimates
+the tree stage left them 15 to 18 ps early at SS and 12 to 14 ps late at FF; on ``top-route-6``'s layout, its trunk
+nets renamed and extracted again in a session of its own, they lay 5 to 7 ps early at SS and 24 to 27 ps late at FF:
+
+::
+
+    lane 1 clk_trunk_lane1_5/Y      late   226.5 early   113.4 slew  25.7 /   7.3
+    lane 1 u_lane1/clk              late   245.0 early   129.1 slew  60.4 /  53.5
+    lane 1 registers: 460.6 281.9        (top registers: 465.1 255.4)
+
+The cause is in two figures. A lane's own tree runs 1.54 times slower at SS than at FF (views of ``lane-route-6``:
+217.9 and 141.4 ps), the top's registers 1.82 times (465.1 and 255.4 ps). To meet the top at both corners, the lane's
+path from the port to its pin must then scale about 2.4 times from FF to SS, steeper than any buffer (BUFx2 LVT
+2.06, BUFx12f LVT 1.65 to 1.77, ICGx4 LVT 1.67 to 1.75, from the Liberty tables at 20 ps of slew). The last trunk
+segment made it worse: 41 um of wire from the quarter point into the pin's 9.8 fF, 14 to 18 ps at SS and 14 to 16 ps
+at FF, a delay of wire alone, with 48 to 60 ps of slew at the pin at both corners. A BUFx2 in front of a lane adds
+21.6 ps at SS and 10.5 ps at FF and only moves the lane along the same line; so does delaying the top.
+
+Attempt 2, a pin driver (``top-cts-25``, commit ``ed1154f``). A sixth trunk cell, BUFx3 RVT, stands right above
+each lane's pin, so that the wire of the last segment drives one buffer input and the pin's own net is under 2 um.
+The small RVT cell scales more steeply than the wire it replaces and gives the pin a slew that is twice as long at SS
+(67 ps) as at FF (29 ps), which the lane's registers follow (the views' latency table: 16 ps at SS and 5 ps at FF
+over that range). The top is now delayed only while that brings the worst lane nearer (two steps here). On placement
+estimates the lanes lay 2.5 to 4.0 ps early at SS and 9.2 to 10.2 ps late at FF; the same tree with a BUFx12f LVT pin
+driver (``top-cts-26``) left them 13.3 to 14.6 ps early at SS and 9.2 to 10.1 ps late at FF. The tree stage
+inserted 1,167 hold buffers (1,073 in ``top-cts-26``), global routing 82 more (``top-grt-7``), and the top routed
+with no marker (``top-route-7``).
+
+Attempt 3, the pin drivers sized on extracted parasitics (``top-eco-6``). Routed, the lanes came later at FF than
+estimated, and the ECO now tries every buffer from BUFx3 to BUFx12f in both Vts as each lane's pin driver and keeps
+the one nearest the top at both corners:
+
+::
+
+    [INFO FLW-0966] ECO: top registers 485.0 ps slow, 275.5 ps fast; a balance buffer 23.0 ps slow, 12.0 ps fast.
+    [INFO FLW-0986] ECO: u_lane0 pin driver BUFx12f_ASAP7_75t_R (was BUFx3_ASAP7_75t_R): -12.7 ps slow, +12.0 ps fast from the top.
+    [INFO FLW-0986] ECO: u_lane1 pin driver BUFx12f_ASAP7_75t_R (was BUFx3_ASAP7_75t_R): -12.8 ps slow, +11.4 ps fast from the top.
+    [INFO FLW-0986] ECO: u_lane2 pin driver BUFx6f_ASAP7_75t_L (was BUFx3_ASAP7_75t_R): -11.9 ps slow, +13.3 ps fast from the top.
+    [INFO FLW-0986] ECO: u_lane3 pin driver BUFx12f_ASAP7_75t_R (was BUFx3_ASAP7_75t_R): -12.2 ps slow, +11.6 ps fast from the top.
+
+The spread between the corners fell from about 30 ps (attempt 1, routed) to about 24.5 ps, and the best size leaves
+every lane about 12 ps off at each corner: the target is missed by 2 to 3 ps on the ECO's estimate. The ECO then
+gave 4 FIFO clock buffers and 352 hold buffers, routed 16,490 nets again with no marker, and the top holds 1,601
+hold buffers among 27,476 instances (``make check-hold-count``: limit 1,700).
+
 What was not run in this round
 ------------------------------
 

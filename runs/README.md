@@ -111,6 +111,12 @@ without taps and macros.
 | `top-cts-25` | empoli_pcs | `ed1154f`, lane views of `lane-route-6` | tree with a pin driver (BUFx3 RVT) above each lane's pin and the top delayed only where that brings the worst lane nearer (two steps): lanes -2.5 to -4.0 ps at SS, +9.2 to +10.2 ps at FF; 1,167 hold buffers | +143.4 (flow) | 0 | +9.7 fast | | | | |
 | `top-cts-26` | empoli_pcs | `ed1154f` with a BUFx12f LVT pin driver, variant `trialA` | the same tree with a strong pin driver: lanes -13.3 to -14.6 ps at SS, +9.2 to +10.1 ps at FF (one top step); 1,073 hold buffers | +145.5 (flow) | 0 | +10.0 fast | | | | |
 | `pin-driver-1` | empoli_pcs | `top-route-6` and the extraction of `trunk-extract-1` | trial of the ECO's pin-driver sizing on the last repeater (41 um from the pin): BUFx3 RVT to BUFx12f LVT move lane 0 from +17.5/+21.3 to -20.4/+10.3 ps (SS/FF), lane 3 from +29.7/+31.1 to -7.0/+20.0 ps | | | | | | | |
+| `top-grt-7` | empoli_pcs | `30a8929` (flow as `ed1154f`) | global route: overflow 0, 82 hold buffers | | | | 0 | | | |
+| `top-route-7` | empoli_pcs | same | detailed route (8 threads, 0 markers), fill, final report, GDS; 1,249 hold buffers before the ECO; the flow's report reads setup +143.8 ps and hold -5.9 ps | +143.8 (flow) | 0 | -5.9 fast | 0 | 0 | 27,107 | |
+| `top-eco-6` | empoli_pcs | `30a8929` | ECO on `top-route-7`: 7 drivers sized for slew, every lane's pin driver sized (BUFx12f RVT for lanes 0, 1 and 3, BUFx6f LVT for lane 2: lanes -11.9 to -12.8 ps at SS and +11.4 to +13.3 ps at FF from the top on the ECO's parasitics), 4 FIFO clock buffers, 352 hold buffers, 16,490 nets routed again with 0 markers; 1,601 hold buffers among 27,476 instances | | | | | 0 | 27,476 | |
+| `lane-offset-trial-1` | empoli_pcs | layout of `top-eco-6` with its extraction | trial, not a change: the top delayed by 0 to 3 more steps (a BUFx2 at the datapath gate and one at the root buffer, 17.2 ps at SS and 9.3 ps at FF each) with every lane's pin driver sized for each: worst lane 13.0, 12.2, 22.0 and 39.6 ps; best one step more, lanes -6.4 to -10.1 ps at SS and +9.7 to +12.2 ps at FF | | | | | | | |
+| `release-3` | both | `30a8929`, clean clone with an empty `build/` | release run, stopped by hand at the top's global route (2 h 14 min in): the top's ECO and its check took about two hours in `top-eco-6`, which would have ended the run after this session's end. Its lane stages gave the same views as `lane-route-6` (same latencies), and its lane sign-off run with `--record` (`lane-signoff-10`) the same figures as `lane-signoff-9` | | | | | | | |
+| `lane-signoff-10` | pcs_lane | `30a8929`, in `release-3` | full `signoff run --record`: **SIGNOFF PASS**, 28 passed; setup +139.0 ps, hold +6.7 ps, 15.659 mW, cell area 4,351.4 um2, 28,132 placed cells, as `lane-signoff-9` | +139.0 | 0 | +6.7 fast | 0 | 0 | 28,132 | 4,351.4 |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
