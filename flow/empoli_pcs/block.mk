@@ -187,7 +187,7 @@ $(TOP)/eco.done: $(TOP)/eco.sha
 # The router's own check, which sign-off runs afresh, on the ECO's layout: the nets of any marker are
 # routed again, and the final report and GDS written once more.
 $(TOP)/eco_check.sha: $(TOP)/eco.done FORCE
-	@$(STAMP) $@ $(TOP)/eco.done $(TOP_FLOW)/eco_markers.tcl $(TOP_FLOW)/route_layers.tcl
+	@$(STAMP) $@ $(TOP)/eco.done $(TOP_FLOW)/eco_markers.tcl $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/route_layers.tcl
 
 $(TOP)/eco_check.done: $(TOP)/eco_check.sha
 	$(STAGE) $@ $< bash -c '\

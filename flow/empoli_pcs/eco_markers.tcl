@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # ROUTER CHECK ON THE ECO'S LAYOUT
 # Sign-off runs the router's own check afresh on the routed layout. On top-eco-3 it found a corner
@@ -55,5 +56,7 @@ for { set round 0 } { 1 } { incr round } {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_markers_route_$round.rpt -droute_end_iter 64 -verbose 1
 }
+
+source $::env(PROJECT_ROOT)/flow/empoli_pcs/eco_hold.tcl
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
