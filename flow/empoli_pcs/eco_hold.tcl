@@ -2,7 +2,7 @@
 # The ECO repairs hold on the parasitics of the layout before its changes, and its routing and the
 # marker rounds then move some nets: sign-off of top-eco-6 read -2.0 ps at FF on one input of FIFO 3
 # (u_rx_deskew.in_block[258] to wdata_in[58]), which the ECO had left with its 10 ps margin. The
-# layout is extracted here with the flow's RC rules and hold is repaired at both corners with a
+# layout is timed here on the extraction of the ECO's final report and hold is repaired at both corners with a
 # margin of 7 ps: the release's target is +5 ps in flat timing, which read 1.4 ps worse than the top
 # on its lanes' views in release-2 (+5.5 against +6.9 ps). With the flow's 10 ps it took 110 hold
 # buffers for 120 endpoints, one of them below 0, and the top's count then passed its target of
@@ -11,11 +11,10 @@
 read_sdc $::env(RESULTS_DIR)/6_final.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_hold.spef
-read_spef -corner slow $::env(RESULTS_DIR)/eco_hold.spef
-read_spef -corner fast $::env(RESULTS_DIR)/eco_hold.spef
+# The parasitics that the ECO's final report extracted. Extracting in this session instead left
+# the router with over 500,000 markers on the nets routed again (top-eco-hold-1, stopped).
+read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -min
 
