@@ -495,6 +495,9 @@ the difference with buffers, whose delay shrinks at the fast corner more than a 
 The ECO stage, on extracted parasitics, sizes each lane's pin driver among the BUFx3 to BUFx12f buffers of both Vts
 (BUFx2 would give the pin 60 ps of slew at typical), keeping the one whose lane lies nearest to the top's register
 mean at both corners, and then adds balance buffers in front of a lane's pin where that brings it nearer still.
+In flat timing on the final layouts of release 1.2's second pass (``top-own-9``) the lanes lie 7.7 to 8.4 ps before
+the top's registers at SS and 4.9 to 6.5 ps after them at FF, with BUFx12f RVT pin drivers on lanes 0, 1 and 3 and
+BUFx6f LVT on lane 2.
 
 The top's tree
 ~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
-Hold-buffer and clock recovery (release 1.2, first pass)
-========================================================
+Hold-buffer and clock recovery (release 1.2)
+============================================
 
 Release 1.1 holds 15,917 hold buffers over the whole design (3,328 in each lane and 2,605 at the top), and the
 breakdown of ``hold_buffers.rst`` traces nearly all of them to clock skew that the trees and the scan order make.
@@ -218,14 +218,26 @@ the one nearest the top at both corners:
     [INFO FLW-0986] ECO: u_lane3 pin driver BUFx12f_ASAP7_75t_R (was BUFx3_ASAP7_75t_R): -12.2 ps slow, +11.6 ps fast from the top.
 
 The spread between the corners fell from about 30 ps (attempt 1, routed) to about 24.5 ps, and the best size leaves
-every lane about 12 ps off at each corner: the target is missed by 2 to 3 ps on the ECO's estimate. The ECO then
+every lane about 12 ps off at each corner on the ECO's estimate, which takes a lane's registers from its views'
+latency table. Flat timing across both levels on the final layouts (``top-own-9``, after the ECO check's hold round
+of ``top-eco-hold-2``) puts them inside the target:
+
+::
+
+    u_lane0 registers: 4509, mean arrival 462.9 ps, -8.3 ps against the top (limit 10.0 ps), spread 26.6 ps   (SS)
+    u_lane3 registers: 4509, mean arrival 463.5 ps, -7.7 ps against the top (limit 10.0 ps), spread 26.6 ps   (SS)
+    u_lane2 registers: 4509, mean arrival 289.6 ps, +6.5 ps against the top (limit 10.0 ps), spread 22.2 ps   (FF)
+
+A trial on the ECO's layout (``lane-offset-trial-1``) found no better combination of a later top and other pin
+driver sizes on the same estimate: one top step more gave a worst lane of 12.2 ps, two 22.0 ps. The ECO then
 gave 4 FIFO clock buffers and 352 hold buffers, routed 16,490 nets again with no marker, and the top holds 1,601
 hold buffers among 27,476 instances (``make check-hold-count``: limit 1,700).
 
 What was not run in this round
 ------------------------------
 
-The top's ECO, its ECO check and its sign-off run; flat timing, the dormant power check with its new split by
-level, the drop share and the lane balance on final layouts; the release run. The FIFO writers were not moved to
-later leaves, for the reason given in ``hold_buffers.rst``; the FIFO floor is 65 ps before the latest sink (it was
-90 ps), which the top's trees met (FIFOs 413.1 to 425.8 ps at SS against a floor of 409.6 ps in ``top-cts-20``).
+The release run: ``release-3`` was stopped at the top's global route, since the top's ECO and ECO check, about two
+hours together in ``top-eco-6``, would have outlasted the session; its lane stages and the lane's sign-off run
+``lane-signoff-10`` matched ``lane-route-6`` and ``lane-signoff-9``. No hand-off of this pass was written. The flat
+skew at SS (82.9 ps against 75 ps) is set by the link-layer input group, whose advance is not yet bounded by the skew
+window, and the top's sign-off run ``top-signoff-9`` fails one slew item that the ECO check's hold round left.

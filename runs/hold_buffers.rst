@@ -409,3 +409,42 @@ as at FF, so that is about 130 ps at SS, and with the FIFO no earlier than 65 ps
 would become the latest sinks, 65 ps beyond them. Putting the writers on later leaves therefore cannot meet the
 FIFOs' hold time inside the 75 ps window of this release, nor inside the specification's 100 ps; without the repair
 margin it would still take about 115 ps at SS. The FIFO inputs keep their hold buffers for that reason.
+
+Release 1.2, second pass: the top
+---------------------------------
+
+The top was built from its tree on the lane of ``lane-route-6`` with the lane clock trunk and its pin drivers
+(``top-cts-25`` to ``top-eco-6``, commit ``30a8929``), and its ECO check then repaired hold once more on the
+extracted layout (``top-eco-hold-2``, commit ``9bdaf2d``). Hold buffers by stage:
+
+=====================  ========  ==========================================================================
+stage                  buffers   note
+=====================  ========  ==========================================================================
+tree (``top-cts-25``)  1,167     1,070 in ``top-cts-24``, whose lanes stood one top delay step earlier
+global route           82
+ECO                    352       on the routed layout's parasitics before the ECO's own changes
+ECO check hold round   45        on the extracted layout after the marker rounds, 7 ps margin
+total                  1,646     target 1,700 (``make check-hold-count``); release 1.1: 2,605
+=====================  ========  ==========================================================================
+
+The classes of ``top-eco-6``'s 1,601, each hold buffer followed forward through buffers to its first other load
+(the classifier of the first breakdown; a buffer whose first other load is a logic gate counts as "logic"):
+
+=====================  ========  ===================
+class                  buffers   release 1.1
+=====================  ========  ===================
+link-layer inputs      464       901
+logic (unnamed gates)  474       (in the classes)
+lane inputs            236       219
+FIFO inputs            226       880
+deskew registers       108
+AHB registers          30
+scan                   56        555
+other                  7
+=====================  ========  ===================
+
+The FIFO inputs fell from 880 to 226 with the FIFO clock floor 65 ps before the latest sink (90 before), and the
+scan links from 555 to 56 with the chains stitched leaf by leaf on the tree. The link-layer inputs stay the largest
+named class: their group is clocked 41 ps before the port reference at SS on the tree's estimate and 9 ps off its
+target after the level choice (``top-cts-25``), and their budget counts from the reference. The 474 buffers whose
+first load is a gate were not traced further in this pass.

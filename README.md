@@ -10,46 +10,70 @@ control.
 
 ![routed top](runs/empoli_pcs_route.png)
 
-The picture is the routed top of the release run `release-2` after its ECO check (the partitions drawn as their
-abstracts). The routed lane is in [runs/pcs_lane_route.png](runs/pcs_lane_route.png).
+The picture is the routed top of release 1.2's second pass after its ECO check (`top-eco-6`, before the check's
+hold round; the partitions drawn as their abstracts). The routed lane is in [runs/pcs_lane_route.png](runs/pcs_lane_route.png).
 
 ## Status
 
 Release 1.1 (`release-2`) is **signed off**: from a clean checkout both levels end on SIGNOFF PASS with `--record`
 and with `--release`, and every one of the project's own checks passes. Its figures are in the section below.
 
-Release 1.2, which recovers the area and power that hold buffers take and widens the clock margins, is in its first
-pass and **not released**: no release run `release-3` was made, and the records of this pass
-([runs/clock_recovery.rst](runs/clock_recovery.rst)) come from trial runs on one machine. What landed:
+Release 1.2, which recovers the area and power that hold buffers take and widens the clock margins, is in its second
+pass and **not released**: its release run `release-3` (commit `30a8929`) was stopped at the top's global route,
+since the top's ECO and ECO check take about two hours and the run would have outlasted the session. The figures
+below come from trial runs on one machine (records in [runs/clock_recovery.rst](runs/clock_recovery.rst) and
+[runs/README.md](runs/README.md)).
 
-- Both levels' chains are stitched by clock-gate group at placement and again on the built tree, leaf by leaf
-  inside each group, starting and ending at the ports' buffers.
-- The lane's synthesized clock gates are LVT, each gated group is balanced against the ungated registers at both
-  corners, and the register files are clocked at their writers' arrival. Built from a clean clone at `709279b`
-  (`lane-route-6`), the lane holds 972 hold buffers (3,328 in release 1.1; target 1,200) and its full sign-off run
-  `lane-signoff-9` ends on **SIGNOFF PASS** with `--record`: setup +139.0 ps at SS, hold +6.7 ps at FF, standard-cell
-  power 15.66 mW typical (16.01), cell area 4,351.4 um2 (4,527.9).
-- The top's lane clocks run from the gates at the root through an H-tree trunk on M6 and M7 with double width and
-  spacing, every lane's path 298 to 300 um with the same five repeaters
-  ([doc/specification.rst](doc/specification.rst), clock tree); the link-layer input registers are clocked at
-  the port reference's early arrival; the constraints are read with the tree only once it is final. The top's tree
-  stage inserts 1,070 hold buffers and global routing 45 (release 1.1: 2,255 and 192); routed with no marker
-  (`top-route-6`), it holds 1,115 before its ECO among 26,963 instances.
-- A new own check counts each level's hold buffers against this release's targets (`make check-hold-count`).
+## Release 1.2 (second pass, not released)
+
+What changed, at both levels, without touching the RTL:
+
+- Chains stitched by clock-gate group at placement and again on the built tree, leaf by leaf inside each group,
+  starting and ending at the ports' buffers.
+- Lane: synthesized clock gates in LVT, each gated group balanced against the ungated registers at both corners,
+  register files clocked at their writers' arrival, constraints read with the tree only once it is final.
+- Top: the lane clocks run from their gates at the root through an H-tree trunk on M6 and M7 with double width and
+  spacing, five repeaters and a pin driver above each lane's pin, every path 298 to 300 um
+  ([doc/specification.rst](doc/specification.rst), clock tree); the link-layer input registers are clocked at the
+  port reference's early arrival; the FIFO clock floor is 65 ps before the latest sink; the ECO sizes each lane's
+  pin driver on extracted parasitics, and the ECO check repairs hold once more on the routed layout.
+- Own checks: the hold-buffer count of each level (`make check-hold-count`), flat timing held to this release's
+  targets, the dormant power split by level.
+
+| figure | release 1.1 (`release-2`) | release 1.2, second pass | runs |
+|---|---|---|---|
+| lane hold buffers | 3,328 | 972 (target 1,200) | `lane-route-6`, again in `release-3` |
+| top hold buffers | 2,605 | 1,646 (target 1,700): tree 1,167, global route 82, ECO 352, ECO check 45 | `top-cts-25` to `top-eco-hold-2` |
+| lane placed cells | 30,479 | 28,132 | `lane-signoff-9`, `lane-signoff-10` |
+| top cells | 28,534 placed besides the lanes and FIFOs | 27,521 instances in the final netlist, the 4 lanes and 4 FIFOs among them | `top-eco-hold-2` |
+| lane setup, hold | +126.4 ps SS, +5.5 ps FF | +139.0 ps SS, +6.7 ps FF | `lane-signoff-9`, `lane-signoff-10` |
+| lane power (typical, sign-off) | 16.01 mW | 15.66 mW | `lane-signoff-9` |
+| lane insertion delay (tree stage) | 289.3 ps SS, 169.3 ps FF | 266.6 ps SS, 155.8 ps FF | `lane-cts-3`, `lane-cts-8` |
+| lane register mean (views) | | 217.9 ps SS, 141.4 ps FF, 169.0 ps typical | views of `lane-route-6` |
+| top register mean (ECO) | | 485.0 ps SS, 275.5 ps FF | `top-eco-6` |
+| lanes against the top | +1.4 to -20.8 ps SS, -8.5 to +3.0 ps FF (flat) | -7.7 to -8.4 ps SS, +4.9 to +6.5 ps FF in flat timing (target 10 ps) | `make check-flat-timing` on `top-signoff-9` |
+| `clk_lane` skew | 88.0 ps SS, 59.5 ps FF (flat) | 82.9 ps SS (earliest a link-layer input register, 411.4 ps; latest a deskew register, 494.4 ps), 63.4 ps FF (target 75 ps SS: **missed**) | `make check-flat-timing` on `top-signoff-9` |
+| flat hold | +4.5 ps SS, +5.5 ps FF | +15.1 ps SS, +5.5 ps FF in both modes | `make check-flat-timing` on `top-signoff-9` |
+| top setup | +131.0 ps SS | TOPSETUP (target +100 ps) | TOPSETUPRUN |
+| power | whole design 52.54 mW SS at full load, dormant 3.83% at SS | POWER | POWERRUN |
+
+POWERNOTE
 
 Open in this pass:
 
-- The lane's first pass (`lane-signoff-8`) failed sign-off's port-buffer check on two scan outputs, which the
-  chains stitched on the tree had moved off their buffers; corrected in `709279b`, which `lane-signoff-9` signs off.
-- The routed top's trunk nets shared their repeaters' names, so the parasitics of all 24 were not read
-  (STA-1652); the names are corrected (`ba9566d`), and the top needs its tree and routing again. Its ECO stopped
-  on an escaped name in the slew repair, also corrected. No top ECO, top sign-off run or own check on final
-  layouts was made in this pass, so the flat-timing targets of this release (75 ps skew at SS, lanes within 10 ps
-  of the top, hold +5 ps) and the power figures of both levels are not measured.
-- Lanes against the top: the four lanes stay together at every corner, but balance buffers add twice as much at
-  SS as at FF; the tree stage's estimate leaves them 15 to 18 ps before the top at SS and 12 to 13 ps after it at
-  FF. The next attempt balances them with trunk stages, whose SS-to-FF ratio matches the gap, and bounds the input
-  group's advance by the skew window ([runs/clock_recovery.rst](runs/clock_recovery.rst)).
+- Top sign-off `top-signoff-9` fails one item: the electrical check's slew, 322.7 ps at the output of `_24164_` at SS
+  against 320 ps, in both modes. The ECO's slew repair runs before its hold repair, and the ECO check's hold round
+  (45 buffers) came after both. Every other check of that run passed (slack, routing, LVS, drop among them). The
+  ECO check's hold round is new in this pass; it followed sign-off's hold miss on `top-eco-6`'s layout (-2.0 ps at
+  FF on one input of FIFO 3).
+- Flat skew at SS: 82.9 ps against this release's 75 ps (the specification's 100 ps is met). The top's own
+  registers spread over it: the link-layer input group is clocked 60 ps before the top's mean, so that the input
+  hold against the port reference needs fewer buffers, and the deskew's write addresses come 23 ps after it. The
+  input group's advance is not bounded by the skew window yet, as the FIFOs' is.
+- No release run: `release-3` was stopped (see above), so there is no hand-off of this pass, and the integration
+  notes still describe release 1.1. The flow stages after the ECO check changed after `release-3`'s commit.
+- The ECO check's hold round repeats the ECO's code that picks the nets to route again; one procedure for both is
+  left for the next pass.
 
 ## Release 1.1
 
@@ -112,14 +136,13 @@ Changes after the freeze:
 
 ## Open items
 
-- Hold buffers (release 1.1): the top holds 2,605 against the plan's 2,000 and the lane 3,328; the causes are in
-  [runs/hold_buffers.rst](runs/hold_buffers.rst). Release 1.2's first pass brings the lane to 976 and the top's tree
-  and global route to 1,115, with the FIFO inputs now its largest class (their 50 ps hold time within the skew
-  window) and the link-layer inputs second; the ECO's share and the final count wait for the release run.
-- Release 1.1's lane 3 clock ran 280 um from its gate, and its wire delay did not scale with the corner as the
-  other lanes' balance buffers did (20.8 ps before the top at SS, 3.0 ps after it at FF). Release 1.2 replaces it
-  with the H-tree trunk, whose four paths are alike; on the tree stage's estimates all four lanes now stand 15 to
-  18 ps before the top at SS and 12 to 13 ps after it at FF, which the ECO on extracted parasitics is to settle.
+- Hold buffers: release 1.1 held 2,605 at the top and 3,328 in the lane ([runs/hold_buffers.rst](runs/hold_buffers.rst)).
+  Release 1.2's second pass holds 1,646 and 972; the link-layer inputs stay the top's largest named class (464), and
+  474 of the top's hold buffers lead into logic gates and were not traced further.
+- Lanes against the top: the lane's own tree scales 1.54 times from FF to SS and the top's registers 1.82 times, so a
+  lane's path to its pin must scale more steeply than a buffer does. The pin driver above each lane's pin, sized on
+  extracted parasitics, brings the four lanes within 8.4 ps at SS and 6.5 ps at FF in flat timing; with the last
+  trunk segment driving the pin directly they were 24 to 27 ps late at FF ([runs/clock_recovery.rst](runs/clock_recovery.rst)).
 - OpenSTA's model writer picks a clock port's extreme sinks with each lane's own tree but writes the lane pin's
   arrival alone, which put release 1.0's slow `clk_lane` maximum below its minimum. The top's views now have those
   arcs written again from every sink (`flow/empoli_pcs/views.tcl`); the lane's views have no partition inside and

@@ -117,6 +117,11 @@ without taps and macros.
 | `lane-offset-trial-1` | empoli_pcs | layout of `top-eco-6` with its extraction | trial, not a change: the top delayed by 0 to 3 more steps (a BUFx2 at the datapath gate and one at the root buffer, 17.2 ps at SS and 9.3 ps at FF each) with every lane's pin driver sized for each: worst lane 13.0, 12.2, 22.0 and 39.6 ps; best one step more, lanes -6.4 to -10.1 ps at SS and +9.7 to +12.2 ps at FF | | | | | | | |
 | `release-3` | both | `30a8929`, clean clone with an empty `build/` | release run, stopped by hand at the top's global route (2 h 14 min in): the top's ECO and its check took about two hours in `top-eco-6`, which would have ended the run after this session's end. Its lane stages gave the same views as `lane-route-6` (same latencies), and its lane sign-off run with `--record` (`lane-signoff-10`) the same figures as `lane-signoff-9` | | | | | | | |
 | `lane-signoff-10` | pcs_lane | `30a8929`, in `release-3` | full `signoff run --record`: **SIGNOFF PASS**, 28 passed; setup +139.0 ps, hold +6.7 ps, 15.659 mW, cell area 4,351.4 um2, 28,132 placed cells, as `lane-signoff-9` | +139.0 | 0 | +6.7 fast | 0 | 0 | 28,132 | 4,351.4 |
+| `top-signoff-8` | empoli_pcs | `30a8929`, layout of `top-eco-6` after its ECO check | full `signoff run --record`, stopped by hand after its timing checks: slack failed on hold at FF, -2.0 ps on `u_rx_deskew.in_block[258]` to FIFO 3's `wdata_in[58]` in `func` and `shift` (1 of 11,655 endpoints); placement, structure, grid, design, parasitics, electrical, corners and crossings passed | | | -2.0 fast | | | | |
+| `top-eco-hold-1` | empoli_pcs | `0f79d35`, on `top-eco-6`'s checked layout | hold round in the ECO check with parasitics extracted in the same session, 7 ps margin: 45 hold buffers (110 at the flow's 10 ps); stopped when the router reported over 500,000 markers on the 4,205 nets routed again | | | | | | | |
+| `top-eco-hold-2` | empoli_pcs | `9bdaf2d`, same layout | the hold round on the parasitics of the ECO's final report: 45 hold buffers, 4,205 nets routed again, 0 markers; 1,646 hold buffers among 27,521 instances (`make check-hold-count` passes at 1,700) | | | | | 0 | | |
+| `top-signoff-9` | empoli_pcs | `9bdaf2d`, layout of `top-eco-hold-2` | full `signoff run --record`: SO9VERDICT | SO9SETUP | | SO9HOLD | | | | |
+| `top-own-9` | both | `top-signoff-9` and `lane-signoff-10` | `make check-flat-timing`: 5 passed, 1 failed (skew 82.9 ps at SS in `func` over this release's 75 ps; 63.4 ps at FF); lanes -7.7 to -8.4 ps at SS and +4.9 to +6.5 ps at FF against the top (target 10 ps); hold +15.1 ps SS, +5.5 ps FF; setup +145.2 ps SS in `func`. `make check-lane-balance`: lanes -4.9 to -5.9 ps SS, +6.5 to +8.6 ps FF from the views, pass. `make check-hold-count`: lane 972, top 1,646, pass. DORMANT | | | | | | | |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
