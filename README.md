@@ -21,8 +21,13 @@ and with `--release`, and every one of the project's own checks passes. Its figu
 Release 1.2, which recovers the area and power that hold buffers take and widens the clock margins, is in its second
 pass and **not released**: its release run `release-3` (commit `30a8929`) was stopped at the top's global route,
 since the top's ECO and ECO check take about two hours and the run would have outlasted the session. The figures
-below come from trial runs on one machine (records in [runs/clock_recovery.rst](runs/clock_recovery.rst) and
-[runs/README.md](runs/README.md)).
+below come from trial runs on one machine, the lane built at `709279b` and again in `release-3` (same figures), the
+top at `30a8929` with the ECO check's hold round of `9bdaf2d` (records in
+[runs/clock_recovery.rst](runs/clock_recovery.rst) and [runs/README.md](runs/README.md)). The lane's sign-off run
+passes (`lane-signoff-9`, `lane-signoff-10`: SIGNOFF PASS with `--record`); the top's (`top-signoff-9`) fails one
+slew item by 2.7 ps; of the own checks, flat timing fails on skew at SS (82.9 ps against this release's 75 ps) and
+the lane balance, hold count, dormant power, drop share, Vt census, four-state start-up (28 of 28) and scan shift
+(24 of 24 chains) pass (`top-own-9`).
 
 ## Release 1.2 (second pass, not released)
 
@@ -54,10 +59,15 @@ What changed, at both levels, without touching the RTL:
 | lanes against the top | +1.4 to -20.8 ps SS, -8.5 to +3.0 ps FF (flat) | -7.7 to -8.4 ps SS, +4.9 to +6.5 ps FF in flat timing (target 10 ps) | `make check-flat-timing` on `top-signoff-9` |
 | `clk_lane` skew | 88.0 ps SS, 59.5 ps FF (flat) | 82.9 ps SS (earliest a link-layer input register, 411.4 ps; latest a deskew register, 494.4 ps), 63.4 ps FF (target 75 ps SS: **missed**) | `make check-flat-timing` on `top-signoff-9` |
 | flat hold | +4.5 ps SS, +5.5 ps FF | +15.1 ps SS, +5.5 ps FF in both modes | `make check-flat-timing` on `top-signoff-9` |
-| top setup | +131.0 ps SS | TOPSETUP (target +100 ps) | TOPSETUPRUN |
-| power | whole design 52.54 mW SS at full load, dormant 3.83% at SS | POWER | POWERRUN |
+| fabric clock (400 MHz) | "met" | setup +417.8 ps SS, +786.5 ps FF; hold +36.4 ps SS, +11.0 ps FF, in `func` | `top-signoff-9` |
+| top setup | +131.0 ps SS | +138.9 ps SS, hold +5.5 ps FF on the lanes' views (target +100 ps) | `top-signoff-9` |
+| power | whole design 52.54 mW SS at full load, dormant 3.83% at SS | standard-cell power at full load: 51.30 mW at SS (each lane 10.52, the top 9.20), 62.01 mW typical (each lane 12.75, the top 11.01); dormant 3.88% at SS (lanes 2.64%, top 9.55%), 1.31% typical; sign-off power of the top 79.91 mW typical (81.37) | `make check-dormant-power` on `top-signoff-9` (`top-own-9`), `top-signoff-9` |
 
-POWERNOTE
+The dormant `clk_lane` network takes 0.67 mW at SS: 0.27 at the root, 0.002 in the gates and 0.40 below them, all
+of it leakage, so no dynamic clock power flows below a closed gate. Release 1.1's power was measured over the whole
+design only (52.54 mW at SS, dormant 3.83% at SS and 1.27% typical, clock network 0.68 mW); its split by level was
+not measured, since its layouts are no longer built. The top's sign-off record rows were not rewritten, since
+`top-signoff-9` did not pass.
 
 Open in this pass:
 

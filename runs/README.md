@@ -120,8 +120,8 @@ without taps and macros.
 | `top-signoff-8` | empoli_pcs | `30a8929`, layout of `top-eco-6` after its ECO check | full `signoff run --record`, stopped by hand after its timing checks: slack failed on hold at FF, -2.0 ps on `u_rx_deskew.in_block[258]` to FIFO 3's `wdata_in[58]` in `func` and `shift` (1 of 11,655 endpoints); placement, structure, grid, design, parasitics, electrical, corners and crossings passed | | | -2.0 fast | | | | |
 | `top-eco-hold-1` | empoli_pcs | `0f79d35`, on `top-eco-6`'s checked layout | hold round in the ECO check with parasitics extracted in the same session, 7 ps margin: 45 hold buffers (110 at the flow's 10 ps); stopped when the router reported over 500,000 markers on the 4,205 nets routed again | | | | | | | |
 | `top-eco-hold-2` | empoli_pcs | `9bdaf2d`, same layout | the hold round on the parasitics of the ECO's final report: 45 hold buffers, 4,205 nets routed again, 0 markers; 1,646 hold buffers among 27,521 instances (`make check-hold-count` passes at 1,700) | | | | | 0 | | |
-| `top-signoff-9` | empoli_pcs | `9bdaf2d`, layout of `top-eco-hold-2` | full `signoff run --record`: SO9VERDICT | SO9SETUP | | SO9HOLD | | | | |
-| `top-own-9` | both | `top-signoff-9` and `lane-signoff-10` | `make check-flat-timing`: 5 passed, 1 failed (skew 82.9 ps at SS in `func` over this release's 75 ps; 63.4 ps at FF); lanes -7.7 to -8.4 ps at SS and +4.9 to +6.5 ps at FF against the top (target 10 ps); hold +15.1 ps SS, +5.5 ps FF; setup +145.2 ps SS in `func`. `make check-lane-balance`: lanes -4.9 to -5.9 ps SS, +6.5 to +8.6 ps FF from the views, pass. `make check-hold-count`: lane 972, top 1,646, pass. DORMANT | | | | | | | |
+| `top-signoff-9` | empoli_pcs | `9bdaf2d`, layout of `top-eco-hold-2` | full `signoff run --record`: SIGNOFF FAIL, 28 passed, failed electrical: slew 322.7 ps at `_24164_/Y` at SS against 320 ps in both modes; slack, routing, LVS, drop and the rest pass; power 79.91 mW typical, cell area 4,213.5 um2; its record rows were not committed, since the run failed | +138.9 | 0 | +5.5 fast | | | | |
+| `top-own-9` | both | `top-signoff-9` and `lane-signoff-10` | `make check-flat-timing`: 5 passed, 1 failed (skew 82.9 ps at SS in `func` over this release's 75 ps; 63.4 ps at FF); lanes -7.7 to -8.4 ps at SS and +4.9 to +6.5 ps at FF against the top (target 10 ps); hold +15.1 ps SS, +5.5 ps FF; setup +145.2 ps SS in `func`. `make check-lane-balance`: lanes -4.9 to -5.9 ps SS, +6.5 to +8.6 ps FF from the views, pass. `make check-hold-count`: lane 972, top 1,646, pass. `make check-dormant-power`: 3.88% at SS (1.99 of 51.30 mW; lanes 2.64%, top 9.55%), 1.31% typical, dormant clock network 0.67 mW at SS with nothing dynamic below the gates, pass. `make check-ir-share`: 2.357% against 3.0%, pass. `make vt-census-final`: RVT and LVT only. `make check-xprop`: 28 passed. `make check-scan-final`: 24 of 24 chains shift | | | | | | | |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
