@@ -139,8 +139,10 @@ $(LANE)/grt.done: $(LANE)/grt.sha
 $(LANE)/route.sha: $(LANE)/grt.done FORCE
 	@$(STAMP) $@ $(LANE)/grt.done
 
+# Detailed routing is most of the lane's run time (74 minutes on four threads in release-3), and
+# only the top's placement goes on beside it, so it takes eight threads, pinned as the top's does.
 $(LANE)/route.done: $(LANE)/route.sha
-	$(STAGE) $@ $< $(LANE_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) $@ $< $(LANE_BACKEND_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist, parasitics and GDS
 $(LANE)/final.sha: $(LANE)/route.done FORCE

@@ -8,12 +8,13 @@
 # two runs go on beside the top's flow, which reads only the lane's views, and the top's release
 # run beside the own checks, which read the top's record run. A failed flow step ends the run,
 # since every later step reads its result; a failed check or sign-off run does not, and the run
-# then ends with status 1.
+# then ends with status 1. The top's synthesis and placement go on beside the lane's later stages.
 set -u
 cd "$(dirname "$0")/.."
 run=${RELEASE_RUN:-release-1}
 out=build/release
 mkdir -p "$out"
+rm -f "$out/top_place.ok"
 steps=$out/steps.txt
 commit=$(git describe --always --dirty)
 {
@@ -45,15 +46,27 @@ flow() {
 M="make --no-print-directory"
 
 flow platform $M platform
-for stage in synth place cts grt route final views; do
+for stage in synth place; do
   flow "pcs_lane-$stage" $M "pcs_lane-$stage"
 done
+# The top's synthesis and placement read only the placed lane, so they go on beside the lane's
+# clock tree and routing. Their status file tells the foreground whether they passed.
+{
+  step empoli_pcs-synth $M empoli_pcs-synth && step empoli_pcs-place $M empoli_pcs-place \
+    && touch "$out/top_place.ok"
+} &
+top_place=$!
+for stage in cts grt route final views; do
+  flow "pcs_lane-$stage" $M "pcs_lane-$stage"
+done
+wait $top_place
+[ -e "$out/top_place.ok" ] || { echo "flow step empoli_pcs-place failed: the release run ends here" >> "$steps"; exit 1; }
 {
   step pcs_lane-signoff $M pcs_lane-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4
   step pcs_lane-release signoff run signoff/pcs_lane.toml -j 4 --release --out build/signoff/pcs_lane_release
 } &
 lane_signoff=$!
-for stage in synth place cts grt route final eco; do
+for stage in cts grt route final eco; do
   flow "empoli_pcs-$stage" $M "empoli_pcs-$stage"
 done
 step empoli_pcs-signoff $M empoli_pcs-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8

@@ -174,7 +174,8 @@ $(TOP)/route_report.done: $(TOP)/route_report.sha
 TOP_ECO_RESULTS := $(TOP)/results/asap7/empoli_pcs/eco
 
 $(TOP)/eco.sha: $(TOP)/final.done FORCE
-	@$(STAMP) $@ $(TOP)/final.done $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/lane_arrival.tcl \
+	@$(STAMP) $@ $(TOP)/final.done $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_slew.tcl $(TOP_FLOW)/route_layers.tcl \
+	  $(TOP_FLOW)/lane_arrival.tcl \
 	  flow/common/clock_groups.tcl \
 	  $(TOP_ROUTED_VIEW_FILES)
 
@@ -187,7 +188,8 @@ $(TOP)/eco.done: $(TOP)/eco.sha
 # The router's own check, which sign-off runs afresh, on the ECO's layout: the nets of any marker are
 # routed again, and the final report and GDS written once more.
 $(TOP)/eco_check.sha: $(TOP)/eco.done FORCE
-	@$(STAMP) $@ $(TOP)/eco.done $(TOP_FLOW)/eco_markers.tcl $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/route_layers.tcl
+	@$(STAMP) $@ $(TOP)/eco.done $(TOP_FLOW)/eco_markers.tcl $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_slew.tcl \
+	  $(TOP_FLOW)/route_layers.tcl
 
 $(TOP)/eco_check.done: $(TOP)/eco_check.sha
 	$(STAGE) $@ $< bash -c '\

@@ -33,70 +33,11 @@ source $::env(PROJECT_ROOT)/flow/empoli_pcs/route_layers.tcl
 global_route -start_incremental
 
 # SLEW
-# A driver whose output slew passes the limit is sized up one step at a time, up to three steps.
-# The two misses of the first sign-off run were INVx1 cells driving the striper's blocks along the
-# band to lane 3.
-proc slew_violators { } {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set report [sta::redirect_string_end]
-  set drivers {}
-  foreach line [split $report "\n"] {
-    if { ![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+(-[0-9.]+)} $line -> name slack] } {
-      continue
-    }
-    # The report may escape brackets in names; the pattern escapes each one once.
-    set name [string map {\\ ""} $name]
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if { [llength $pin] != 1 } {
-      utl::error FLW 984 "ECO: slew violator $name is not one pin of the design."
-    }
-    # A load pin's slew is its net driver's to mend (top-eco-6 test: a flop's SI pin).
-    if { [get_property $pin direction] ne "output" } {
-      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    }
-    if { [llength $pin] != 1 } {
-      utl::warn FLW 987 "ECO: no driving cell pin on the net of $name; left as it is."
-      continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    dict set drivers [$inst getName] $inst
-  }
-  return [dict values $drivers]
-}
-
-proc next_size { master } {
-  if { ![regexp {^(\w+?)x(\d+)(\w*)_ASAP7_75t_(\w)$} $master -> base drive suffix vt] } {
-    return ""
-  }
-  foreach step {2 3 4 5 6 8 11 13 16} {
-    if { $step <= $drive } {
-      continue
-    }
-    set candidate ${base}x${step}${suffix}_ASAP7_75t_$vt
-    if { [[ord::get_db] findMaster $candidate] ne "NULL" } {
-      return $candidate
-    }
-  }
-  return ""
-}
-
-for { set round 0 } { $round < 3 } { incr round } {
-  set drivers [slew_violators]
-  if { [llength $drivers] == 0 } {
-    break
-  }
-  foreach inst $drivers {
-    set master [[$inst getMaster] getName]
-    set bigger [next_size $master]
-    if { $bigger eq "" } {
-      utl::warn FLW 960 "ECO: no larger cell than $master for [$inst getName]."
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster $bigger]
-    utl::info FLW 961 "ECO: [$inst getName] $master to $bigger for its output slew."
-  }
-}
+# Drivers whose slew comes within 15 ps of the limit are sized up (eco_slew.tcl), so that the ECO's
+# own routing does not take them over it. The two misses of the first sign-off run were INVx1
+# cells driving the striper's blocks along the band to lane 3.
+source $::env(PROJECT_ROOT)/flow/empoli_pcs/eco_slew.tcl
+repair_slew 15.0
 
 # LANE CLOCK BALANCE
 # The tree stage balances the lanes against the top's registers on placement estimates, which miss

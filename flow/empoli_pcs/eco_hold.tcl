@@ -1,13 +1,15 @@
 # HOLD ON THE ROUTED LAYOUT
 # The ECO repairs hold on the parasitics of the layout before its changes, and its routing and the
-# marker rounds then move some nets: sign-off of top-eco-6 read -2.0 ps at FF on one input of FIFO 3
+# marker round then move some nets: sign-off of top-eco-6 read -2.0 ps at FF on one input of FIFO 3
 # (u_rx_deskew.in_block[258] to wdata_in[58]), which the ECO had left with its 10 ps margin. The
 # layout is timed here on the extraction of the ECO's final report and hold is repaired at both corners with a
 # margin of 7 ps: the release's target is +5 ps in flat timing, which read 1.4 ps worse than the top
 # on its lanes' views in release-2 (+5.5 against +6.9 ps). With the flow's 10 ps it took 110 hold
 # buffers for 120 endpoints, one of them below 0, and the top's count then passed its target of
-# 1,700. The nets of every new or moved cell and of the cells within 5 um of one are routed again.
-# Sourced by eco_markers.tcl after its rounds, with the database and the Liberty loaded.
+# 1,700. Slew is repaired after the hold round, as in the ECO. The nets of every new, resized or
+# moved cell and of the cells within 5 um of one are routed again.
+# Sourced by eco_markers.tcl after its check, with the database and the Liberty loaded and the nets
+# of the check's markers in ::eco_marker_nets, which are routed again here too.
 read_sdc $::env(RESULTS_DIR)/6_final.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -28,6 +30,11 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 7 -verbose
 set added [expr { [llength [lsearch -all -regexp [lmap inst [$block getInsts] { $inst getName }] {^hold\d+$}]] - $hold_count }]
 utl::info FLW 988 "ECO hold: $added hold buffers on the extracted layout."
+# Slew with the ECO's margin of 15 ps: the nets that this round routes again are not extracted
+# again before sign-off (top-signoff-9 read 322.7 ps at _24164_/Y after the round, against the
+# limit of 320 ps).
+source $::env(PROJECT_ROOT)/flow/empoli_pcs/eco_slew.tcl
+repair_slew 15.0
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -79,13 +86,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $::eco_marker_nets {
+  set net [$block findNet $name]
+  if { [$net getSigType] ni {POWER GROUND} } {
+    dict set changed_nets $name $net
+  }
+}
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 989 "ECO hold: [dict size $changed_nets] nets to route again."
+utl::info FLW 989 "ECO hold: [dict size $changed_nets] nets to route again, [llength $::eco_marker_nets] of markers among them."
 global_route -end_incremental
 if { [dict size $changed_nets] > 0 } {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_route_drc.rpt -droute_end_iter 64 -verbose 1
