@@ -241,3 +241,47 @@ hours together in ``top-eco-6``, would have outlasted the session; its lane stag
 ``lane-signoff-10`` matched ``lane-route-6`` and ``lane-signoff-9``. No hand-off of this pass was written. The flat
 skew at SS (82.9 ps against 75 ps) is set by the link-layer input group, whose advance is not yet bounded by the skew
 window, and the top's sign-off run ``top-signoff-9`` fails one slew item that the ECO check's hold round left.
+
+Third pass: skew window and the top's slew
+------------------------------------------
+
+Flat skew at SS. ``top-own-9`` read 82.9 ps over all 22,986 ``clk_lane`` clock pins at SS, against this release's
+75 ps: earliest ``u_tx_stripe.in_block0[61]`` at 411.4 ps, one of the link-layer input registers behind clock gate
+``_43313_``, latest ``u_rx_deskew.write_address[3][0]`` at 494.4 ps; the top's register mean is 471.2 ps. The tree
+stage (``top-cts-25``) put the input group at 433.2 ps SS and 238.2 ps FF, 9 ps before its hold target at FF
+(0.95/1.05 of the port reference's arrival, 247.3 ps), and the latest clock pin on placement estimates at 515.3 ps:
+the window on the tree's estimate (about 83 ps) matched the final one. Two trials bounded the group's advance by the
+window, as the FIFOs' is, each from ``top-cts-25``'s placement and lane views (``e96c894`` with the change below, not
+committed; variants ``trial4`` and ``trial5``):
+
+- ``top-cts-27``: the group's earliest register no earlier than 65 ps before the latest pin, on the same tree levels
+  and LVT BUFx2 steps as before. It went one level lower: 454.1 ps SS (earliest 450.3), 254.8 ps FF. The tree
+  stage then inserted 1,359 hold buffers against 1,167.
+- ``top-cts-28``: 70 ps, with RVT BUFx2 steps, which scale more from FF to SS (about 25 and 12 ps each), and the
+  group kept as early as the floor allows at FF. It went four levels up with four RVT buffers: 469.3 ps SS
+  (earliest 465.5), 248.2 ps FF; 1,272 hold buffers at the tree.
+
+Every tree level and buffer available moves the group at FF by half or more of its step at SS (levels 44/28 ps,
+LVT BUFx2 15/8, RVT BUFx2 25/12), and the group's inputs need hold buffers for every picosecond it comes later at
+FF: the two trials would take the top past its count target of 1,700 (1,646 with the group at 238.2 ps FF). The
+FIFOs also stand about 78 ps before the latest pin on the tree's estimate (FIFO 3 at 437.6 ps SS, its floor taken
+65 ps below the latest group mean, not the latest pin), so the window needs them raised too, which costs FIFO input
+hold buffers. The release keeps the tree of ``top-cts-25``, and the skew target stands in ``signoff/pending``
+under ``own:check-flat-timing:skew-SS`` with these three attempts; the specification's 100 ps is met.
+
+Slew after the ECO check. ``top-signoff-9`` failed one electrical item: 322.7 ps at ``_24164_/Y`` (an INVx1 that
+drives ``tx_block[252]`` from the striper to a lane) at SS against the library's 320 ps. The ECO's slew repair ran
+before the ECO check's hold round, which routed that net again and was not extracted again before sign-off. Commit
+``db6969d`` moves the repair into ``flow/empoli_pcs/eco_slew.tcl``, which both the ECO and the check's hold round
+run after their changes: every driver within 15 ps of the limit is sized up one step, once, since a resized cell's
+nets fall back to placement estimates (a test on ``top-eco-6``'s layout with three rounds read up to 469 ps there
+on lane 3's scan inputs, which the extraction had under 305 ps). Pins are found in the database: the timer did not
+find ``u_lane3/scan_in[2]`` by name. On the layout of ``top-eco-hold-2`` (``top-eco-check-test-1``) the hold round
+added 5 buffers and sized 20 drivers, among them ``_24164_`` to INVx2; the four BUFx16f repeaters on lane 3's scan
+and marker-period inputs are the largest size and stay between 305 and 320 ps.
+
+Run time. The ECO check's two rounds of marker routing took 26 minutes each in ``top-eco-6`` (390, 216, then 210
+markers, nearly all of them false markers at the check's own tile edges) and its hold round as long again. The
+markers' nets now go into the hold round's one detailed route, and the layout is checked once more for the record.
+The release run starts the top's synthesis and placement beside the lane's tree and routing, and the lane's
+detailed route takes eight threads (74 minutes on four in ``release-3``).

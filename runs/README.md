@@ -122,6 +122,11 @@ without taps and macros.
 | `top-eco-hold-2` | empoli_pcs | `9bdaf2d`, same layout | the hold round on the parasitics of the ECO's final report: 45 hold buffers, 4,205 nets routed again, 0 markers; 1,646 hold buffers among 27,521 instances (`make check-hold-count` passes at 1,700) | | | | | 0 | | |
 | `top-signoff-9` | empoli_pcs | `9bdaf2d`, layout of `top-eco-hold-2` | full `signoff run --record`: SIGNOFF FAIL, 28 passed, failed electrical: slew 322.7 ps at `_24164_/Y` at SS against 320 ps in both modes; slack, routing, LVS, drop and the rest pass; power 79.91 mW typical, cell area 4,213.5 um2; its record rows were not committed, since the run failed | +138.9 | 0 | +5.5 fast | | | | |
 | `top-own-9` | both | `top-signoff-9` and `lane-signoff-10` | `make check-flat-timing`: 5 passed, 1 failed (skew 82.9 ps at SS in `func` over this release's 75 ps; 63.4 ps at FF); lanes -7.7 to -8.4 ps at SS and +4.9 to +6.5 ps at FF against the top (target 10 ps); hold +15.1 ps SS, +5.5 ps FF; setup +145.2 ps SS in `func`. `make check-lane-balance`: lanes -4.9 to -5.9 ps SS, +6.5 to +8.6 ps FF from the views, pass. `make check-hold-count`: lane 972, top 1,646, pass. `make check-dormant-power`: 3.88% at SS (1.99 of 51.30 mW; lanes 2.64%, top 9.55%), 1.31% typical, dormant clock network 0.67 mW at SS with nothing dynamic below the gates, pass. `make check-ir-share`: 2.357% against 3.0%, pass. `make vt-census-final`: RVT and LVT only. `make check-xprop`: 28 passed. `make check-scan-final`: 24 of 24 chains shift | | | | | | | |
+| `top-cts-27` | empoli_pcs | `e96c894` with the link-layer input group no earlier than 65 ps before the latest clock pin (not committed), variant `trial4` | trial of the skew window: input group 454.1 ps SS (earliest 450.3), 254.8 ps FF, against 433.2/238.2 in `top-cts-25`; 1,359 hold buffers at the tree against 1,167; not taken | | | +10.0 fast | | | | |
+| `top-cts-28` | empoli_pcs | same with 70 ps and RVT BUFx2 steps, the group as early at FF as the floor allows (not committed), variant `trial5` | trial: four levels up with four RVT buffers, 469.3 ps SS (earliest 465.5), 248.2 ps FF; 1,272 hold buffers at the tree; not taken, the skew target pending | | | +10.0 fast | | | | |
+| `eco-slew-test-1` | empoli_pcs | `db6969d`'s slew repair on the layout of `top-eco-hold-2` with its extraction | test of the shared slew repair: first stopped on `u_lane3/scan_in[2]`, which the timer did not find by name (pins now found in the database); then with three rounds at a 15 ps margin, 24 drivers sized and lane 3's scan inputs read up to 469 ps on placement estimates after the first round (one round kept) | | | | | | | |
+| `top-eco-check-test-1` | empoli_pcs | `db6969d`'s ECO check on the layout of `top-eco-hold-2`, variant `ecotest2` | test of the merged check: 235 markers on 68 nets (nearly all false, at the check's tile edges), a hold round of 5 buffers, 20 drivers sized for slew (`_24164_` to INVx2), 3,825 nets routed again in one detailed route (37.8 min beside a release run and CI; 0 violations), 238 markers on 66 nets on the check after it; 49 min in all against about 100 for two marker rounds and a hold round in `top-eco-6` | | | | | 0 | | |
+| `top-electrical-test-1` | empoli_pcs | layout of `top-eco-check-test-1` after its final report | `signoff run --only electrical`: PASS, 13 of 13 items (the slew miss of `top-signoff-9` is gone) | | | | | | | |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
