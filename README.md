@@ -42,6 +42,10 @@ What changed, at both levels, without touching the RTL:
   ([doc/specification.rst](doc/specification.rst), clock tree); the link-layer input registers are clocked at the
   port reference's early arrival; the FIFO clock floor is 65 ps before the latest sink; the ECO sizes each lane's
   pin driver on extracted parasitics, and the ECO check repairs hold once more on the routed layout.
+- ECO: slew repair shared by the ECO and the ECO check's hold round, every driver within 15 ps of the limit one size
+  up (`flow/empoli_pcs/eco_slew.tcl`); the ECO check routes its markers' nets in the hold round's one detailed route.
+- Release run: the top's synthesis and placement go on beside the lane's tree and routing, and the lane's detailed
+  route takes eight threads.
 - Own checks: the hold-buffer count of each level (`make check-hold-count`), flat timing held to this release's
   targets, the dormant power split by level.
 
@@ -182,7 +186,7 @@ kit of that installation.
 | `make platform` | the run-time copy of the kit without SLVT under `build/` |
 | `make pcs_lane-place`, `make empoli_pcs-place` | each level through global placement |
 | `make pcs_lane-final`, `make pcs_lane-views`, `make pcs_lane-signoff` | the lane to GDS, its hand-off views, its full sign-off run |
-| `make empoli_pcs-final`, `make empoli_pcs-eco`, `make empoli_pcs-signoff` | the top to GDS on the lane's views, the ECO on its routed database (lane clock repeaters and balance, FIFO clock window, slew, hold) and the router's check with the marker nets routed again, with its own GDS, and the full sign-off run of that |
+| `make empoli_pcs-final`, `make empoli_pcs-eco`, `make empoli_pcs-signoff` | the top to GDS on the lane's views, the ECO on its routed database (slew, lane pin drivers, FIFO clock window, hold) and its check (the router's check, a hold and slew round on the extracted layout, the markers' nets routed again with it), with its own GDS, and the full sign-off run of that |
 | `make check-flat-timing`, `make check-ir-share`, `make check-dormant-power`, `make check-lane-balance` | timing and `clk_lane` skew flat across both levels, the drop of both levels on one rail, the dormant power ratio at SS and typical, each lane's registers against the top's from its views |
 | `make check-xprop`, `make check-scan`, `make check-scan-final`, `make check-floorplan`, `make vt-census`, `make vt-census-final` | the other own checks |
 | `make handoff` | what chip integration receives, in `build/handoff/`: both levels' GDS, abstracts, Liberty views at three corners, netlists with and without physical-only cells, SPEF, constraints of both modes, Vt census, idle power and a manifest, from the final databases (the top's after its ECO); it runs no flow stage and stops on a missing input |

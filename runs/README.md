@@ -127,6 +127,7 @@ without taps and macros.
 | `eco-slew-test-1` | empoli_pcs | `db6969d`'s slew repair on the layout of `top-eco-hold-2` with its extraction | test of the shared slew repair: first stopped on `u_lane3/scan_in[2]`, which the timer did not find by name (pins now found in the database); then with three rounds at a 15 ps margin, 24 drivers sized and lane 3's scan inputs read up to 469 ps on placement estimates after the first round (one round kept) | | | | | | | |
 | `top-eco-check-test-1` | empoli_pcs | `db6969d`'s ECO check on the layout of `top-eco-hold-2`, variant `ecotest2` | test of the merged check: 235 markers on 68 nets (nearly all false, at the check's tile edges), a hold round of 5 buffers, 20 drivers sized for slew (`_24164_` to INVx2), 3,825 nets routed again in one detailed route (37.8 min beside a release run and CI; 0 violations), 238 markers on 66 nets on the check after it; 49 min in all against about 100 for two marker rounds and a hold round in `top-eco-6` | | | | | 0 | | |
 | `top-electrical-test-1` | empoli_pcs | layout of `top-eco-check-test-1` after its final report | `signoff run --only electrical`: PASS, 13 of 13 items (the slew miss of `top-signoff-9` is gone) | | | | | | | |
+| `top-slack-routing-test-1` | empoli_pcs | same layout | `signoff run --only slack,routing`: PASS, 36 of 36 and 6 of 6 items; setup +140.5 ps SS, hold +6.2 ps FF, 197,670 um of wire (the 238 markers of the ECO check are not sign-off's) | +140.5 | | +6.2 fast | | 0 | | |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
