@@ -128,6 +128,10 @@ without taps and macros.
 | `top-eco-check-test-1` | empoli_pcs | `db6969d`'s ECO check on the layout of `top-eco-hold-2`, variant `ecotest2` | test of the merged check: 235 markers on 68 nets (nearly all false, at the check's tile edges), a hold round of 5 buffers, 20 drivers sized for slew (`_24164_` to INVx2), 3,825 nets routed again in one detailed route (37.8 min beside a release run and CI; 0 violations), 238 markers on 66 nets on the check after it; 49 min in all against about 100 for two marker rounds and a hold round in `top-eco-6` | | | | | 0 | | |
 | `top-electrical-test-1` | empoli_pcs | layout of `top-eco-check-test-1` after its final report | `signoff run --only electrical`: PASS, 13 of 13 items (the slew miss of `top-signoff-9` is gone) | | | | | | | |
 | `top-slack-routing-test-1` | empoli_pcs | same layout | `signoff run --only slack,routing`: PASS, 36 of 36 and 6 of 6 items; setup +140.5 ps SS, hold +6.2 ps FF, 197,670 um of wire (the 238 markers of the ECO check are not sign-off's) | +140.5 | | +6.2 fast | | 0 | | |
+| `release-4` | both | `5483055`, clean clone with an empty `build/` | release run, cut off 5 h 21 min in, during the top's `--release` run and the own checks, when the machine was shut down; its build folder and logs were lost with it, so its record rows were not committed and it made no hand-off. Every step up to then passed: lane synthesis 124 s, placement 633, tree 250, global route 482, detailed route 2,948 (8 threads), final 168, views 104 (latencies as `lane-route-6`); top synthesis 97 and placement 729 beside the lane; top tree 801 (1,167 hold buffers), global route 608, detailed route 3,543, final 251, ECO and check 6,822 (ECO: 23 drivers sized for slew, pin drivers BUFx12f RVT for lanes 0, 1 and 3 and BUFx6f LVT for lane 2, 352 hold buffers; check: 375 markers on 135 nets, a hold round of 40 buffers and 5 slew sizings, 6,594 nets routed again with 0 violations); 1,641 hold buffers at the top | | | | | | | |
+| `lane-signoff-11` | pcs_lane | `5483055`, in `release-4` | full `signoff run --record`: **SIGNOFF PASS**, 28 passed, figures as `lane-signoff-9` | +139.0 | 0 | +6.7 fast | 0 | 0 | 28,132 | 4,351.4 |
+| `lane-release-3` | pcs_lane | same | `signoff run --release`: **SIGNOFF PASS**, 29 passed (record 16 of 16 figures) | +139.0 | 0 | +6.7 fast | 0 | 0 | 28,132 | 4,351.4 |
+| `top-signoff-10` | empoli_pcs | `5483055`, layout of `release-4` after its ECO check | full `signoff run --record` (1,963 s): **SIGNOFF PASS**, 29 passed; setup +141.9 ps SS, hold +5.1 ps FF, 79.909 mW typical, cell area 4,213.4 um2, 197,670 um of wire, 24,040 endpoints. The `--release` run after it and the own checks were cut off | +141.9 | 0 | +5.1 fast | 0 | 0 | | 4,213.4 |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
