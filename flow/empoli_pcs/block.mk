@@ -52,16 +52,20 @@ $(TOP)/synth.done: $(TOP)/synth.sha
 	cp $< $@
 
 # LANE VIEWS
-# The lane's database is copied only once it has been left alone for a minute, and compared after,
-# so that a lane stage that is writing it is never read half-way. One session for each corner, so
-# that each view keeps its own clock-to-output.
+# The lane's database is copied only once it has been left alone for a minute (the step waits up to
+# five minutes for that), and compared after, so that a lane stage that is writing it is never read
+# half-way. One session for each corner, so that each view keeps its own clock-to-output.
 $(TOP)/lane_views.sha: $(LANE_PLACED) FORCE
 	@$(STAMP) $@ $(LANE_PLACED) $(TOP_FLOW)/lane_views.tcl flow/pcs_lane/views.sdc
 
 $(TOP)/lane_views.done: $(TOP)/lane_views.sha
 	mkdir -p $(TOP)/lane_views
+	for attempt in $$(seq 30); do \
+	  [ $$(( $$(date +%s) - $$(stat -c %Y $(LANE_PLACED)) )) -gt 60 ] && break; \
+	  sleep 10; \
+	done
 	test $$(( $$(date +%s) - $$(stat -c %Y $(LANE_PLACED)) )) -gt 60 \
-	  || { echo "$(LANE_PLACED) is being written, try again" >&2; exit 1; }
+	  || { echo "$(LANE_PLACED) is still being written after five minutes" >&2; exit 1; }
 	cp $(LANE_PLACED) $(TOP)/lane_views/pcs_lane_placed.odb
 	cmp $(LANE_PLACED) $(TOP)/lane_views/pcs_lane_placed.odb
 	for corner in slow fast typical; do \

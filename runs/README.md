@@ -132,6 +132,7 @@ without taps and macros.
 | `lane-signoff-11` | pcs_lane | `5483055`, in `release-4` | full `signoff run --record`: **SIGNOFF PASS**, 28 passed, figures as `lane-signoff-9` | +139.0 | 0 | +6.7 fast | 0 | 0 | 28,132 | 4,351.4 |
 | `lane-release-3` | pcs_lane | same | `signoff run --release`: **SIGNOFF PASS**, 29 passed (record 16 of 16 figures) | +139.0 | 0 | +6.7 fast | 0 | 0 | 28,132 | 4,351.4 |
 | `top-signoff-10` | empoli_pcs | `5483055`, layout of `release-4` after its ECO check | full `signoff run --record` (1,963 s): **SIGNOFF PASS**, 29 passed; setup +141.9 ps SS, hold +5.1 ps FF, 79.909 mW typical, cell area 4,213.4 um2, 197,670 um of wire, 24,040 endpoints. The `--release` run after it and the own checks were cut off | +141.9 | 0 | +5.1 fast | 0 | 0 | | 4,213.4 |
+| `release-5` | both | `b3639c9`, clean clone with an empty `build/` | release run begun at 09:33:42 UTC. Every step that ended while it was watched passed: platform 1 s, lane synthesis 144, tree 176, global route 335; top synthesis 68 and placement 502 beside the lane; top tree 613, global route 470; the lane's sign-off run with `--record` 1,450 (`lane-signoff-12`) and with `--release` 2,072 (`lane-release-4`), both SIGNOFF PASS. The last step seen to end was the lane's `--release` run, at 11:39:16 UTC, with the top's detailed routing under way. The session then ended and the machine was replaced, its build folder with it, so the top's later steps are not known and the run left no record rows and no hand-off | | | | | | | |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
