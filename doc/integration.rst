@@ -6,12 +6,12 @@ four hardened ``pcs_lane`` partitions in a row along its south edge. Chip integr
 layout, abstract, timing views, netlists, parasitics and constraints, which ``make handoff`` writes. Ports and
 registers are in the interface document.
 
-Figures name the run that made them (runs/README.md). They describe release 1.1, commit ``9edf611``: its release
-run ``release-2`` built both levels from a clean checkout, and its hand-off run ``handoff-4`` wrote the files below.
-The top's Liberty views were written again on the same databases at commit ``d1b480b`` (``handoff-5``), which
-corrects their clock tree path arcs (see Clocks). The sign-off runs are ``lane-signoff-7`` and ``top-signoff-7``
-(both SIGNOFF PASS, and again with ``--release``), and every one of the project's own checks passes, flat timing
-across both levels included, so the block is signed off.
+Figures name the run that made them (runs/README.md). They describe release 1.2, commit ``25ae2eb``: its release
+run ``release-7`` built both levels from a clean checkout, and its hand-off run ``handoff-6`` wrote the files below.
+The sign-off runs are ``lane-signoff-13`` and ``top-signoff-11`` (both SIGNOFF PASS, and again with ``--release``).
+Every target of the specification is met. Of the project's own checks, every one passes but the flat ``clk_lane``
+skew at SS against this release's tighter target of 75 ps (82.1 ps, ``top-own-10``), which is listed under
+Known limits.
 
 Outline and pins
 ----------------
@@ -49,8 +49,8 @@ Clocks
 ==============  ==========  ========  ============  =============================================
 clock           frequency   port      capacitance   domain
 ==============  ==========  ========  ============  =============================================
-``clk_lane``    805.66 MHz  west, M4  11.5 fF (SS)  SerDes words both ways, link layer, datapaths
-``clk_fabric``  400 MHz     west, M4  7.3 fF (SS)   AHB-Lite registers and counters
+``clk_lane``    805.66 MHz  west, M4  11.7 fF (SS)  SerDes words both ways, link layer, datapaths
+``clk_fabric``  400 MHz     west, M4  6.5 fF (SS)   AHB-Lite registers and counters
 ==============  ==========  ========  ============  =============================================
 
 The two clocks are asynchronous. ``clk_lane`` is the SerDes word clock of both directions, and the SerDes must
@@ -64,22 +64,28 @@ chip should balance to that mean at every corner:
 ==============  ========  ========  ========  ===========================================
 clock           SS        typical   FF        register range at SS (clock tree path arcs)
 ==============  ========  ========  ========  ===========================================
-``clk_lane``    459.1 ps  345.1 ps  280.4 ps  383.3 to 488.9 ps
-``clk_fabric``  153.0 ps  116.3 ps  95.9 ps   135.4 to 157.7 ps
+``clk_lane``    449.8 ps  338.0 ps  274.3 ps  370.1 to 473.5 ps
+``clk_fabric``  152.9 ps  116.1 ps  95.8 ps   135.5 to 157.6 ps
 ==============  ========  ========  ========  ===========================================
 
-The figures come from ``handoff-5`` (the ``.latency`` files and the rising edges of the Liberty views'
+The figures come from ``handoff-6`` (the ``.latency`` files and the rising edges of the Liberty views'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` at SS). The Liberty's minimum and maximum are single sinks, not
 balance targets. OpenSTA's model writer picks a clock port's extreme sinks by their latency, a lane's clock pin with
-the lane's own tree, but writes the pin's arrival alone, which put release 1.0's slow maximum below its minimum. The
-flow writes the four arcs of each clock port again from every sink, each lane pin with the lane view's tree added
-(the fast view's ``clk_lane`` minimum is 239.8 ps where the tool wrote 117.3 ps); where a register is the extreme
-sink, the figures equal the tool's. Flat timing across both levels gives ``clk_lane`` at SS from 421.5 ps (FIFO 3's
-clock) to 509.5 ps (a deskew register), midway between early and late. The lanes' registers are balanced to the
-top's register mean at both corners (the specification's 30 ps rule): lanes 0 to 2 lie within 8.5 ps of it in flat
-timing, lane 3 20.8 ps before it at SS and 3.0 ps after it at FF. Sign-off of ``top-signoff-7`` reads 480.3 ps (SS)
-and 289.1 ps (FF) for ``clk_lane`` and 172.4 and 103.8 ps for ``clk_fabric``, with the constraints' BUFx4 driving
-cell on the clock port.
+the lane's own tree, but writes the pin's arrival alone, so the flow writes the four arcs of each clock port again
+from every sink, each lane pin with the lane view's tree added. Where a register is the extreme sink, the figures
+equal the tool's.
+
+``clk_lane`` enters at the middle of the band's west edge. The root drives the five clock gates, which stand in a
+column at x = 2.2 um beside the pin, and one buffer for the top's ungated registers. Each lane's gate reaches the
+lane's clock pin through a trunk on M6 and M7 with double width and spacing: an H-tree of five BUFx12f repeaters
+along the band's lowest rows and a pin driver right above the pin, about 298 um for every lane, so that every lane
+has the same wire and cell delay at every corner (specification, clock tree). Flat timing across both levels gives
+``clk_lane`` at SS from 411.6 ps (a link-layer input register of the striper) to 493.7 ps (a deskew write address),
+midway between early and late, a skew of 82.1 ps at SS and 63.3 ps at FF. The lanes' registers lie 7.0 to 12.9 ps
+before the top's register mean at SS and 2.9 to 6.4 ps after it at FF (the specification's limit is 30 ps, this
+release's 10 ps). Sign-off of ``top-signoff-11`` reads a mean register arrival of 471.2 ps (SS) and 283.1 ps (FF)
+for ``clk_lane`` and 170.3 and 103.0 ps for ``clk_fabric``, with the constraints' BUFx4 driving cell on the clock
+port.
 
 Resets and bring-up
 -------------------
@@ -200,20 +206,21 @@ covers three M9 straps of its net, and the current enters at five points 3.2 um 
 ================  ======  ===============================================================
 level             budget  measured
 ================  ======  ===============================================================
-``pcs_lane``      0.75%   0.32% (``lane-signoff-7``)
-``empoli_pcs``    2.25%   1.50% VDD (10.5 mV), 1.79% VSS (12.5 mV) (``top-signoff-7``)
-both on one rail  3%      2.11% (``make check-ir-share`` in ``release-2``)
+``pcs_lane``      0.75%   0.30% (``lane-signoff-13``)
+``empoli_pcs``    2.25%   1.47% VDD (10.3 mV), 2.05% VSS (14.3 mV) (``top-signoff-11``)
+both on one rail  3%      2.35% (``make check-ir-share`` in ``release-7``)
 ================  ======  ===============================================================
 
-The sign-off drop run takes 81.4 mW on VDD from the workload run (``top-signoff-7``). The SRAM macros have only a
+The sign-off drop run takes 79.9 mW on VDD from the workload run (``top-signoff-11``). The SRAM macros have only a
 typical timing view, and the kit's view carries a placeholder clock-pin energy. The flow removes that energy and
 counts each macro at 1.5 mW at full rate, so every power and drop figure that includes the macros is an estimate.
 Sign-off draws each lane's current at the middle of the lane's M5 pin straps, and those straps between the nearest
-stacks and their middles take 6.1 mV of the top's 10.5 mV on VDD.
+stacks and their middles took 6.1 mV of the top's 10.5 mV on VDD in release 1.1. In release
+1.2 the worst VSS point lies beside lane 0's first trunk repeater (14.3 mV), within the budget.
 
-A dormant port burns 2.01 mW of standard-cell power at SS, 3.83% of full load against a limit of 12%, and 0.81 mW
-(1.27%) at the typical corner (``make check-dormant-power`` in ``release-2``). Its ``clk_lane`` network takes
-0.68 mW at SS, none of it dynamic below the lane and datapath gates: the root takes 0.28 mW, the gates 0.002 mW
+A dormant port burns 1.99 mW of standard-cell power at SS, 3.88% of full load against a limit of 12%, and 0.81 mW
+(1.31%) at the typical corner (``make check-dormant-power`` in ``release-7``). Its ``clk_lane`` network takes
+0.67 mW at SS, none of it dynamic below the lane and datapath gates: the root takes 0.27 mW, the gates 0.002 mW
 and the 88 always-on flops 0.08 mW.
 
 Scan
@@ -221,7 +228,7 @@ Scan
 
 Twenty chains shift at 100 MHz with ``scan_en`` high, both clocks driven from one tester source. ``scan_in[3:0]``
 and ``scan_out[3:0]`` are the top's own chains: chain 0 on ``clk_fabric`` (480 flops), chains 1 to 3 on ``clk_lane``
-(1,632, 1,632 and 1,633 flops). Chains 4 to 19 run through the lanes in lane order, four chains of 1,127, 1,127,
+(1,641, 1,641 and 1,642 flops). Chains 4 to 19 run through the lanes in lane order, four chains of 1,127, 1,127,
 1,127 and 1,128 flops in each lane. The kit's scan flop has only an inverted output, so a chain of odd length inverts.
 Every clock gate's test enable is ``scan_en``. Capture uses the functional clocks. Every chain shifts its length on
 both levels' final netlists (``make check-scan-final``). Chain lengths change with the layout.
@@ -232,7 +239,7 @@ Hand-off files
 ``make handoff`` writes build/handoff/ from each level's final database, the top's after its ECO. It reads the
 stages' records and runs no stage, and a missing database, view or report stops it with the command that makes it.
 Its last step checks every level's folder and writes a manifest that gives each file's size, SHA-256, commit and
-run. In ``handoff-4`` it took 3 min 41 s.
+run. In ``handoff-6`` it took 3 min 9 s.
 
 =========================================  ======================================================================
 file (``LEVEL`` = pcs_lane or empoli_pcs)  content
@@ -265,17 +272,23 @@ Notes on the files:
   Liberty views instead, the budgets count from the mean arrivals given above. In a session on the databases of
   ``handoff-1``, each mode's hand-off file and the project's own gave the same worst slacks at both corners (top
   setup +14.1 ps at SS and hold +5.0 ps at FF in ``func``, lane +127.1 ps and +5.5 ps).
-- Vt census of ``handoff-4``: the lane has 30,479 cells (24.3% LVT) and the top 28,534 besides its macros (25.9%
-  LVT), with no SLVT cell. The netlists with physical-only cells hold 65,184 (lane) and 84,674 (top) cells.
+- Vt census of ``handoff-6``: the lane has 28,132 cells (26.5% LVT) and the top 27,508 besides its macros (26.7%
+  LVT), with no SLVT cell. The netlists with physical-only cells hold 63,209 (lane) and 83,708 (top) cells.
 
 Known limits and open items
 ---------------------------
 
-- Lane 3's clock runs 280 um from its gate at the root, and its wire delay does not scale with the corner as the
-  other lanes' balance buffers do, so its registers stand 20.8 ps before the top's at SS and 3.0 ps after them at FF
-  (``release-2``). Flat timing has 12 ps of skew left at SS, and hold into the deskew's input registers from lane 3
-  4.5 ps at SS.
+- Flat ``clk_lane`` skew at SS is 82.1 ps (``top-own-10``), within the specification's 100 ps but over this
+  release's own target of 75 ps. The earliest sinks are the link-layer input registers, clocked early so that their
+  hold against the port reference needs few buffers.
+- In flat timing the lanes' registers lie up to 12.9 ps before the top's at SS (``u_lane2``), within the
+  specification's 30 ps but over this release's 10 ps, and hold inside the block is +2.9 ps at FF on the paths from
+  lane 0's receive outputs into the deskew's input registers, above 0 but under this release's +5 ps. The top's
+  sign-off run on the lanes' views reads that hold as +11.4 ps, so the lane's fast view is optimistic by up to
+  8.5 ps on these paths. Whether the lane's own boundary arcs in its hand-off view carry the same error was not
+  measured.
 - The register file has only a typical timing view, which every corner uses, and no layout in the kit: its cell in
   both GDS files is empty, so the chip's layout checks must treat it as a black box.
 - The manifest gives the commit of a stage only for stages run since the flow began to record it.
-- Release 1.0 (``c4226d8``) missed flat timing and is replaced by release 1.1.
+- Release 1.1 (``9edf611``) is replaced by release 1.2, and release 1.0 (``c4226d8``), which missed flat timing, by
+  release 1.1.

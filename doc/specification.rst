@@ -497,7 +497,10 @@ The ECO stage, on extracted parasitics, sizes each lane's pin driver among the B
 mean at both corners, and then adds balance buffers in front of a lane's pin where that brings it nearer still.
 In flat timing on the final layouts of release 1.2's second pass (``top-own-9``) the lanes lie 7.7 to 8.4 ps before
 the top's registers at SS and 4.9 to 6.5 ps after them at FF, with BUFx12f RVT pin drivers on lanes 0, 1 and 3 and
-BUFx6f LVT on lane 2.
+BUFx6f LVT on lane 2. The release's layout (``top-own-10``, same pin drivers) puts them 7.0 to 12.9 ps before at SS
+and 2.9 to 6.4 ps after at FF. The ECO centres the lanes on its own arrivals, which put the top's register mean
+13.8 ps later at SS and 7.6 ps earlier at FF than flat timing does, and the ECO check's rerouting moved the lanes by
+2 to 4 ps at SS between the two layouts.
 
 The top's tree
 ~~~~~~~~~~~~~~

@@ -267,7 +267,7 @@ FF: the two trials would take the top past its count target of 1,700 (1,646 with
 FIFOs also stand about 78 ps before the latest pin on the tree's estimate (FIFO 3 at 437.6 ps SS, its floor taken
 65 ps below the latest group mean, not the latest pin), so the window needs them raised too, which costs FIFO input
 hold buffers. The release keeps the tree of ``top-cts-25``, and the skew target stands in ``signoff/pending``
-under ``own:check-flat-timing:skew-SS`` with these three attempts; the specification's 100 ps is met.
+under ``check-flat-timing-skew-SS`` with these three attempts; the specification's 100 ps is met.
 
 Slew after the ECO check. ``top-signoff-9`` failed one electrical item: 322.7 ps at ``_24164_/Y`` (an INVx1 that
 drives ``tx_block[252]`` from the striper to a lane) at SS against the library's 320 ps. The ECO's slew repair ran

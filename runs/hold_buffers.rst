@@ -448,3 +448,11 @@ scan links from 555 to 56 with the chains stitched leaf by leaf on the tree. The
 named class: their group is clocked 41 ps before the port reference at SS on the tree's estimate and 9 ps off its
 target after the level choice (``top-cts-25``), and their budget counts from the reference. The 474 buffers whose
 first load is a gate were not traced further in this pass.
+
+Release 1.2
+-----------
+
+The release run ``release-7`` counts 972 hold buffers in the lane and 1,641 at the top (``make check-hold-count``:
+limits 1,200 and 1,700): 1,167 from the tree, 82 from global routing, 352 from the ECO and 40 from the ECO check's
+hold round. The breakdown by class was not run on the release's layout; the table above is of the second pass,
+whose tree, global route and ECO gave the same counts.

@@ -4,8 +4,124 @@ Release runs
 Each release run is ``make release`` (``scripts/release.sh``) on a clean clone of the repository with an empty
 ``build/``, on one machine with 15 cores and 48 GiB: both levels from RTL to GDS, the top's ECO and ECO check, each
 level's full sign-off run with ``--record`` and then with ``--release``, the project's own checks and
-``make handoff``. The flow's stages run with 4 threads (8 in the top's ECO and ECO check), the lane's sign-off runs
-with 4 cores and the top's with 8.
+``make handoff``. The flow's stages run with 4 threads (8 in the lane's detailed route from release 1.2 on, and in
+the top's ECO and ECO check), the lane's sign-off runs with 4 cores and the top's with 8.
+
+Release 1.2: ``release-7``
+--------------------------
+
+The run began on commit ``25ae2eb`` at 16:20:00 UTC and its checkout did not move. The specification's lock stood
+beside the clone, so the lock check ran in every sign-off run. The machine was a fresh one with the same 15 cores
+and 48 GiB, and every stage ran faster than in the earlier runs (the lane's detailed route 1,519 s against 2,948 s in
+``release-4``, the top's ECO and check 2,601 s against 6,822 s) with the same results where both ended: the same
+hold buffers, sizings and marker counts in the ECO, and the top's sign-off figures of ``top-signoff-10``.
+
+Four runs of this release came before it and did not finish:
+
+- ``release-3`` (``30a8929``) was stopped at the top's global route, since the top's ECO and ECO check then took
+  about two hours and the run would have outlasted its session.
+- ``release-4`` (``5483055``) was cut off 5 h 21 min in, during the top's ``--release`` run and the own checks, when
+  its machine was shut down. Every step up to then passed, the top's sign-off run with ``--record`` among them
+  (``top-signoff-10``).
+- ``release-5`` (``b3639c9``) was lost with its machine after the lane's two sign-off runs had passed.
+- ``release-6`` (``67a8418``) stopped at the top's placement: the top's synthesis took 31 s, and the step that copies
+  the lane's placed database refused one less than a minute old. ``25ae2eb`` makes that step wait up to five
+  minutes for the database to stand still and changes nothing else in the flow.
+
+Wall time per stage
+~~~~~~~~~~~~~~~~~~~
+
+=========================  ========  ==================================================================
+step                       seconds   notes
+=========================  ========  ==================================================================
+platform                   1         run-time copy of the kit without SLVT
+pcs_lane synthesis         72
+pcs_lane floorplan, place  210
+pcs_lane tree              101       ungated registers 266.3 ps SS, 155.6 ps FF
+pcs_lane global route      241
+pcs_lane detailed route    1,519     8 threads, 0 violations
+pcs_lane final             97
+pcs_lane views             73        one corner a session; 217.9 / 141.4 / 169.0 ps
+empoli_pcs synthesis       42        beside the lane's placement and tree
+empoli_pcs floorplan,      442       beside the lane's tree and routing
+place
+empoli_pcs tree            422       1,167 hold buffers
+empoli_pcs global route    273       82 hold buffers, overflow 0
+empoli_pcs detailed route  1,616     0 violations
+empoli_pcs final           187
+empoli_pcs ECO and check   2,601     pin drivers, 23 slew sizings, 352 hold buffers; check: 40 hold
+                                     buffers, 5 slew sizings, 6,594 nets routed again, 0 violations
+pcs_lane sign-off          989       ``--record``, beside the top's flow
+pcs_lane release           1,170     ``--release``, beside the top's flow
+empoli_pcs sign-off        1,106     ``--record``
+empoli_pcs release         1,176     ``--release``, beside the own checks
+own checks                 1,057     flat timing fails three items
+hand-off                   189       33 files (``handoff-6``)
+=========================  ========  ==================================================================
+
+From the start to the end: 2 h 44 min 44 s (16:20:00 to 19:04:44 UTC). The script ended with status 1, since the own
+checks failed.
+
+Verdicts
+~~~~~~~~
+
+===========================  ==============================================================================
+run                          verdict
+===========================  ==============================================================================
+``lane-signoff-13``          SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+                             faults, record
+``lane-release-5``           SIGNOFF PASS: 29 passed (record 16 of 16 figures); not applicable: frozen,
+                             antenna, rebuilt, levels, faults
+``top-signoff-11``           SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+                             record
+``top-release-3``            SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+own checks (``top-own-10``)  four-state 28/28, scan shift 24/24 chains, Vt census 0 SLVT, drop share 2.35%,
+                             dormant power 3.88% at SS, lane balance pass, hold count pass (972 and 1,641);
+                             **flat timing 3 of 6 fail** on this release's targets
+``handoff-6``                33 files of both levels
+===========================  ==============================================================================
+
+The lane's record run changed no row of the sign-off record; the top's changed five (cell area, hold and setup
+slack, power, wire length), which are committed with this record.
+
+Figures
+~~~~~~~
+
+=====================  ==========================================================================================
+item                   figure
+=====================  ==========================================================================================
+lane                   setup +139.0 ps SS, hold +6.7 ps FF; 28,132 cells (26.5% LVT), 4,351.4 um2; drop 0.30%;
+                       15.66 mW typical; 972 hold buffers
+top                    setup +141.9 ps SS, hold +5.1 ps FF; 27,508 cells besides lanes and FIFOs (26.7% LVT),
+                       4,213.4 um2; drop 1.47% VDD, 2.05% VSS; 79.9 mW typical; 1,641 hold buffers
+both levels, flat      setup +151.6 ps SS (func), +680.9 ps (shift); hold +14.9 ps at SS, **+2.9 ps at FF** in
+                       both modes; ``clk_lane`` skew **82.1 ps at SS**, 63.3 ps at FF; lanes -10.7, -7.0,
+                       **-12.9**, -10.4 ps from the top at SS, +3.5, +6.4, +2.9, +3.1 ps at FF
+=====================  ==========================================================================================
+
+The flat misses
+~~~~~~~~~~~~~~~
+
+Every figure above meets the specification (skew 100 ps, lanes 30 ps, hold 0). Three of this release's own targets
+are missed:
+
+- Skew at SS, 82.1 ps against 75 ps: the same cause as on the second pass (82.9 ps in ``top-own-9``), with three
+  attempts recorded in ``clock_recovery.rst``.
+- Lanes against the top at SS, up to 12.9 ps against 10 ps. The ECO gave the same pin drivers as on the second
+  pass and printed the same estimates (about -12 ps at SS and +12 ps at FF for every lane), but its top register
+  mean is 485.0 ps SS and 275.5 ps FF, where flat timing reads 471.2 and 283.1 ps. On the second pass's layout flat
+  timing read the lanes at -7.7 to -8.4 ps at SS; on the release's, whose ECO check routed 6,594 nets again in one
+  round where the second pass used several, they are 2 to 4 ps earlier. The lane balance check, which reads each
+  lane from its views on sign-off's parasitics, finds them 2 to 3 ps later than flat timing does (-4.5 to -9.7 ps at
+  SS). The fix is in the ECO's arrivals, which should come from sign-off's parasitics with one corner loaded at a
+  time, as flat timing reads them; the lanes would then be set about 3 ps later at SS.
+- Hold at FF, +2.9 ps against +5 ps, on ``u_rx_deskew.in_block[4]`` from lane 0's ``rx_block[4]`` (and three more
+  bits of lane 0 under +5 ps). The top's sign-off run reads +11.4 ps on the same path through the lane's fast view,
+  so the view errs by 8.5 ps there, more than the 7 ps margin of the ECO check's hold round. The error inside the
+  view was not traced in this session. The fix is a larger margin on the lanes' outputs into the top, or the hold
+  round read on both levels' netlists.
+
+None of these fixes was run: each changes the top's ECO and needs another release run.
 
 Release 1.1: ``release-2``
 --------------------------

@@ -10,28 +10,30 @@ control.
 
 ![routed top](runs/empoli_pcs_route.png)
 
-The picture is the routed top of release 1.2's second pass after its ECO check (`top-eco-6`, before the check's
-hold round; the partitions drawn as their abstracts). The routed lane is in [runs/pcs_lane_route.png](runs/pcs_lane_route.png).
+The picture is the routed top of release 1.2 after its ECO check (`release-7`; the partitions drawn as their
+abstracts). The routed lane is in [runs/pcs_lane_route.png](runs/pcs_lane_route.png).
 
 ## Status
 
-Release 1.1 (`release-2`) is **signed off**: from a clean checkout both levels end on SIGNOFF PASS with `--record`
-and with `--release`, and every one of the project's own checks passes. Its figures are in the section below.
+Release 1.2 is commit `25ae2eb`, made by the release run `release-7`. Both levels end on SIGNOFF PASS with
+`--record` and with `--release` (`lane-signoff-13`, `lane-release-5`, `top-signoff-11`, `top-release-3`), every target
+of the specification is met, and the hand-off is written (`handoff-6`). Of the project's own checks, every one passes
+but flat timing, which misses three of this release's own, tighter targets: `clk_lane` skew 82.1 ps at SS against
+75 ps, lanes up to 12.9 ps before the top's registers at SS against 10 ps, and hold +2.9 ps at FF against +5 ps. The
+specification's limits behind them (100 ps, 30 ps and 0 ps) are met. The three misses stand in `signoff/pending`
+with their figures and causes; the skew has had three attempts, the other two were met on the second pass's layout
+(`top-own-9`) and missed on the release's, so release 1.2 is not signed off against its own targets. Release 1.1
+(`release-2`) stays in the history below, so that the two releases can be compared.
 
-Release 1.2, which recovers the area and power that hold buffers take and widens the clock margins, is in its second
-pass and **not released**: its release run `release-3` (commit `30a8929`) was stopped at the top's global route,
-since the top's ECO and ECO check take about two hours and the run would have outlasted the session. The figures
-below come from trial runs on one machine, the lane built at `709279b` and again in `release-3` (same figures), the
-top at `30a8929` with the ECO check's hold round of `9bdaf2d` (records in
-[runs/clock_recovery.rst](runs/clock_recovery.rst) and [runs/README.md](runs/README.md)). The lane's sign-off run
-passes (`lane-signoff-9`, `lane-signoff-10`: SIGNOFF PASS with `--record`); the top's (`top-signoff-9`) fails one
-slew item by 2.7 ps; of the own checks, flat timing fails on skew at SS (82.9 ps against this release's 75 ps) and
-the lane balance, hold count, dormant power, drop share, Vt census, four-state start-up (28 of 28) and scan shift
-(24 of 24 chains) pass (`top-own-9`).
+## Release 1.2
 
-## Release 1.2 (second pass, not released)
+Release 1.2 is commit `25ae2eb`, made by `release-7` ([runs/release.rst](runs/release.rst)): `make release` on a
+clean clone with an empty `build/`, on one machine with 15 cores, 2 h 44 min 44 s. It ran both levels from RTL to
+GDS, the top's ECO and ECO check, each level's full sign-off run with `--record` and then with `--release`, the own
+checks and `make handoff`, and no build script changed after that commit. The runs of this release before it did not
+finish (`release-3` to `release-6`, see the release record). The RTL is release 1.1's.
 
-What changed, at both levels, without touching the RTL:
+What changed, at both levels:
 
 - Chains stitched by clock-gate group at placement and again on the built tree, leaf by leaf inside each group,
   starting and ending at the ports' buffers.
@@ -44,50 +46,93 @@ What changed, at both levels, without touching the RTL:
   pin driver on extracted parasitics, and the ECO check repairs hold once more on the routed layout.
 - ECO: slew repair shared by the ECO and the ECO check's hold round, every driver within 15 ps of the limit one size
   up (`flow/empoli_pcs/eco_slew.tcl`); the ECO check routes its markers' nets in the hold round's one detailed route.
-- Release run: the top's synthesis and placement go on beside the lane's tree and routing, and the lane's detailed
-  route takes eight threads.
+- Release run: the top's synthesis and placement go on beside the lane's tree and routing, the lane's detailed
+  route takes eight threads, and the top waits for the lane's placed database to stand still.
 - Own checks: the hold-buffer count of each level (`make check-hold-count`), flat timing held to this release's
   targets, the dormant power split by level.
 
-| figure | release 1.1 (`release-2`) | release 1.2, second pass | runs |
+Before and after:
+
+| figure | release 1.1 (`release-2`) | release 1.2 (`release-7`) | runs in `release-7` |
 |---|---|---|---|
-| lane hold buffers | 3,328 | 972 (target 1,200) | `lane-route-6`, again in `release-3` |
-| top hold buffers | 2,605 | 1,646 (target 1,700): tree 1,167, global route 82, ECO 352, ECO check 45 | `top-cts-25` to `top-eco-hold-2` |
-| lane placed cells | 30,479 | 28,132 | `lane-signoff-9`, `lane-signoff-10` |
-| top cells | 28,534 placed besides the lanes and FIFOs | 27,521 instances in the final netlist, the 4 lanes and 4 FIFOs among them | `top-eco-hold-2` |
-| lane setup, hold | +126.4 ps SS, +5.5 ps FF | +139.0 ps SS, +6.7 ps FF | `lane-signoff-9`, `lane-signoff-10` |
-| lane power (typical, sign-off) | 16.01 mW | 15.66 mW | `lane-signoff-9` |
-| lane insertion delay (tree stage) | 289.3 ps SS, 169.3 ps FF | 266.6 ps SS, 155.8 ps FF | `lane-cts-3`, `lane-cts-8` |
-| lane register mean (views) | | 217.9 ps SS, 141.4 ps FF, 169.0 ps typical | views of `lane-route-6` |
-| top register mean (ECO) | | 485.0 ps SS, 275.5 ps FF | `top-eco-6` |
-| lanes against the top | +1.4 to -20.8 ps SS, -8.5 to +3.0 ps FF (flat) | -7.7 to -8.4 ps SS, +4.9 to +6.5 ps FF in flat timing (target 10 ps) | `make check-flat-timing` on `top-signoff-9` |
-| `clk_lane` skew | 88.0 ps SS, 59.5 ps FF (flat) | 82.9 ps SS (earliest a link-layer input register, 411.4 ps; latest a deskew register, 494.4 ps), 63.4 ps FF (target 75 ps SS: **missed**) | `make check-flat-timing` on `top-signoff-9` |
-| flat hold | +4.5 ps SS, +5.5 ps FF | +15.1 ps SS, +5.5 ps FF in both modes | `make check-flat-timing` on `top-signoff-9` |
-| fabric clock (400 MHz) | "met" | setup +417.8 ps SS, +786.5 ps FF; hold +36.4 ps SS, +11.0 ps FF, in `func` | `top-signoff-9` |
-| top setup | +131.0 ps SS | +138.9 ps SS, hold +5.5 ps FF on the lanes' views (target +100 ps) | `top-signoff-9` |
-| power | whole design 52.54 mW SS at full load, dormant 3.83% at SS | standard-cell power at full load: 51.30 mW at SS (each lane 10.52, the top 9.20), 62.01 mW typical (each lane 12.75, the top 11.01); dormant 3.88% at SS (lanes 2.64%, top 9.55%), 1.31% typical; sign-off power of the top 79.91 mW typical (81.37) | `make check-dormant-power` on `top-signoff-9` (`top-own-9`), `top-signoff-9` |
+| lane hold buffers | 3,328 | 972 (target 1,200) | `make check-hold-count` (`top-own-10`) |
+| top hold buffers | 2,605 | 1,641 (target 1,700): tree 1,167, global route 82, ECO 352, ECO check 40 | `make check-hold-count` (`top-own-10`), flow logs |
+| lane placed cells | 30,479 | 28,132 | `handoff-6` (Vt census) |
+| top cells besides the lanes and FIFOs | 28,534 | 27,508 | `handoff-6` (Vt census) |
+| lane setup, hold | +126.4 ps SS, +5.5 ps FF | +139.0 ps SS, +6.7 ps FF | `lane-signoff-13` |
+| top setup, hold (on the lanes' views) | +131.0 ps SS, +6.9 ps FF | +141.9 ps SS (target +100 ps), +5.1 ps FF | `top-signoff-11` |
+| fabric clock (400 MHz) | "met" | setup +412.5 ps SS, +783.0 ps FF; hold +36.2 ps SS, +11.0 ps FF, in `func` | `top-signoff-11` |
+| lane power (typical, sign-off) | 16.01 mW | 15.66 mW | `lane-signoff-13` |
+| top power (typical, sign-off, with its lanes) | 81.37 mW | 79.91 mW | `top-signoff-11` |
+| standard-cell power at full load | 52.54 mW SS, whole design (split by level not measured) | 51.30 mW SS (each lane 10.52, the top 9.20), 62.01 mW typical (each lane 12.75, the top 11.01) | `make check-dormant-power` (`top-own-10`) |
+| dormant ratio | 3.83% SS, 1.27% typical | 3.88% SS (lanes 2.64%, top 9.56%), 1.31% typical | `make check-dormant-power` (`top-own-10`) |
+| dormant `clk_lane` network at SS | 0.68 mW | 0.67 mW: root 0.27, gates 0.002, below the gates 0.40, all of it leakage | `make check-dormant-power` (`top-own-10`) |
+| lane insertion delay, tree stage (ungated registers) | 289.3 ps SS, 169.3 ps FF (`lane-cts-3`) | 266.3 ps SS, 155.6 ps FF | lane tree stage |
+| lane register mean (views) | | 217.9 ps SS, 141.4 ps FF, 169.0 ps typical | lane views |
+| top `clk_lane` register mean (hand-off) | 459.1 ps SS, 280.4 ps FF (`handoff-5`) | 449.8 ps SS, 274.3 ps FF | `handoff-6` |
+| lanes against the top (flat) | +1.4 to -20.8 ps SS, -8.5 to +3.0 ps FF | -7.0 to -12.9 ps SS, +2.9 to +6.4 ps FF (target 10 ps: **missed at SS**) | `make check-flat-timing` (`top-own-10`) |
+| `clk_lane` skew (flat) | 88.0 ps SS, 59.5 ps FF | 82.1 ps SS, 63.3 ps FF (target 75 ps at SS: **missed**) | `make check-flat-timing` (`top-own-10`) |
+| flat hold | +4.5 ps SS, +5.5 ps FF | +14.9 ps SS, +2.9 ps FF (target +5 ps: **missed at FF**) | `make check-flat-timing` (`top-own-10`) |
+| top drop | 1.50% VDD, 1.79% VSS; both levels 2.11% | 1.47% VDD, 2.05% VSS (limit 2.25%); both levels 2.35% (limit 3%) | `top-signoff-11`, `make check-ir-share` |
 
-The dormant `clk_lane` network takes 0.67 mW at SS: 0.27 at the root, 0.002 in the gates and 0.40 below them, all
-of it leakage, so no dynamic clock power flows below a closed gate. Release 1.1's power was measured over the whole
-design only (52.54 mW at SS, dormant 3.83% at SS and 1.27% typical, clock network 0.68 mW); its split by level was
-not measured, since its layouts are no longer built. The top's sign-off record rows were not rewritten, since
-`top-signoff-9` did not pass.
+This release's own targets:
 
-Open in this pass:
+| target | measured | run |
+|---|---|---|
+| lane hold buffers at most 1,200, with 10 ps repair margin | 972 | `top-own-10` |
+| top hold buffers at most 1,700 | 1,641 | `top-own-10` |
+| flat `clk_lane` skew at most 75 ps at SS | 82.1 ps: **missed**, pending after three attempts | `top-own-10` |
+| every lane within 10 ps of the top's registers at SS and FF | -7.0 to -12.9 ps at SS, +2.9 to +6.4 ps at FF: **missed at SS**, pending | `top-own-10` |
+| flat hold at least +5 ps at both corners | +14.9 ps SS, +2.9 ps FF: **missed at FF**, pending | `top-own-10` |
+| top setup at least +100 ps at SS | +141.9 ps | `top-signoff-11` |
+| dormant ratio at most 12% at SS, no dynamic clock power below a closed gate | 3.88%, none | `top-own-10` |
+| every target of release 1.1 | held, see below | `release-7` |
 
-- Top sign-off `top-signoff-9` fails one item: the electrical check's slew, 322.7 ps at the output of `_24164_` at SS
-  against 320 ps, in both modes. The ECO's slew repair runs before its hold repair, and the ECO check's hold round
-  (45 buffers) came after both. Every other check of that run passed (slack, routing, LVS, drop among them). The
-  ECO check's hold round is new in this pass; it followed sign-off's hold miss on `top-eco-6`'s layout (-2.0 ps at
-  FF on one input of FIFO 3).
-- Flat skew at SS: 82.9 ps against this release's 75 ps (the specification's 100 ps is met). The top's own
-  registers spread over it: the link-layer input group is clocked 60 ps before the top's mean, so that the input
-  hold against the port reference needs fewer buffers, and the deskew's write addresses come 23 ps after it. The
-  input group's advance is not bounded by the skew window yet, as the FIFOs' is.
-- No release run: `release-3` was stopped (see above), so there is no hand-off of this pass, and the integration
-  notes still describe release 1.1. The flow stages after the ECO check changed after `release-3`'s commit.
+Targets of the specification, from `release-7` (the lane's sign-off run `lane-signoff-13`, the top's
+`top-signoff-11` and the own checks on them, `top-own-10`, all on commit `25ae2eb`):
+
+| target | specification | measured | run |
+|---|---|---|---|
+| lane clock | 805.66 MHz, setup uncertainty 35 ps | lane: setup +139.0 ps at SS, hold +6.7 ps at FF; top with the lanes' views: setup +141.9 ps at SS, hold +5.1 ps at FF; flat across both levels: setup +151.6 ps at SS in `func`, +680.9 ps in `shift`, hold +14.9 ps at SS and +2.9 ps at FF in both modes | `lane-signoff-13`, `top-signoff-11`, `top-own-10` |
+| fabric clock | 400 MHz, asynchronous | setup +412.5 ps at SS (`ahb_hrdata[13]`), +783.0 ps at FF; hold +36.2 ps at SS, +11.0 ps at FF, in `func` | `top-signoff-11` |
+| throughput | at least 63.9 blocks per 33 cycles each way | 64.000 at `ll_tx`, 64.000 at `ll_rx` | bench `workload`, `top-signoff-11` |
+| cells | lane about 24,000, top logic about 12,000 | lane 27,271 synthesized, 28,132 placed; top 25,004 synthesized, 27,508 placed besides the lanes and FIFOs; 124,273 logic cells over both levels, buffers and ties aside | `lane-signoff-13`, `top-signoff-11`, `handoff-6` |
+| hold cells | about 2,000 (the plan's estimate) | top 1,641, lane 972 | `make check-hold-count` in `release-7` |
+| Vt | RVT and LVT only | no SLVT cell in the lane's 28,132 cells (26.5% LVT) or the top's 27,508 (26.7% LVT) | `make vt-census-final`, `handoff-6` |
+| partition utilization | 53% at the start | 53% (outline 75.2 x 116.6 um, 8,767.6 um2 against the goal of 8,768) | `lane-signoff-13` |
+| channels | at most 10 um | 6.05 um; die 318.8 x 159.8 um (50,960 um2, the goal) | `top-signoff-11` |
+| lane-domain skew | 100 ps across the hierarchy | flat over 22,986 clock pins: 82.1 ps at SS (earliest a link-layer input register, 411.6 ps; latest a deskew write address, 493.7 ps), 63.3 ps at FF; lanes' registers against the top's -10.7, -7.0, -12.9, -10.4 ps at SS and +3.5, +6.4, +2.9, +3.1 ps at FF (limit 30 ps) | `top-own-10` |
+| static IR drop | 0.75% partition, 2.25% top, 3% together | lane 0.30%; top 1.47% VDD (10.3 mV, `u_lane0`), 2.05% VSS (14.3 mV, beside lane 0's first trunk repeater); together 2.35% | `lane-signoff-13`, `top-signoff-11`, `make check-ir-share` in `release-7` |
+| DRC, LVS | clean | both levels: router check clean, deck with no marker beyond a stock block's classes, LVS passes | `lane-signoff-13`, `top-signoff-11` |
+| global routing | no overflow | lane 0, top 0 (M7 usage 0.25%) | `release-7` |
+| idle power | at most 12% of full load | 3.88% at SS (1.99 of 51.30 mW standard-cell power), 1.31% typical; dormant `clk_lane` network 0.67 mW at SS, none of it dynamic below the gates | `make check-dormant-power` in `release-7` |
+| bench | every run passes | every run on RTL and on both levels' netlists | CI, `lane-signoff-13`, `top-signoff-11` |
+| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 28/30 and 19/20 | `lane-signoff-13`, `top-signoff-11` |
+| coverage | 90% lines and branches | lane 99.7% lines, 98.9% branches; top 99.8% lines, 98.8% branches | `lane-signoff-13`, `top-signoff-11`, CI |
+| four-state start-up | no control output unknown after reset | 28 passed, 0 failed | `make check-xprop` in `release-7`, CI |
+| scan shift | every chain shifts its length | the top's 20 chains and the lane's 4, on both levels' final netlists: 24 passed | `make check-scan-final` in `release-7` |
+| floorplan and scan targets | utilization, channels, halos, pin sides, orientation, layers, chains | pass at both levels | `make check-floorplan`, CI |
+| unit benches | every bench passes | 6 of 6 | CI |
+
+Open in this release:
+
+- Flat skew at SS, 82.1 ps against this release's 75 ps. The link-layer input group is clocked about 60 ps before
+  the top's register mean, so that its hold against the port reference needs few buffers; raising it at SS raises it
+  at FF by half the step or more, and its inputs then take about a hundred more hold buffers, past the top's count
+  target. Three attempts are in [runs/clock_recovery.rst](runs/clock_recovery.rst).
+- Lanes against the top at SS, up to -12.9 ps against 10 ps. The ECO sizes the pin drivers on its own arrivals, which
+  put the top's register mean 13.8 ps later at SS and 7.6 ps earlier at FF than flat timing does, so it centres the
+  lanes at about -12 and +12 ps where flat timing reads about -11 and +4 ps. On the second pass's layout the same
+  sizes gave -7.7 to -8.4 ps; the ECO check's rerouting moved the lanes by 2 to 4 ps. The next attempt takes the
+  ECO's arrivals from sign-off's parasitics with one corner loaded at a time, as flat timing does.
+- Flat hold at FF, +2.9 ps against +5 ps, into the deskew's input registers from lane 0. The top's sign-off run on
+  the lanes' views reads +11.4 ps on the same path, so the views err by 8.5 ps there, more than the 7 ps margin of
+  the ECO check's hold round. The cause inside the lane's fast view is not traced yet.
 - The ECO check's hold round repeats the ECO's code that picks the nets to route again; one procedure for both is
-  left for the next pass.
+  left for the next release.
+- The worst slew at SS is 317.7 ps at `_23972_/Y` against 320 ps. The ECO's slew repair sizes only drivers within
+  15 ps of the limit, and four of the top's long-wire repeaters (`wire2190` to `wire2196`) already have the largest
+  buffer, so a later hold round could again bring a pin over the limit.
 
 ## Release 1.1
 
@@ -96,12 +141,14 @@ Release 1.1 is commit `9edf611`, made by the release run `release-2` ([runs/rele
 from RTL to GDS, the top's ECO and ECO check, each level's full sign-off run with `--record` and then with
 `--release`, the own checks and `make handoff`. Commit `d1b480b` then corrected the clock tree path arcs of the
 top's Liberty views, which were written again on the release's databases (`handoff-5`); later commits change
-records and documents only. Release 1.0 (`c4226d8`, run `release-1`) missed flat timing and is replaced by this one.
+records and documents only. Release 1.0 (`c4226d8`, run `release-1`) missed flat timing and is replaced by this one,
+and release 1.1 by release 1.2.
 
 - Closed: SIGNOFF PASS at both levels in `--release` runs (`lane-release-2`: 29 passed; `top-release-2`: 30
   passed, the lane's release verdict included); every own check; the hand-off's 33 files of both levels
-  (`handoff-4`, the top's Liberty views from `handoff-5`). The integration notes ([doc/integration.rst](doc/integration.rst)) describe this release.
-- Open: nothing that the targets name. The known limits are listed under Open items.
+  (`handoff-4`, the top's Liberty views from `handoff-5`). The integration notes ([doc/integration.rst](doc/integration.rst))
+  now describe release 1.2.
+- Open: nothing that the specification's targets name.
 
 Figures come from `release-2`: the lane's sign-off run `lane-signoff-7`, the top's `top-signoff-7` and the own checks
 on them (`top-own-7`), all on commit `9edf611`.
@@ -151,12 +198,13 @@ Changes after the freeze:
 ## Open items
 
 - Hold buffers: release 1.1 held 2,605 at the top and 3,328 in the lane ([runs/hold_buffers.rst](runs/hold_buffers.rst)).
-  Release 1.2's second pass holds 1,646 and 972; the link-layer inputs stay the top's largest named class (464), and
-  474 of the top's hold buffers lead into logic gates and were not traced further.
+  Release 1.2 holds 1,641 and 972 (`release-7`); on the second pass's layout the link-layer inputs were the top's
+  largest named class (464), and 474 of the top's hold buffers led into logic gates and were not traced further.
 - Lanes against the top: the lane's own tree scales 1.54 times from FF to SS and the top's registers 1.82 times, so a
   lane's path to its pin must scale more steeply than a buffer does. The pin driver above each lane's pin, sized on
-  extracted parasitics, brings the four lanes within 8.4 ps at SS and 6.5 ps at FF in flat timing; with the last
-  trunk segment driving the pin directly they were 24 to 27 ps late at FF ([runs/clock_recovery.rst](runs/clock_recovery.rst)).
+  extracted parasitics, brought the four lanes within 8.4 ps at SS and 6.5 ps at FF in flat timing on the second
+  pass's layout and within 12.9 ps and 6.4 ps on the release's (`top-own-10`); with the last trunk segment driving
+  the pin directly they were 24 to 27 ps late at FF ([runs/clock_recovery.rst](runs/clock_recovery.rst)).
 - OpenSTA's model writer picks a clock port's extreme sinks with each lane's own tree but writes the lane pin's
   arrival alone, which put release 1.0's slow `clk_lane` maximum below its minimum. The top's views now have those
   arcs written again from every sink (`flow/empoli_pcs/views.tcl`); the lane's views have no partition inside and
@@ -182,7 +230,7 @@ kit of that installation.
 |---|---|
 | `make ci` | the test command: model self-test, four-state start-up check, the unit benches (`tests/unit/run_all.sh`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, both levels through global placement with their checks, `signoff run --early` at both levels, floorplan and scan checks, the Vt census and the scan shift simulation; it ends on `N passed, M failed` |
 | `make signoff` | both levels from RTL to GDS (the lane first), the lane's views, the full `signoff run` of each level and the own checks (`make own-checks`); it takes hours |
-| `make release` | the release run (`scripts/release.sh`): the stages of `make signoff` one by one with their wall times, each level's sign-off run with `--record` and then with `--release`, the own checks and `make handoff`; from a clean checkout, about four hours on 15 cores |
+| `make release` | the release run (`scripts/release.sh`): the stages of `make signoff` one by one with their wall times, each level's sign-off run with `--record` and then with `--release`, the own checks and `make handoff`; from a clean checkout, 2 h 45 min on 15 cores in `release-7` |
 | `make platform` | the run-time copy of the kit without SLVT under `build/` |
 | `make pcs_lane-place`, `make empoli_pcs-place` | each level through global placement |
 | `make pcs_lane-final`, `make pcs_lane-views`, `make pcs_lane-signoff` | the lane to GDS, its hand-off views, its full sign-off run |

@@ -133,6 +133,14 @@ without taps and macros.
 | `lane-release-3` | pcs_lane | same | `signoff run --release`: **SIGNOFF PASS**, 29 passed (record 16 of 16 figures) | +139.0 | 0 | +6.7 fast | 0 | 0 | 28,132 | 4,351.4 |
 | `top-signoff-10` | empoli_pcs | `5483055`, layout of `release-4` after its ECO check | full `signoff run --record` (1,963 s): **SIGNOFF PASS**, 29 passed; setup +141.9 ps SS, hold +5.1 ps FF, 79.909 mW typical, cell area 4,213.4 um2, 197,670 um of wire, 24,040 endpoints. The `--release` run after it and the own checks were cut off | +141.9 | 0 | +5.1 fast | 0 | 0 | | 4,213.4 |
 | `release-5` | both | `b3639c9`, clean clone with an empty `build/` | release run begun at 09:33:42 UTC. Every step that ended while it was watched passed: platform 1 s, lane synthesis 144, tree 176, global route 335; top synthesis 68 and placement 502 beside the lane; top tree 613, global route 470; the lane's sign-off run with `--record` 1,450 (`lane-signoff-12`) and with `--release` 2,072 (`lane-release-4`), both SIGNOFF PASS. The last step seen to end was the lane's `--release` run, at 11:39:16 UTC, with the top's detailed routing under way. The session then ended and the machine was replaced, its build folder with it, so the top's later steps are not known and the run left no record rows and no hand-off | | | | | | | |
+| `release-6` | both | `67a8418`, clean clone with an empty `build/` | release run, stopped by hand 15 minutes in: the top's placement failed at once (`3_place.odb is being written, try again`), since the top's synthesis took 31 s on this machine and the lane's placed database was less than a minute old when the top's lane views read it. The lane's stages up to global route had passed (synthesis 66 s, placement 207, tree 99, global route 230). `25ae2eb` makes that step wait up to five minutes for the database to stand still | | | | | | | |
+| `release-7` | both | `25ae2eb`, clean clone with an empty `build/` | release run, **release 1.2**, 2 h 44 min 44 s (16:20:00 to 19:04:44 UTC), every flow step and sign-off run passed, the own checks failed on three flat timing items: lane synthesis 72 s, placement 210, tree 101 (ungated registers 266.3 ps SS, 155.6 ps FF), global route 241, detailed route 1,519 (8 threads), final 97, views 73 (217.9 / 141.4 / 169.0 ps); top synthesis 42 and placement 442 beside the lane; top tree 422 (1,167 hold buffers), global route 273 (82, overflow 0), detailed route 1,616, final 187, ECO and check 2,601 (23 drivers sized for slew, pin drivers BUFx12f RVT on lanes 0, 1 and 3 and BUFx6f LVT on lane 2, 352 hold buffers; check: 375 markers on 135 nets, 40 hold buffers, 5 slew sizings, 6,594 nets routed again with 0 violations) | +141.9 | 0 | +5.1 fast | 0 | 0 | | 4,213.4 |
+| `lane-signoff-13` | pcs_lane | `25ae2eb`, in `release-7` | full `signoff run --record` (989 s): **SIGNOFF PASS**, 28 passed, figures as `lane-signoff-9` (record unchanged) | +139.0 | 0 | +6.7 fast | 0 | 0 | 28,132 | 4,351.4 |
+| `lane-release-5` | pcs_lane | same | `signoff run --release` (1,170 s): **SIGNOFF PASS**, 29 passed (record 16 of 16 figures) | +139.0 | 0 | +6.7 fast | 0 | 0 | 28,132 | 4,351.4 |
+| `top-signoff-11` | empoli_pcs | `25ae2eb`, layout of `release-7` after its ECO check | full `signoff run --record` (1,106 s): **SIGNOFF PASS**, 29 passed; setup +141.9 ps SS, hold +5.1 ps FF, 79.909 mW typical, cell area 4,213.4 um2, 197,673 um of wire, drop 1.47% VDD and 2.05% VSS, worst slew 317.7 ps; `clk_fabric` setup +412.5 ps SS, hold +11.0 ps FF. Five record rows changed (committed) | +141.9 | 0 | +5.1 fast | 0 | 0 | 27,508 | 4,213.4 |
+| `top-release-3` | empoli_pcs | same | `signoff run --release` (1,176 s): **SIGNOFF PASS**, 30 passed (the lane's release verdict and the record included) | +141.9 | 0 | +5.1 fast | 0 | 0 | 27,508 | 4,213.4 |
+| `top-own-10` | both | `top-signoff-11` and `lane-signoff-13` | own checks in `release-7`, 1,057 s: `make check-flat-timing` **3 passed, 3 failed**: skew 82.1 ps SS (target 75; earliest `u_tx_stripe.in_block0[61]` 411.6 ps, latest `u_rx_deskew.write_address[3][0]` 493.7 ps), 63.3 ps FF; lanes -10.7, -7.0, -12.9, -10.4 ps SS (target 10 ps) and +3.5, +6.4, +2.9, +3.1 ps FF; hold +14.9 ps SS, **+2.9 ps FF** (target +5; `u_rx_deskew.in_block[4]` from lane 0) in both modes; setup +151.6 ps SS (`func`), +680.9 ps (`shift`). Passed: four-state 28/28, scan shift 24/24, Vt census RVT and LVT only, drop share 2.353%, dormant 3.88% SS (1.99 of 51.30 mW; lanes 2.64%, top 9.56%) and 1.31% typical, lane balance (views) -4.5 to -9.7 ps SS and +4.7 to +8.0 ps FF, hold count lane 972 (limit 1,200) and top 1,641 (limit 1,700) | +151.6 flat | 0 | +2.9 flat FF | | | | |
+| `handoff-6` | both | `25ae2eb`, layouts of `release-7` | `make handoff` in `release-7`: 33 files of both levels in 189 s; `clk_lane` register mean 449.8 / 338.0 / 274.3 ps (SS / typical / FF), slow arcs 370.1 to 473.5 ps; `clk_fabric` 152.9 / 116.1 / 95.8 ps | | | | | | 27,508 top, 28,132 lane | |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
@@ -163,15 +171,16 @@ Records of runs that decided something:
   corner, their cause in the clock skew of scan links across clock gate groups and late FIFO clocks, and the fixes
   ranked by buffers saved.
 - [handoff.rst](handoff.rst): the first hand-off run, its files and what it could not build.
-- [release.rst](release.rst): the release runs `release-2` (release 1.1, signed off) and `release-1` (release 1.0,
-  with the flat misses it left): commit, threads, wall time per stage, verdicts.
+- [release.rst](release.rst): the release runs `release-7` (release 1.2, with the runs of it that did not finish),
+  `release-2` (release 1.1, signed off) and `release-1` (release 1.0, with the flat misses it left): commit, threads,
+  wall time per stage, verdicts.
 - [flat_timing_eco.rst](flat_timing_eco.rst): the third attempt at flat timing, in the top's ECO: lane 3's clock
   repeaters, the FIFO clock window on extracted parasitics and the SerDes input hold margin, tried on `release-1`'s
   routed top.
 
 Pictures: [pcs_lane_place.png](pcs_lane_place.png) (`lane-place-2`), [pcs_lane_route.png](pcs_lane_route.png)
 (`lane-route-2`), [empoli_pcs_place.png](empoli_pcs_place.png) (`top-place-2`),
-[empoli_pcs_route.png](empoli_pcs_route.png) (`release-2` after its ECO check). Report excerpts of `lane-route-2`:
+[empoli_pcs_route.png](empoli_pcs_route.png) (`release-7` after its ECO check). Report excerpts of `lane-route-2`:
 [pcs_lane_route_paths.txt](pcs_lane_route_paths.txt), [pcs_lane_route_congestion.txt](pcs_lane_route_congestion.txt);
 of `top-grt-1`: [empoli_pcs_grt_congestion.txt](empoli_pcs_grt_congestion.txt); of `top-grt-3`:
 [empoli_pcs_route_congestion.txt](empoli_pcs_route_congestion.txt); of `top-signoff-7` and the flat timing of
