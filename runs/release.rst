@@ -117,8 +117,12 @@ are missed:
   time, as flat timing reads them; the lanes would then be set about 3 ps later at SS.
 - Hold at FF, +2.9 ps against +5 ps, on ``u_rx_deskew.in_block[4]`` from lane 0's ``rx_block[4]`` (and three more
   bits of lane 0 under +5 ps). The top's sign-off run reads +11.4 ps on the same path through the lane's fast view,
-  so the view errs by 8.5 ps there, more than the 7 ps margin of the ECO check's hold round. The error inside the
-  view was not traced in this session. The fix is a larger margin on the lanes' outputs into the top, or the hold
+  so the view errs by 8.5 ps there, more than the 7 ps margin of the ECO check's hold round. A session of each kind
+  on the release's files at FF (the flat script's inputs with the path reported, and the top's netlist with the
+  lane's fast view, both with the early derate) splits the 8.5 ps in two: the view's arc from the lane's clock pin
+  to ``rx_block[4]`` takes 205.2 ps where the flat path through the lane's tree, register and output buffer takes
+  199.1 ps, and the view's pin load puts lane 0's clock pin 2.4 ps later (137.6 against 135.2 ps). Why the view's
+  arc is 6.1 ps long was not traced. The fix is a larger margin on the lanes' outputs into the top, or the hold
   round read on both levels' netlists.
 
 None of these fixes was run: each changes the top's ECO and needs another release run.
