@@ -119,10 +119,10 @@ are missed:
   bits of lane 0 under +5 ps). The top's sign-off run reads +11.4 ps on the same path through the lane's fast view,
   so the view errs by 8.5 ps there, more than the 7 ps margin of the ECO check's hold round. A session of each kind
   on the release's files at FF (the flat script's inputs with the path reported, and the top's netlist with the
-  lane's fast view, both with the early derate) splits the 8.5 ps in two: the view's arc from the lane's clock pin
-  to ``rx_block[4]`` takes 205.2 ps where the flat path through the lane's tree, register and output buffer takes
-  199.1 ps, and the view's pin load puts lane 0's clock pin 2.4 ps later (137.6 against 135.2 ps). Why the view's
-  arc is 6.1 ps long was not traced. The fix is a larger margin on the lanes' outputs into the top, or the hold
+  lane's fast view, both with the early derate) splits the 8.5 ps in two: the pin driver above lane 0 switches
+  1.5 ps later into the view's pin load (136.7 against 135.2 ps), and from its output to ``rx_block[4]`` the view
+  takes 206.1 ps (0.9 ps of wire and the arc's 205.2 ps) where the flat path through the wire, the lane's tree, its
+  register and output buffer takes 199.1 ps. Why the view's arc is 7 ps long was not traced. The fix is a larger margin on the lanes' outputs into the top, or the hold
   round read on both levels' netlists.
 
 None of these fixes was run: each changes the top's ECO and needs another release run.

@@ -127,8 +127,8 @@ Open in this release:
   ECO's arrivals from sign-off's parasitics with one corner loaded at a time, as flat timing does.
 - Flat hold at FF, +2.9 ps against +5 ps, into the deskew's input registers from lane 0. The top's sign-off run on
   the lanes' views reads +11.4 ps on the same path, so the views err by 8.5 ps there, more than the 7 ps margin of
-  the ECO check's hold round: the view's arc from the lane's clock pin to that output is 6.1 ps longer than the
-  flat path, and its pin load puts the pin 2.4 ps later. Why the arc is long was not traced.
+  the ECO check's hold round: from the pin driver's output to that lane output the view takes 7.0 ps longer than
+  the flat path, and its pin load slows the driver by 1.5 ps. Why the view's arc is long was not traced.
 - The ECO check's hold round repeats the ECO's code that picks the nets to route again; one procedure for both is
   left for the next release.
 - The worst slew at SS is 317.7 ps at `_23972_/Y` against 320 ps. The ECO's slew repair sizes only drivers within
