@@ -116,12 +116,12 @@ are missed:
   SS). A session on the ECO's input database with one corner loaded at a time gives the same 485.0 and 275.5 ps as
   the ECO's two-corner session, so the corners do not mix. The difference is in the figure itself: the ECO takes the
   late arrival over 1.05 at SS and the early arrival over 0.95 at FF as the midpoint, but the top's registers arrive
-  at 509.2 ps late and 433.3 ps early at SS (304.5 and 261.7 ps at FF), 17.5% apart rather than the derates' 10.5%,
-  since each derated stage also passes a slower or faster slew to the next. Their true midpoints, 471.2 and 283.1 ps,
-  are flat timing's. The lane's path to its pin is shorter, so its error is smaller, and the ECO sees the lanes
-  about 2 ps too early at SS and 8.5 ps too late at FF. The fix is to take the midpoint of early and late at each
-  corner in ``lane_arrival.tcl`` (tree stage and ECO) as flat timing does; the lanes would then be set about 3 ps
-  later at SS.
+  at 509.2 ps late and 433.3 ps early at SS (304.5 and 261.7 ps at FF), 16 to 18% apart rather than the derates'
+  10.5%, most likely since each derated stage also passes a slower or faster slew on (not traced). Their true
+  midpoints, 471.2 and 283.1 ps, are flat timing's. The lane's path to its pin is shorter, so its error is smaller,
+  and the ECO sees the lanes about 2 ps too early at SS and 8.5 ps too late at FF. The fix is to take the midpoint of
+  early and late at each corner in ``lane_arrival.tcl`` (tree stage and ECO) as flat timing does; the lanes would then
+  be set about 3 ps later at SS.
 - Hold at FF, +2.9 ps against +5 ps, on ``u_rx_deskew.in_block[4]`` from lane 0's ``rx_block[4]`` (and three more
   bits of lane 0 under +5 ps). The top's sign-off run reads +11.4 ps on the same path through the lane's fast view,
   so the view errs by 8.5 ps there, more than the 7 ps margin of the ECO check's hold round. A session of each kind

@@ -123,9 +123,9 @@ Open in this release:
 - Lanes against the top at SS, up to -12.9 ps against 10 ps. The ECO sizes the pin drivers on its own arrivals, which
   put the top's register mean 13.8 ps later at SS and 7.6 ps earlier at FF than flat timing does, so it centres the
   lanes at about -12 and +12 ps where flat timing reads about -11 and +4 ps. The ECO takes the late arrival over
-  1.05 (SS) and the early one over 0.95 (FF) as the midpoint, but late and early lie 17.5% apart at the top's
-  registers, not the derates' 10.5%, since each derated stage also passes a changed slew on; flat timing takes the
-  true midpoint. On the second pass's layout the same sizes gave -7.7 to -8.4 ps; the ECO check's rerouting moved
+  1.05 (SS) and the early one over 0.95 (FF) as the midpoint, but late and early lie 16 to 18% apart at the
+  top's registers, not the derates' 10.5% (most likely from the slews that each derated stage passes on); flat
+  timing takes the true midpoint. On the second pass's layout the same sizes gave -7.7 to -8.4 ps; the ECO check's rerouting moved
   the lanes by 2 to 4 ps. The next attempt takes the midpoint of early and late at each corner in the tree stage and
   the ECO, as flat timing does.
 - Flat hold at FF, +2.9 ps against +5 ps, into the deskew's input registers from lane 0. The top's sign-off run on
