@@ -43,9 +43,10 @@ repair_slew 15.0
 # The tree stage balances the lanes against the top's registers on placement estimates, which miss
 # the band's detoured clock wires: on top-eco-2 the top's registers came 25 ps later once routed,
 # while lanes 0 and 1 did not move, and the lanes lay 7 to 27 ps ahead of the top at the fast
-# corner. On the extracted parasitics each lane now gets, or loses, the balance buffers in front of
-# its clock pin that bring it nearest to the top's register mean at both corners. A buffer's delay
-# is the mean of the tree's balance buffers, measured here.
+# corner. On the extracted parasitics each lane now gets its trunk's Vt, its pin driver and the
+# balance buffers in front of its clock pin that bring it nearest to the top's register mean at
+# both corners. Arrivals are the midpoints of early and late at each corner, as in flat timing.
+# A buffer's delay is the mean of the tree's balance buffers, measured here.
 source $::env(PROJECT_ROOT)/flow/empoli_pcs/lane_arrival.tcl
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
@@ -80,23 +81,38 @@ foreach buffer [$block getInsts] {
   }
   set input [get_pins [$buffer getName]/A]
   set output [get_pins [$buffer getName]/Y]
-  lappend delay_slow [expr { ([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]) / 1.05 }]
-  lappend delay_fast [expr { ([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]) / 0.95 }]
+  lappend delay_slow [expr { [scene_midpoint $output slow] - [scene_midpoint $input slow] }]
+  lappend delay_fast [expr { [scene_midpoint $output fast] - [scene_midpoint $input fast] }]
 }
 if { [llength $delay_slow] == 0 } {
   utl::error FLW 965 "ECO: no balance buffer in the clock tree to measure."
 }
 set buffer_slow [expr { [tcl::mathop::+ {*}$delay_slow] / [llength $delay_slow] }]
 set buffer_fast [expr { [tcl::mathop::+ {*}$delay_fast] / [llength $delay_fast] }]
-lassign [register_arrival [top_register_pins]] top_slow top_fast
+lassign [register_midpoint [top_register_pins]] top_slow top_fast
 utl::info FLW 966 [format "ECO: top registers %.1f ps slow, %.1f ps fast; a balance buffer %.1f ps slow, %.1f ps fast." \
   $top_slow $top_fast $buffer_slow $buffer_fast]
 
-# Each lane's pin driver is then sized on the extracted parasitics: every candidate is tried in
-# its place, and the one whose lane lies nearest to the top's register mean at both corners stays.
-# A driver's own delay and the slew that it gives the pin (which the lane's registers follow) grow
-# more at SS than at FF the smaller and the higher in Vt it is, so the candidates move a lane by
-# different amounts at the two corners, in finer steps than a balance buffer.
+# Where the lanes are aimed. On release-7 flat timing read the lanes 2.6 ps earlier at SS and
+# 1.7 ps earlier at FF than this script's figures on the same layout, because the lane's register
+# table comes from the lane alone; and the routing and the hold round that follow this step moved
+# them a further 3.2 ps earlier at SS and 2.3 ps at FF (means over the lanes, from +0.4 to -5.7 ps).
+# Each lane is therefore aimed that much after the top's register mean.
+set aim_slow 5.8
+set aim_fast 4.0
+proc lane_error { slow fast } {
+  return [expr { max(abs($slow - $::top_slow - $::aim_slow), abs($fast - $::top_fast - $::aim_fast)) }]
+}
+
+# Each lane's trunk and pin driver are then chosen on the extracted parasitics: every combination
+# is tried in place, and the one whose lane lies nearest to its aim at both corners stays. A lane
+# speeds up more from SS to FF than the top's registers do, by 13 to 16 ps on release-7, which no
+# driver alone makes up. A trunk repeater taken from LVT to RVT (same footprint, so the routing
+# stands) delays the lane by 7 to 10 ps at SS and by only 3 to 4 ps at FF, so up to three of the
+# five repeaters, those nearest the gate, may change. A driver's own delay and the slew that it
+# gives the pin (which the lane's registers follow) grow more at SS than at FF the smaller and the
+# higher in Vt it is, so the drivers move a lane by different amounts at the two corners, in finer
+# steps than a balance buffer.
 # BUFx2 is left out: it would give the pin about 60 ps of slew at typical, the sign-off limit at a
 # clock pin.
 set pin_drivers {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
@@ -107,39 +123,62 @@ foreach lane $lanes {
   if { $driver eq "" || ![string match clk_trunk_lane* [$driver getName]] } {
     utl::error FLW 985 "ECO: the clock pin of $lane is not driven by its trunk's pin driver."
   }
+  set repeaters {}
+  set stage $driver
+  while { 1 } {
+    set stage [pin_driver [$stage getName] A]
+    if { $stage eq "" || ![string match clk_trunk_lane* [$stage getName]] } {
+      break
+    }
+    set repeaters [linsert $repeaters 0 $stage]
+  }
+  set repeater_masters [lmap repeater $repeaters { [$repeater getMaster] getName }]
+  if { [llength $repeaters] < 3 || [lsearch -not $repeater_masters BUFx12f_ASAP7_75t_L] >= 0 } {
+    utl::error FLW 991 "ECO: the trunk of $lane is not three or more BUFx12f_ASAP7_75t_L repeaters: $repeater_masters"
+  }
   set original [[$driver getMaster] getName]
-  set best $original
+  set best [list 0 $original]
   set best_error ""
-  foreach master $pin_drivers {
-    $driver swapMaster [[ord::get_db] findMaster $master]
-    lassign [lane_arrival $lane] slow fast
-    set error [expr { max(abs($slow - $top_slow), abs($fast - $top_fast)) }]
-    if { $best_error eq "" || $error < $best_error - 0.2 } {
-      set best $master
-      set best_error $error
+  foreach count {0 1 2 3} {
+    foreach repeater $repeaters index [lsearch -all $repeaters *] {
+      set vt [expr { $index < $count ? "R" : "L" }]
+      $repeater swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+    }
+    foreach master $pin_drivers {
+      $driver swapMaster [[ord::get_db] findMaster $master]
+      set error [lane_error {*}[lane_midpoint $lane]]
+      if { $best_error eq "" || $error < $best_error - 0.2 } {
+        set best [list $count $master]
+        set best_error $error
+      }
     }
   }
-  $driver swapMaster [[ord::get_db] findMaster $best]
-  lassign [lane_arrival $lane] slow fast
-  utl::info FLW 986 [format "ECO: %s pin driver %s (was %s): %+.1f ps slow, %+.1f ps fast from the top." \
-    $lane $best $original [expr { $slow - $top_slow }] [expr { $fast - $top_fast }]]
+  lassign $best count master
+  foreach repeater $repeaters index [lsearch -all $repeaters *] {
+    set vt [expr { $index < $count ? "R" : "L" }]
+    $repeater swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+  }
+  $driver swapMaster [[ord::get_db] findMaster $master]
+  lassign [lane_midpoint $lane] slow fast
+  utl::info FLW 986 [format "ECO: %s pin driver %s (was %s), %d trunk repeaters in RVT: %+.1f ps slow, %+.1f ps fast from the top." \
+    $lane $master $original $count [expr { $slow - $top_slow }] [expr { $fast - $top_fast }]]
 }
 
 set balance_index 0
 set rewired_nets {}
 foreach lane $lanes {
-  lassign [lane_arrival $lane] slow fast
+  lassign [lane_midpoint $lane] slow fast
   set existing [llength [lane_buffers $lane]]
   set best 0
   set best_error ""
   for { set change [expr { -$existing }] } { $change <= 6 } { incr change } {
-    set error [expr { max(abs($slow + $change * $buffer_slow - $top_slow), abs($fast + $change * $buffer_fast - $top_fast)) }]
+    set error [lane_error [expr { $slow + $change * $buffer_slow }] [expr { $fast + $change * $buffer_fast }]]
     if { $best_error eq "" || $error < $best_error - 0.5 } {
       set best $change
       set best_error $error
     }
   }
-  utl::info FLW 967 [format "ECO: %s registers %+.1f ps slow, %+.1f ps fast from the top; %+d balance buffers, expected within %.1f ps." \
+  utl::info FLW 967 [format "ECO: %s registers %+.1f ps slow, %+.1f ps fast from the top; %+d balance buffers, expected within %.1f ps of its aim." \
     $lane [expr { $slow - $top_slow }] [expr { $fast - $top_fast }] $best $best_error]
 
   for { set count 0 } { $count < -$best } { incr count } {
@@ -237,7 +276,15 @@ set_input_delay -15 -min -clock clk_lane -reference_pin [get_pins $reference] [g
 
 # HOLD
 # Hold repair at the sign-off run's fast-corner parasitics, with the flow's margin.
+# A lane's views carry one delay for each arc, the late one, so the top takes a lane's early
+# clock-to-output as the late figure less the 5% derate. Flat timing takes the early path inside
+# the lane: on release-7 the fast view gave 205.2 ps from the lane's clock pin to rx_block[4],
+# where flat timing gave 199.1 ps, and the view's pin load cost 1.5 ps more at the pin driver, so
+# that the top read +11.4 ps of hold on u_rx_deskew.in_block[4] and flat timing +2.9 ps. That is
+# an early derate of about 0.915 on the lanes' arcs; the hold rounds use 0.90 on them.
+set_timing_derate -early -cell_delay 0.90 [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_timing_derate -early -cell_delay 0.95 [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
 
 # PLACEMENT
 # The cells that kept their master and place are locked while the new and resized ones are legalized.

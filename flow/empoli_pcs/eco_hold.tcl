@@ -27,7 +27,11 @@ foreach inst [$block getInsts] {
 set hold_count [llength [lsearch -all -regexp [lmap inst [$block getInsts] { $inst getName }] {^hold\d+$}]]
 remove_fillers
 global_route -start_incremental
+# The lanes' arcs with the early derate of the ECO's hold repair (eco.tcl), for their views' late
+# clock-to-output.
+set_timing_derate -early -cell_delay 0.90 [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
 repair_timing -hold -hold_margin 7 -verbose
+set_timing_derate -early -cell_delay 0.95 [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
 set added [expr { [llength [lsearch -all -regexp [lmap inst [$block getInsts] { $inst getName }] {^hold\d+$}]] - $hold_count }]
 utl::info FLW 988 "ECO hold: $added hold buffers on the extracted layout."
 # Slew with the ECO's margin of 15 ps: the nets that this round routes again are not extracted

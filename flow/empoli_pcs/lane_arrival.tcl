@@ -44,6 +44,54 @@ proc lane_arrival { lane } {
   return [list $slow $fast]
 }
 
+# EARLY AND LATE AT ONE CORNER
+# Late and early arrivals lie 16 to 18% apart at the top's registers, not the derates' 10.5%, so
+# dividing by the derate misplaces the midpoint: on release-7 the top's register mean came out at
+# 485.0 ps at SS by the late arrival over 1.05, where flat timing's midpoint was 471.2 ps. The ECO
+# therefore reads both arrivals at each corner, as flat timing does. With both corners loaded only
+# report_arrival gives them by corner.
+proc scene_arrival { pin scene } {
+  sta::redirect_string_begin
+  report_arrival -scene $scene $pin
+  set text [sta::redirect_string_end]
+  set early ""
+  set late ""
+  foreach line [split $text "\n"] {
+    if { [regexp {^\(clk_lane \^\) r ([0-9.]+):([0-9.]+)} $line -> line_early line_late] } {
+      set early [expr { $early eq "" ? $line_early : min($early, $line_early) }]
+      set late [expr { $late eq "" ? $line_late : max($late, $line_late) }]
+    }
+  }
+  if { $early eq "" } {
+    utl::error FLW 990 "No rising clk_lane arrival at [get_full_name $pin] in the $scene corner: $text"
+  }
+  return [list $early $late]
+}
+
+proc scene_midpoint { pin scene } {
+  lassign [scene_arrival $pin $scene] early late
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+# Mean midpoint arrival of the given clock pins at the slow and the fast corner
+proc register_midpoint { pins } {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    set slow [expr { $slow + [scene_midpoint $pin slow] }]
+    set fast [expr { $fast + [scene_midpoint $pin fast] }]
+  }
+  return [list [expr { $slow / [llength $pins] }] [expr { $fast / [llength $pins] }]]
+}
+
+# A lane's register midpoint at the slow and the fast corner, from its clock pin's midpoint
+proc lane_midpoint { lane } {
+  set pin [get_pins $lane/clk]
+  set slow [expr { [scene_midpoint $pin slow] + [lane_inside slow [get_property $pin slew_max_rise]] }]
+  set fast [expr { [scene_midpoint $pin fast] + [lane_inside fast [get_property $pin slew_min_rise]] }]
+  return [list $slow $fast]
+}
+
 # The top's own clk_lane registers, without the lanes and the FIFOs
 proc top_register_pins { } {
   set pins {}
