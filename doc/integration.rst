@@ -6,11 +6,11 @@ four hardened ``pcs_lane`` partitions in a row along its south edge. Chip integr
 layout, abstract, timing views, netlists, parasitics and constraints, which ``make handoff`` writes. Ports and
 registers are in the interface document.
 
-Figures name the run that made them (runs/README.md). They describe release 1.2, commit ``25ae2eb``: its release
-run ``release-7`` built both levels from a clean checkout, and its hand-off run ``handoff-6`` wrote the files below.
-The sign-off runs are ``lane-signoff-13`` and ``top-signoff-11`` (both SIGNOFF PASS, and again with ``--release``).
+Figures name the run that made them (runs/README.md). They describe release 1.2, commit ``a7d28f3``: its release
+run ``release-8`` built both levels from a clean checkout, and its hand-off run ``handoff-7`` wrote the files below.
+The sign-off runs are ``lane-signoff-14`` and ``top-signoff-13`` (both SIGNOFF PASS, and again with ``--release``).
 Every target of the specification is met. Of the project's own checks, every one passes but the flat ``clk_lane``
-skew at SS against this release's tighter target of 75 ps (82.1 ps, ``top-own-10``), which is listed under
+skew at SS against this release's tighter target of 75 ps (80.9 ps, ``top-own-12``), which is listed under
 Known limits.
 
 Outline and pins
@@ -64,11 +64,11 @@ chip should balance to that mean at every corner:
 ==============  ========  ========  ========  ===========================================
 clock           SS        typical   FF        register range at SS (clock tree path arcs)
 ==============  ========  ========  ========  ===========================================
-``clk_lane``    449.8 ps  338.0 ps  274.3 ps  370.1 to 473.5 ps
-``clk_fabric``  152.9 ps  116.1 ps  95.8 ps   135.5 to 157.6 ps
+``clk_lane``    449.6 ps  337.9 ps  274.2 ps  371.4 to 473.6 ps
+``clk_fabric``  152.9 ps  116.2 ps  95.8 ps   135.5 to 158.3 ps
 ==============  ========  ========  ========  ===========================================
 
-The figures come from ``handoff-6`` (the ``.latency`` files and the rising edges of the Liberty views'
+The figures come from ``handoff-7`` (the ``.latency`` files and the rising edges of the Liberty views'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` at SS). The Liberty's minimum and maximum are single sinks, not
 balance targets. OpenSTA's model writer picks a clock port's extreme sinks by their latency, a lane's clock pin with
 the lane's own tree, but writes the pin's arrival alone, so the flow writes the four arcs of each clock port again
@@ -79,12 +79,14 @@ equal the tool's.
 column at x = 2.2 um beside the pin, and one buffer for the top's ungated registers. Each lane's gate reaches the
 lane's clock pin through a trunk on M6 and M7 with double width and spacing: an H-tree of five BUFx12f repeaters
 along the band's lowest rows and a pin driver right above the pin, about 298 um for every lane, so that every lane
-has the same wire and cell delay at every corner (specification, clock tree). Flat timing across both levels gives
-``clk_lane`` at SS from 411.6 ps (a link-layer input register of the striper) to 493.7 ps (a deskew write address),
-midway between early and late, a skew of 82.1 ps at SS and 63.3 ps at FF. The lanes' registers lie 7.0 to 12.9 ps
-before the top's register mean at SS and 2.9 to 6.4 ps after it at FF (the specification's limit is 30 ps, this
-release's 10 ps). Sign-off of ``top-signoff-11`` reads a mean register arrival of 471.2 ps (SS) and 283.1 ps (FF)
-for ``clk_lane`` and 170.3 and 103.0 ps for ``clk_fabric``, with the constraints' BUFx4 driving cell on the clock
+has the same wire and cell delay at every corner (specification, clock tree). The ECO sizes each pin driver and may
+take up to three repeaters of a trunk to RVT to bring its lane to the top's registers at both corners; in release 1.2
+lane 2 has one RVT repeater. Flat timing across both levels gives
+``clk_lane`` at SS from 413.0 ps (a link-layer input register of the striper) to 493.8 ps (a deskew write address),
+midway between early and late, a skew of 80.9 ps at SS and 63.5 ps at FF. The lanes' registers lie 1.7 to 5.0 ps
+before the top's register mean at SS and 5.0 to 8.2 ps after it at FF (the specification's limit is 30 ps, this
+release's 10 ps). Sign-off of ``top-signoff-13`` reads a mean register arrival of 471.1 ps (SS) and 283.0 ps (FF)
+for ``clk_lane`` and 170.2 and 102.9 ps for ``clk_fabric``, with the constraints' BUFx4 driving cell on the clock
 port.
 
 Resets and bring-up
@@ -206,20 +208,21 @@ covers three M9 straps of its net, and the current enters at five points 3.2 um 
 ================  ======  ===============================================================
 level             budget  measured
 ================  ======  ===============================================================
-``pcs_lane``      0.75%   0.30% (``lane-signoff-13``)
-``empoli_pcs``    2.25%   1.47% VDD (10.3 mV), 2.05% VSS (14.3 mV) (``top-signoff-11``)
-both on one rail  3%      2.35% (``make check-ir-share`` in ``release-7``)
+``pcs_lane``      0.75%   0.30% (``lane-signoff-14``)
+``empoli_pcs``    2.25%   1.47% VDD (10.3 mV), 2.02% VSS (14.1 mV) (``top-signoff-13``)
+both on one rail  3%      2.32% (``make check-ir-share`` in ``release-8``)
 ================  ======  ===============================================================
 
-The sign-off drop run takes 79.9 mW on VDD from the workload run (``top-signoff-11``). The SRAM macros have only a
+The sign-off drop run takes 79.9 mW on VDD from the workload run (``top-signoff-13``). The SRAM macros have only a
 typical timing view, and the kit's view carries a placeholder clock-pin energy. The flow removes that energy and
 counts each macro at 1.5 mW at full rate, so every power and drop figure that includes the macros is an estimate.
 Sign-off draws each lane's current at the middle of the lane's M5 pin straps, and those straps between the nearest
 stacks and their middles took 6.1 mV of the top's 10.5 mV on VDD in release 1.1. In release
-1.2 the worst VSS point lies beside lane 0's first trunk repeater (14.3 mV), within the budget.
+1.2's first release run the worst VSS point lay beside lane 0's first trunk repeater (14.3 mV), and in the release
+it is 14.1 mV, within the budget.
 
 A dormant port burns 1.99 mW of standard-cell power at SS, 3.88% of full load against a limit of 12%, and 0.81 mW
-(1.31%) at the typical corner (``make check-dormant-power`` in ``release-7``). Its ``clk_lane`` network takes
+(1.31%) at the typical corner (``make check-dormant-power`` in ``release-8``). Its ``clk_lane`` network takes
 0.67 mW at SS, none of it dynamic below the lane and datapath gates: the root takes 0.27 mW, the gates 0.002 mW
 and the 88 always-on flops 0.08 mW.
 
@@ -239,7 +242,7 @@ Hand-off files
 ``make handoff`` writes build/handoff/ from each level's final database, the top's after its ECO. It reads the
 stages' records and runs no stage, and a missing database, view or report stops it with the command that makes it.
 Its last step checks every level's folder and writes a manifest that gives each file's size, SHA-256, commit and
-run. In ``handoff-6`` it took 3 min 9 s.
+run. In ``handoff-7`` it took 3 min 10 s.
 
 =========================================  ======================================================================
 file (``LEVEL`` = pcs_lane or empoli_pcs)  content
@@ -272,21 +275,20 @@ Notes on the files:
   Liberty views instead, the budgets count from the mean arrivals given above. In a session on the databases of
   ``handoff-1``, each mode's hand-off file and the project's own gave the same worst slacks at both corners (top
   setup +14.1 ps at SS and hold +5.0 ps at FF in ``func``, lane +127.1 ps and +5.5 ps).
-- Vt census of ``handoff-6``: the lane has 28,132 cells (26.5% LVT) and the top 27,508 besides its macros (26.7%
-  LVT), with no SLVT cell. The netlists with physical-only cells hold 63,209 (lane) and 83,708 (top) cells.
+- Vt census of ``handoff-7``: the lane has 28,132 cells (26.5% LVT) and the top 27,543 besides its macros (26.7%
+  LVT), with no SLVT cell. The netlists with physical-only cells hold 63,209 (lane) and 83,760 (top) cells.
 
 Known limits and open items
 ---------------------------
 
-- Flat ``clk_lane`` skew at SS is 82.1 ps (``top-own-10``), within the specification's 100 ps but over this
+- Flat ``clk_lane`` skew at SS is 80.9 ps (``top-own-12``), within the specification's 100 ps but over this
   release's own target of 75 ps. The earliest sinks are the link-layer input registers, clocked early so that their
   hold against the port reference needs few buffers.
-- In flat timing the lanes' registers lie up to 12.9 ps before the top's at SS (``u_lane2``), within the
-  specification's 30 ps but over this release's 10 ps, and hold inside the block is +2.9 ps at FF on the paths from
-  lane 0's receive outputs into the deskew's input registers, above 0 but under this release's +5 ps. The top's
-  sign-off run on the lanes' views reads that hold as +11.4 ps, so the lane's fast view is optimistic by up to
-  8.5 ps on these paths. Whether the lane's own boundary arcs in its hand-off view carry the same error was not
-  measured.
+- The lane's Liberty views carry one delay for each arc, the late one, so a lane output's early arrival at FF is
+  about 6 ps later on the view than in flat timing (205.2 against 199.1 ps to ``rx_block[4]`` in ``release-7``), and
+  hold at the lane's outputs reads that much better on the views. The top's hold repairs allow for it with an early
+  derate of 0.90 on the lanes' arcs, and flat hold is +6.0 ps at FF in release 1.2. A chip that times the lane's
+  views alone should allow for the same at the lane's outputs.
 - The register file has only a typical timing view, which every corner uses, and no layout in the kit: its cell in
   both GDS files is empty, so the chip's layout checks must treat it as a black box.
 - The manifest gives the commit of a stage only for stages run since the flow began to record it.

@@ -492,15 +492,17 @@ the gated clocks ran straight to their pins, 280 um for lane 3 against 40 um for
 the difference with buffers, whose delay shrinks at the fast corner more than a wire's: in release 1.1 lane 3 stood
 20.8 ps ahead of the top at SS and 3.0 ps behind it at FF in flat timing, and the skew was 88.0 ps at SS.
 
-The ECO stage, on extracted parasitics, sizes each lane's pin driver among the BUFx3 to BUFx12f buffers of both Vts
-(BUFx2 would give the pin 60 ps of slew at typical), keeping the one whose lane lies nearest to the top's register
-mean at both corners, and then adds balance buffers in front of a lane's pin where that brings it nearer still.
-In flat timing on the final layouts of release 1.2's second pass (``top-own-9``) the lanes lie 7.7 to 8.4 ps before
-the top's registers at SS and 4.9 to 6.5 ps after them at FF, with BUFx12f RVT pin drivers on lanes 0, 1 and 3 and
-BUFx6f LVT on lane 2. The release's layout (``top-own-10``, same pin drivers) puts them 7.0 to 12.9 ps before at SS
-and 2.9 to 6.4 ps after at FF. The ECO centres the lanes on its own arrivals, which put the top's register mean
-13.8 ps later at SS and 7.6 ps earlier at FF than flat timing does, and the ECO check's rerouting moved the lanes by
-2 to 4 ps at SS between the two layouts.
+The ECO stage, on extracted parasitics, chooses for each lane its pin driver among the BUFx3 to BUFx12f buffers of
+both Vts (BUFx2 would give the pin 60 ps of slew at typical) and how many of its trunk repeaters, up to the three
+nearest the gate, are RVT instead of LVT. A lane's own tree speeds up more from SS to FF than the top's, and an RVT
+repeater delays a lane by 7 to 10 ps at SS against 3 to 4 ps at FF, in the same footprint. The combination whose lane
+lies nearest to its aim at both corners is kept, and balance buffers go in front of a lane's pin where that brings it
+nearer still. Arrivals are the midpoints of early and late at each corner, as flat timing takes them. The aim is
+5.8 ps after the top's register mean at SS and 4.0 ps after it at FF, the offsets between the ECO's figures and flat
+timing measured on release 1.2's first release run (``release-7``). On release 1.2's final layouts
+(``top-own-12``) flat timing puts the lanes 1.7 to 5.0 ps before the top's registers at SS and 5.0 to 8.2 ps after
+them at FF, with BUFx6f RVT pin drivers on lanes 0, 1 and 3, and a BUFx12f LVT driver and one RVT repeater on
+lane 2.
 
 The top's tree
 ~~~~~~~~~~~~~~

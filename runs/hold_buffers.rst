@@ -454,5 +454,8 @@ Release 1.2
 
 The release run ``release-7`` counts 972 hold buffers in the lane and 1,641 at the top (``make check-hold-count``:
 limits 1,200 and 1,700): 1,167 from the tree, 82 from global routing, 352 from the ECO and 40 from the ECO check's
-hold round. The breakdown by class was not run on the release's layout; the table above is of the second pass,
-whose tree, global route and ECO gave the same counts.
+hold round. Release 1.2 (``release-8``) counts 972 and 1,676: the same tree and global route, 380 from the ECO and
+47 from the ECO check. The 35 more come from the early derate of 0.90 on the lanes' view arcs in both hold repairs,
+which covers the views' late clock-to-output on lane 0's paths into the deskew (``eco_lane_balance.rst``). The
+breakdown by class was not run on either release layout; the table above is of the second pass, whose tree, global
+route and ECO gave the same counts as ``release-7``.

@@ -7,8 +7,87 @@ level's full sign-off run with ``--record`` and then with ``--release``, the pro
 ``make handoff``. The flow's stages run with 4 threads (8 in the lane's detailed route from release 1.2 on, and in
 the top's ECO and ECO check), the lane's sign-off runs with 4 cores and the top's with 8.
 
-Release 1.2: ``release-7``
+Release 1.2: ``release-8``
 --------------------------
+
+The run began on commit ``a7d28f3`` at 21:02:18 UTC and its checkout did not move, with the specification's lock
+beside the clone. The commit changes only the top's ECO and ECO check against ``release-7``'s ``25ae2eb``: the lanes
+are balanced on the midpoints of early and late at each corner, aimed at the offsets to flat timing measured on
+``release-7``, with the trunk repeaters' Vt among the choices, and both hold repairs derate the lanes' view arcs to
+0.90 early (``eco_lane_balance.rst``). Up to the top's ECO the run gave the same results as ``release-7``: the top's
+final netlist and the lane's views compare equal. The ECO and its check then gave exactly the choices, hold buffers
+and sign-off figures of the trial ``top-eco-7`` on ``release-7``'s routed top.
+
+=========================  ========  ==================================================================
+step                       seconds   notes
+=========================  ========  ==================================================================
+platform                   1
+pcs_lane synthesis         85
+pcs_lane floorplan, place  233
+pcs_lane tree              107
+pcs_lane global route      230
+pcs_lane detailed route    1,225     8 threads, 0 violations
+pcs_lane final             89
+pcs_lane views             70        equal to ``release-7``'s
+empoli_pcs synthesis       40        beside the lane's placement and tree
+empoli_pcs floorplan,      427       beside the lane's tree and routing
+place
+empoli_pcs tree            474       1,167 hold buffers
+empoli_pcs global route    266       82 hold buffers, overflow 0
+empoli_pcs detailed route  1,519     0 violations
+empoli_pcs final           146
+empoli_pcs ECO and check   3,050     pin drivers and trunk Vt, 23 slew sizings, 380 hold buffers; check:
+                                     47 hold buffers, 8 slew sizings, 6,468 nets routed again
+pcs_lane sign-off          980       ``--record``, beside the top's flow
+pcs_lane release           1,131     ``--release``, beside the top's flow
+empoli_pcs sign-off        1,117     ``--record``
+empoli_pcs release         1,190     ``--release``, beside the own checks
+own checks                 1,096     flat timing fails one item (skew)
+hand-off                   190       33 files (``handoff-7``)
+=========================  ========  ==================================================================
+
+From the start to the end: 2 h 46 min 32 s (21:02:18 to 23:48:50 UTC). The script ended with status 1, since the own
+checks failed.
+
+===========================  ==============================================================================
+run                          verdict
+===========================  ==============================================================================
+``lane-signoff-14``          SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+                             faults, record
+``lane-release-6``           SIGNOFF PASS: 29 passed (record 16 of 16 figures); not applicable: frozen,
+                             antenna, rebuilt, levels, faults
+``top-signoff-13``           SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+                             record
+``top-release-4``            SIGNOFF PASS: 30 passed (record 17 of 17 figures); not applicable: frozen,
+                             antenna, rebuilt, faults
+own checks (``top-own-12``)  four-state 28/28, scan shift 24/24 chains, Vt census 0 SLVT, drop share 2.32%,
+                             dormant power 3.88% at SS, lane balance pass, hold count pass (972 and 1,676);
+                             **flat timing 1 of 6 fails**: skew 80.9 ps at SS against 75 ps
+``handoff-7``                33 files of both levels
+===========================  ==============================================================================
+
+The lane's record run changed no row of the sign-off record; the top's changed five (cell area, hold and setup
+slack, power, wire length), which are committed with this record.
+
+=====================  ==========================================================================================
+item                   figure
+=====================  ==========================================================================================
+lane                   as ``release-7``: setup +139.0 ps SS, hold +6.7 ps FF; 28,132 cells (26.5% LVT); drop
+                       0.30%; 15.66 mW typical; 972 hold buffers
+top                    setup +143.3 ps SS, hold +6.0 ps FF; 27,543 cells besides lanes and FIFOs (26.7% LVT),
+                       4,215.8 um2; drop 1.47% VDD, 2.02% VSS; 79.9 mW typical; 1,676 hold buffers; worst slew
+                       309.4 ps
+both levels, flat      setup +148.2 ps SS (func), +674.7 ps (shift); hold +20.4 ps at SS, +6.0 ps at FF in both
+                       modes; ``clk_lane`` skew **80.9 ps at SS**, 63.5 ps at FF; lanes -3.5, -1.7, -5.0, -2.6 ps
+                       from the top at SS, +5.2, +6.4, +8.2, +5.0 ps at FF
+=====================  ==========================================================================================
+
+Two of ``release-7``'s three flat misses are met: the lanes within 5.0 ps at SS and 8.2 ps at FF, and hold +6.0 ps at
+FF, whose worst path is now a FIFO write-data pin inside the top. The skew, 80.9 ps at SS, stays pending after
+three attempts (``clock_recovery.rst``), so release 1.2 is not signed off against its own targets.
+
+First release 1.2 run: ``release-7``
+------------------------------------
 
 The run began on commit ``25ae2eb`` at 16:20:00 UTC and its checkout did not move. The specification's lock stood
 beside the clone, so the lock check ran in every sign-off run. The machine was a fresh one with the same 15 cores

@@ -1,19 +1,19 @@
 name,figure,value
 empoli_pcs,bench_rx_blocks_per_33_cycles,64
 empoli_pcs,bench_tx_blocks_per_33_cycles,64
-empoli_pcs,cell_area_um2,4213.45
+empoli_pcs,cell_area_um2,4215.81
 empoli_pcs,core_area_um2,50615.2
 empoli_pcs,die_area_um2,50959.5
 empoli_pcs,excepted_endpoints,1252
 empoli_pcs,exceptions,24
-empoli_pcs,hold_slack_ns,0.005086
+empoli_pcs,hold_slack_ns,0.006027
 empoli_pcs,max_delays_ns,8.7412
 empoli_pcs,period_ns,1.2412
-empoli_pcs,power_mw,79.9092
-empoli_pcs,setup_slack_ns,0.141899
+empoli_pcs,power_mw,79.9128
+empoli_pcs,setup_slack_ns,0.143267
 empoli_pcs,synth_cells,25004
 empoli_pcs,timed_endpoints,24040
-empoli_pcs,wire_length_um,197673
+empoli_pcs,wire_length_um,197746
 pcs_lane,bench_rx_blocks_per_33_cycles,64
 pcs_lane,bench_tx_blocks_per_33_cycles,64
 pcs_lane,cell_area_um2,4351.4

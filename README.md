@@ -10,28 +10,29 @@ control.
 
 ![routed top](runs/empoli_pcs_route.png)
 
-The picture is the routed top of release 1.2 after its ECO check (`release-7`; the partitions drawn as their
+The picture is the routed top of release 1.2 after its ECO check (`release-8`; the partitions drawn as their
 abstracts). The routed lane is in [runs/pcs_lane_route.png](runs/pcs_lane_route.png).
 
 ## Status
 
-Release 1.2 is commit `25ae2eb`, made by the release run `release-7`. Both levels end on SIGNOFF PASS with
-`--record` and with `--release` (`lane-signoff-13`, `lane-release-5`, `top-signoff-11`, `top-release-3`), every target
-of the specification is met, and the hand-off is written (`handoff-6`). Of the project's own checks, every one passes
-but flat timing, which misses three of this release's own, tighter targets: `clk_lane` skew 82.1 ps at SS against
-75 ps, lanes up to 12.9 ps before the top's registers at SS against 10 ps, and hold +2.9 ps at FF against +5 ps. The
-specification's limits behind them (100 ps, 30 ps and 0 ps) are met. The three misses stand in `signoff/pending`
-with their figures and causes; the skew has had three attempts, the other two were met on the second pass's layout
-(`top-own-9`) and missed on the release's, so release 1.2 is not signed off against its own targets. Release 1.1
-(`release-2`) stays in the history below, so that the two releases can be compared.
+Release 1.2 is commit `a7d28f3`, made by the release run `release-8`. Both levels end on SIGNOFF PASS with
+`--record` and with `--release` (`lane-signoff-14`, `lane-release-6`, `top-signoff-13`, `top-release-4`), every target
+of the specification is met, and the hand-off is written (`handoff-7`). Of the project's own checks, every one passes
+but flat timing, which misses one of this release's own, tighter targets: `clk_lane` skew is 80.9 ps at SS against
+75 ps (the specification's 100 ps is met). It stands in `signoff/pending` with its figure and cause after three
+attempts, so release 1.2 is not signed off against its own targets. The lanes against the top and flat hold, which
+the release's first run (`release-7`, `25ae2eb`) missed, are met. Release 1.1 (`release-2`) and that first run stay
+in the history below, so that the releases can be compared.
 
 ## Release 1.2
 
-Release 1.2 is commit `25ae2eb`, made by `release-7` ([runs/release.rst](runs/release.rst)): `make release` on a
-clean clone with an empty `build/`, on one machine with 15 cores, 2 h 44 min 44 s. It ran both levels from RTL to
-GDS, the top's ECO and ECO check, each level's full sign-off run with `--record` and then with `--release`, the own
-checks and `make handoff`, and no build script changed after that commit. The runs of this release before it did not
-finish (`release-3` to `release-6`, see the release record). The RTL is release 1.1's.
+Release 1.2 is commit `a7d28f3`, made by `release-8` ([runs/release.rst](runs/release.rst)): `make release` on a
+clean clone with an empty `build/`, on one machine with 15 cores, 2 h 46 min 32 s. It ran both levels from RTL to GDS,
+the top's ECO and ECO check, each level's full sign-off run with `--record` and then with `--release`, the own checks
+and `make handoff`, and no build script changed after that commit. Up to the top's ECO its layouts equal those of
+`release-7` on `25ae2eb` (the netlists and the lane's views compare equal), which did finish but missed three flat
+timing targets; the runs before that did not finish (`release-3` to `release-6`, see the release record). The RTL
+is release 1.1's.
 
 What changed, at both levels:
 
@@ -42,10 +43,13 @@ What changed, at both levels:
 - Top: the lane clocks run from their gates at the root through an H-tree trunk on M6 and M7 with double width and
   spacing, five repeaters and a pin driver above each lane's pin, every path 298 to 300 um
   ([doc/specification.rst](doc/specification.rst), clock tree); the link-layer input registers are clocked at the
-  port reference's early arrival; the FIFO clock floor is 65 ps before the latest sink; the ECO sizes each lane's
-  pin driver on extracted parasitics, and the ECO check repairs hold once more on the routed layout.
-- ECO: slew repair shared by the ECO and the ECO check's hold round, every driver within 15 ps of the limit one size
-  up (`flow/empoli_pcs/eco_slew.tcl`); the ECO check routes its markers' nets in the hold round's one detailed route.
+  port reference's early arrival; the FIFO clock floor is 65 ps before the latest sink; the ECO check repairs hold
+  once more on the routed layout.
+- ECO: each lane's pin driver and the Vt of its trunk repeaters chosen on extracted parasitics from the midpoints of
+  early and late at each corner, as flat timing takes them, aimed at the offsets to flat timing measured on
+  `release-7`; both hold repairs derate the lanes' view arcs to 0.90 early, since a view carries only the late
+  clock-to-output ([runs/eco_lane_balance.rst](runs/eco_lane_balance.rst)); slew repair shared by the ECO and the
+  ECO check's hold round, every driver within 15 ps of the limit one size up (`flow/empoli_pcs/eco_slew.tcl`).
 - Release run: the top's synthesis and placement go on beside the lane's tree and routing, the lane's detailed
   route takes eight threads, and the top waits for the lane's placed database to stand still.
 - Own checks: the hold-buffer count of each level (`make check-hold-count`), flat timing held to this release's
@@ -53,90 +57,87 @@ What changed, at both levels:
 
 Before and after:
 
-| figure | release 1.1 (`release-2`) | release 1.2 (`release-7`) | runs in `release-7` |
-|---|---|---|---|
-| lane hold buffers | 3,328 | 972 (target 1,200) | `make check-hold-count` (`top-own-10`) |
-| top hold buffers | 2,605 | 1,641 (target 1,700): tree 1,167, global route 82, ECO 352, ECO check 40 | `make check-hold-count` (`top-own-10`), flow logs |
-| lane placed cells | 30,479 | 28,132 | `handoff-6` (Vt census) |
-| top cells besides the lanes and FIFOs | 28,534 | 27,508 | `handoff-6` (Vt census) |
-| lane setup, hold | +126.4 ps SS, +5.5 ps FF | +139.0 ps SS, +6.7 ps FF | `lane-signoff-13` |
-| top setup, hold (on the lanes' views) | +131.0 ps SS, +6.9 ps FF | +141.9 ps SS (target +100 ps), +5.1 ps FF | `top-signoff-11` |
-| fabric clock (400 MHz) | "met" | setup +412.5 ps SS, +783.0 ps FF; hold +36.2 ps SS, +11.0 ps FF, in `func` | `top-signoff-11` |
-| lane power (typical, sign-off) | 16.01 mW | 15.66 mW | `lane-signoff-13` |
-| top power (typical, sign-off, with its lanes) | 81.37 mW | 79.91 mW | `top-signoff-11` |
-| standard-cell power at full load | 52.54 mW SS, whole design (split by level not measured) | 51.30 mW SS (each lane 10.52, the top 9.20), 62.01 mW typical (each lane 12.75, the top 11.01) | `make check-dormant-power` (`top-own-10`) |
-| dormant ratio | 3.83% SS, 1.27% typical | 3.88% SS (lanes 2.64%, top 9.56%), 1.31% typical | `make check-dormant-power` (`top-own-10`) |
-| dormant `clk_lane` network at SS | 0.68 mW | 0.67 mW: root 0.27, gates 0.002, below the gates 0.40, all of it leakage | `make check-dormant-power` (`top-own-10`) |
-| lane insertion delay, tree stage (ungated registers) | 289.3 ps SS, 169.3 ps FF (`lane-cts-3`) | 266.3 ps SS, 155.6 ps FF | lane tree stage |
-| lane register mean (views) | | 217.9 ps SS, 141.4 ps FF, 169.0 ps typical | lane views |
-| top `clk_lane` register mean (hand-off) | 459.1 ps SS, 280.4 ps FF (`handoff-5`) | 449.8 ps SS, 274.3 ps FF | `handoff-6` |
-| lanes against the top (flat) | +1.4 to -20.8 ps SS, -8.5 to +3.0 ps FF | -7.0 to -12.9 ps SS, +2.9 to +6.4 ps FF (target 10 ps: **missed at SS**) | `make check-flat-timing` (`top-own-10`) |
-| `clk_lane` skew (flat) | 88.0 ps SS, 59.5 ps FF | 82.1 ps SS, 63.3 ps FF (target 75 ps at SS: **missed**) | `make check-flat-timing` (`top-own-10`) |
-| flat hold | +4.5 ps SS, +5.5 ps FF | +14.9 ps SS, +2.9 ps FF (target +5 ps: **missed at FF**) | `make check-flat-timing` (`top-own-10`) |
-| top drop | 1.50% VDD, 1.79% VSS; both levels 2.11% | 1.47% VDD, 2.05% VSS (limit 2.25%); both levels 2.35% (limit 3%) | `top-signoff-11`, `make check-ir-share` |
+| figure | release 1.1 (`release-2`) | first release 1.2 run (`release-7`) | release 1.2 (`release-8`) | runs in `release-8` |
+|---|---|---|---|---|
+| lane hold buffers | 3,328 | 972 | 972 (target 1,200) | `make check-hold-count` (`top-own-12`) |
+| top hold buffers | 2,605 | 1,641: tree 1,167, global route 82, ECO 352, ECO check 40 | 1,676 (target 1,700): tree 1,167, global route 82, ECO 380, ECO check 47 | `make check-hold-count` (`top-own-12`), flow logs |
+| lane placed cells | 30,479 | 28,132 | 28,132 | `handoff-7` (Vt census) |
+| top cells besides the lanes and FIFOs | 28,534 | 27,508 | 27,543 | `handoff-7` (Vt census) |
+| lane setup, hold | +126.4 ps SS, +5.5 ps FF | +139.0 ps SS, +6.7 ps FF | +139.0 ps SS, +6.7 ps FF | `lane-signoff-14` |
+| top setup, hold (on the lanes' views) | +131.0 ps SS, +6.9 ps FF | +141.9 ps SS, +5.1 ps FF | +143.3 ps SS (target +100 ps), +6.0 ps FF | `top-signoff-13` |
+| fabric clock (400 MHz) | "met" | setup +412.5 ps SS, +783.0 ps FF; hold +36.2 ps SS, +11.0 ps FF | setup +411.9 ps SS, +780.2 ps FF; hold +36.4 ps SS, +11.1 ps FF, in `func` | `top-signoff-13` |
+| lane power (typical, sign-off) | 16.01 mW | 15.66 mW | 15.66 mW | `lane-signoff-14` |
+| top power (typical, sign-off, with its lanes) | 81.37 mW | 79.91 mW | 79.91 mW | `top-signoff-13` |
+| standard-cell power at full load | 52.54 mW SS, whole design (split by level not measured) | 51.30 mW SS (each lane 10.52, the top 9.20), 62.01 mW typical | 51.30 mW SS (each lane 10.52, the top 9.21), 62.01 mW typical (each lane 12.75, the top 11.01) | `make check-dormant-power` (`top-own-12`) |
+| dormant ratio | 3.83% SS, 1.27% typical | 3.88% SS (lanes 2.64%, top 9.56%), 1.31% typical | 3.88% SS (lanes 2.64%, top 9.55%), 1.31% typical | `make check-dormant-power` (`top-own-12`) |
+| dormant `clk_lane` network at SS | 0.68 mW | 0.67 mW, all of it leakage | 0.67 mW: root 0.27, gates 0.002, below the gates 0.40, all of it leakage | `make check-dormant-power` (`top-own-12`) |
+| lane insertion delay, tree stage (ungated registers) | 289.3 ps SS, 169.3 ps FF (`lane-cts-3`) | 266.3 ps SS, 155.6 ps FF | 266.3 ps SS, 155.6 ps FF | lane tree stage |
+| lane register mean (views) | | 217.9 ps SS, 141.4 ps FF, 169.0 ps typical | 217.9 ps SS, 141.4 ps FF, 169.0 ps typical | lane views |
+| top `clk_lane` register mean (hand-off) | 459.1 ps SS, 280.4 ps FF (`handoff-5`) | 449.8 ps SS, 274.3 ps FF | 449.6 ps SS, 274.2 ps FF | `handoff-7` |
+| lanes against the top (flat) | +1.4 to -20.8 ps SS, -8.5 to +3.0 ps FF | -7.0 to -12.9 ps SS, +2.9 to +6.4 ps FF | -1.7 to -5.0 ps SS, +5.0 to +8.2 ps FF (target 10 ps) | `make check-flat-timing` (`top-own-12`) |
+| `clk_lane` skew (flat) | 88.0 ps SS, 59.5 ps FF | 82.1 ps SS, 63.3 ps FF | 80.9 ps SS, 63.5 ps FF (target 75 ps at SS: **missed**) | `make check-flat-timing` (`top-own-12`) |
+| flat hold | +4.5 ps SS, +5.5 ps FF | +14.9 ps SS, +2.9 ps FF | +20.4 ps SS, +6.0 ps FF (target +5 ps) | `make check-flat-timing` (`top-own-12`) |
+| worst slew (limit 320 ps) | | 317.7 ps | 309.4 ps | `top-signoff-13` |
+| top drop | 1.50% VDD, 1.79% VSS; both levels 2.11% | 1.47% VDD, 2.05% VSS; both levels 2.35% | 1.47% VDD, 2.02% VSS (limit 2.25%); both levels 2.32% (limit 3%) | `top-signoff-13`, `make check-ir-share` |
 
 This release's own targets:
 
 | target | measured | run |
 |---|---|---|
-| lane hold buffers at most 1,200, with 10 ps repair margin | 972 | `top-own-10` |
-| top hold buffers at most 1,700 | 1,641 | `top-own-10` |
-| flat `clk_lane` skew at most 75 ps at SS | 82.1 ps: **missed**, pending after three attempts | `top-own-10` |
-| every lane within 10 ps of the top's registers at SS and FF | -7.0 to -12.9 ps at SS, +2.9 to +6.4 ps at FF: **missed at SS**, pending | `top-own-10` |
-| flat hold at least +5 ps at both corners | +14.9 ps SS, +2.9 ps FF: **missed at FF**, pending | `top-own-10` |
-| top setup at least +100 ps at SS | +141.9 ps | `top-signoff-11` |
-| dormant ratio at most 12% at SS, no dynamic clock power below a closed gate | 3.88%, none | `top-own-10` |
-| every target of release 1.1 | held, see below | `release-7` |
+| lane hold buffers at most 1,200, with 10 ps repair margin | 972 | `top-own-12` |
+| top hold buffers at most 1,700 | 1,676 | `top-own-12` |
+| flat `clk_lane` skew at most 75 ps at SS | 80.9 ps: **missed**, pending after three attempts | `top-own-12` |
+| every lane within 10 ps of the top's registers at SS and FF | -3.5, -1.7, -5.0, -2.6 ps at SS; +5.2, +6.4, +8.2, +5.0 ps at FF | `top-own-12` |
+| flat hold at least +5 ps at both corners | +20.4 ps SS, +6.0 ps FF | `top-own-12` |
+| top setup at least +100 ps at SS | +143.3 ps | `top-signoff-13` |
+| dormant ratio at most 12% at SS, no dynamic clock power below a closed gate | 3.88%, none | `top-own-12` |
+| every target of release 1.1 | held, see below | `release-8` |
 
-Targets of the specification, from `release-7` (the lane's sign-off run `lane-signoff-13`, the top's
-`top-signoff-11` and the own checks on them, `top-own-10`, all on commit `25ae2eb`):
+Targets of the specification, from `release-8` (the lane's sign-off run `lane-signoff-14`, the top's
+`top-signoff-13` and the own checks on them, `top-own-12`, all on commit `a7d28f3`):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane clock | 805.66 MHz, setup uncertainty 35 ps | lane: setup +139.0 ps at SS, hold +6.7 ps at FF; top with the lanes' views: setup +141.9 ps at SS, hold +5.1 ps at FF; flat across both levels: setup +151.6 ps at SS in `func`, +680.9 ps in `shift`, hold +14.9 ps at SS and +2.9 ps at FF in both modes | `lane-signoff-13`, `top-signoff-11`, `top-own-10` |
-| fabric clock | 400 MHz, asynchronous | setup +412.5 ps at SS (`ahb_hrdata[13]`), +783.0 ps at FF; hold +36.2 ps at SS, +11.0 ps at FF, in `func` | `top-signoff-11` |
-| throughput | at least 63.9 blocks per 33 cycles each way | 64.000 at `ll_tx`, 64.000 at `ll_rx` | bench `workload`, `top-signoff-11` |
-| cells | lane about 24,000, top logic about 12,000 | lane 27,271 synthesized, 28,132 placed; top 25,004 synthesized, 27,508 placed besides the lanes and FIFOs; 124,273 logic cells over both levels, buffers and ties aside | `lane-signoff-13`, `top-signoff-11`, `handoff-6` |
-| hold cells | about 2,000 (the plan's estimate) | top 1,641, lane 972 | `make check-hold-count` in `release-7` |
-| Vt | RVT and LVT only | no SLVT cell in the lane's 28,132 cells (26.5% LVT) or the top's 27,508 (26.7% LVT) | `make vt-census-final`, `handoff-6` |
-| partition utilization | 53% at the start | 53% (outline 75.2 x 116.6 um, 8,767.6 um2 against the goal of 8,768) | `lane-signoff-13` |
-| channels | at most 10 um | 6.05 um; die 318.8 x 159.8 um (50,960 um2, the goal) | `top-signoff-11` |
-| lane-domain skew | 100 ps across the hierarchy | flat over 22,986 clock pins: 82.1 ps at SS (earliest a link-layer input register, 411.6 ps; latest a deskew write address, 493.7 ps), 63.3 ps at FF; lanes' registers against the top's -10.7, -7.0, -12.9, -10.4 ps at SS and +3.5, +6.4, +2.9, +3.1 ps at FF (limit 30 ps) | `top-own-10` |
-| static IR drop | 0.75% partition, 2.25% top, 3% together | lane 0.30%; top 1.47% VDD (10.3 mV, `u_lane0`), 2.05% VSS (14.3 mV, beside lane 0's first trunk repeater); together 2.35% | `lane-signoff-13`, `top-signoff-11`, `make check-ir-share` in `release-7` |
-| DRC, LVS | clean | both levels: router check clean, deck with no marker beyond a stock block's classes, LVS passes | `lane-signoff-13`, `top-signoff-11` |
-| global routing | no overflow | lane 0, top 0 (M7 usage 0.25%) | `release-7` |
-| idle power | at most 12% of full load | 3.88% at SS (1.99 of 51.30 mW standard-cell power), 1.31% typical; dormant `clk_lane` network 0.67 mW at SS, none of it dynamic below the gates | `make check-dormant-power` in `release-7` |
-| bench | every run passes | every run on RTL and on both levels' netlists | CI, `lane-signoff-13`, `top-signoff-11` |
-| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 28/30 and 19/20 | `lane-signoff-13`, `top-signoff-11` |
-| coverage | 90% lines and branches | lane 99.7% lines, 98.9% branches; top 99.8% lines, 98.8% branches | `lane-signoff-13`, `top-signoff-11`, CI |
-| four-state start-up | no control output unknown after reset | 28 passed, 0 failed | `make check-xprop` in `release-7`, CI |
-| scan shift | every chain shifts its length | the top's 20 chains and the lane's 4, on both levels' final netlists: 24 passed | `make check-scan-final` in `release-7` |
+| lane clock | 805.66 MHz, setup uncertainty 35 ps | lane: setup +139.0 ps at SS, hold +6.7 ps at FF; top with the lanes' views: setup +143.3 ps at SS, hold +6.0 ps at FF; flat across both levels: setup +148.2 ps at SS in `func`, +674.7 ps in `shift`, hold +20.4 ps at SS and +6.0 ps at FF in both modes | `lane-signoff-14`, `top-signoff-13`, `top-own-12` |
+| fabric clock | 400 MHz, asynchronous | setup +411.9 ps at SS (`ahb_hrdata[13]`), +780.2 ps at FF; hold +36.4 ps at SS, +11.1 ps at FF, in `func` | `top-signoff-13` |
+| throughput | at least 63.9 blocks per 33 cycles each way | 64.000 at `ll_tx`, 64.000 at `ll_rx` | bench `workload`, `top-signoff-13` |
+| cells | lane about 24,000, top logic about 12,000 | lane 27,271 synthesized, 28,132 placed; top 25,004 synthesized, 27,543 placed besides the lanes and FIFOs; 124,273 logic cells over both levels, buffers and ties aside | `lane-signoff-14`, `top-signoff-13`, `handoff-7` |
+| hold cells | about 2,000 (the plan's estimate) | top 1,676, lane 972 | `make check-hold-count` in `release-8` |
+| Vt | RVT and LVT only | no SLVT cell in the lane's 28,132 cells (26.5% LVT) or the top's 27,543 (26.7% LVT) | `make vt-census-final`, `handoff-7` |
+| partition utilization | 53% at the start | 53% (outline 75.2 x 116.6 um, 8,767.6 um2 against the goal of 8,768) | `lane-signoff-14` |
+| channels | at most 10 um | 6.05 um; die 318.8 x 159.8 um (50,960 um2, the goal) | `top-signoff-13` |
+| lane-domain skew | 100 ps across the hierarchy | flat over 22,986 clock pins: 80.9 ps at SS (earliest a link-layer input register, 413.0 ps; latest a deskew write address, 493.8 ps), 63.5 ps at FF; lanes' registers against the top's -3.5, -1.7, -5.0, -2.6 ps at SS and +5.2, +6.4, +8.2, +5.0 ps at FF (limit 30 ps) | `top-own-12` |
+| static IR drop | 0.75% partition, 2.25% top, 3% together | lane 0.30%; top 1.47% VDD (10.3 mV, `u_lane0`), 2.02% VSS (14.1 mV); together 2.32% | `lane-signoff-14`, `top-signoff-13`, `make check-ir-share` in `release-8` |
+| DRC, LVS | clean | both levels: router check clean, deck with no marker beyond a stock block's classes, LVS passes | `lane-signoff-14`, `top-signoff-13` |
+| global routing | no overflow | lane 0, top 0 (M7 usage 0.25%) | `release-8` |
+| idle power | at most 12% of full load | 3.88% at SS (1.99 of 51.30 mW standard-cell power), 1.31% typical; dormant `clk_lane` network 0.67 mW at SS, none of it dynamic below the gates | `make check-dormant-power` in `release-8` |
+| bench | every run passes | every run on RTL and on both levels' netlists | CI, `lane-signoff-14`, `top-signoff-13` |
+| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 28/30 and 19/20 | `lane-signoff-14`, `top-signoff-13` |
+| coverage | 90% lines and branches | lane 99.7% lines, 98.9% branches; top 99.8% lines, 98.8% branches | `lane-signoff-14`, `top-signoff-13`, CI |
+| four-state start-up | no control output unknown after reset | 28 passed, 0 failed | `make check-xprop` in `release-8`, CI |
+| scan shift | every chain shifts its length | the top's 20 chains and the lane's 4, on both levels' final netlists: 24 passed | `make check-scan-final` in `release-8` |
 | floorplan and scan targets | utilization, channels, halos, pin sides, orientation, layers, chains | pass at both levels | `make check-floorplan`, CI |
 | unit benches | every bench passes | 6 of 6 | CI |
 
 Open in this release:
 
-- Flat skew at SS, 82.1 ps against this release's 75 ps. The link-layer input group is clocked about 60 ps before
+- Flat skew at SS, 80.9 ps against this release's 75 ps. The link-layer input group is clocked about 58 ps before
   the top's register mean, so that its hold against the port reference needs few buffers; raising it at SS raises it
   at FF by half the step or more, and its inputs then take about a hundred more hold buffers, past the top's count
-  target. Three attempts are in [runs/clock_recovery.rst](runs/clock_recovery.rst).
-- Lanes against the top at SS, up to -12.9 ps against 10 ps. The ECO sizes the pin drivers on its own arrivals, which
-  put the top's register mean 13.8 ps later at SS and 7.6 ps earlier at FF than flat timing does, so it centres the
-  lanes at about -12 and +12 ps where flat timing reads about -11 and +4 ps. The ECO takes the late arrival over
-  1.05 (SS) and the early one over 0.95 (FF) as the midpoint, but late and early lie 16 to 18% apart at the
-  top's registers, not the derates' 10.5% (most likely from the slews that each derated stage passes on); flat
-  timing takes the true midpoint. On the second pass's layout the same sizes gave -7.7 to -8.4 ps; the ECO check's rerouting moved
-  the lanes by 2 to 4 ps. The next attempt takes the midpoint of early and late at each corner in the tree stage and
-  the ECO, as flat timing does.
-- Flat hold at FF, +2.9 ps against +5 ps, into the deskew's input registers from lane 0. The top's sign-off run on
-  the lanes' views reads +11.4 ps on the same path, so the views err by 8.5 ps there, more than the 7 ps margin of
-  the ECO check's hold round: from the pin driver's output to that lane output the view takes 7.0 ps longer than
-  the flat path, and its pin load slows the driver by 1.5 ps. Why the view's arc is long was not traced.
+  target (1,676 of 1,700 now). Three attempts are in [runs/clock_recovery.rst](runs/clock_recovery.rst).
+- The lanes stand 5.0 to 8.2 ps after the top's registers at FF, within the 10 ps target but with less room than at
+  SS (1.7 to 5.0 ps before). The ECO aims them by offsets to flat timing that were measured on `release-7`, and the
+  change that the ECO's own routing and check make after its choice varied by 6 ps between lanes there.
+- The ECO's comment on the lanes' aim gives lane 0's view offsets and means that were not worked out in full; the
+  record [runs/eco_lane_balance.rst](runs/eco_lane_balance.rst) has the measured table (-5.8 ps SS, -3.7 ps FF
+  against the 5.8 and 4.0 ps used). The comment is to be corrected after this release.
+- The lanes' hand-off views carry one delay per arc, the late one, so hold at their outputs reads about 8 ps better on
+  the views than in flat timing at FF; the top's hold repairs allow for it with an early derate of 0.90 on the lanes'
+  arcs. A chip that uses the lane's views alone must allow for it too.
 - The ECO check's hold round repeats the ECO's code that picks the nets to route again; one procedure for both is
   left for the next release.
-- The worst slew at SS is 317.7 ps at `_23972_/Y` against 320 ps. The ECO's slew repair sizes only drivers within
-  15 ps of the limit, and four of the top's long-wire repeaters (`wire2190` to `wire2196`) already have the largest
-  buffer, so a later hold round could again bring a pin over the limit.
+- The worst slew at SS is 309.4 ps at `_24164_/Y` against 320 ps. Four of the top's long-wire repeaters (`wire2190`
+  to `wire2196`) already have the largest buffer.
 
 ## Release 1.1
 
@@ -202,13 +203,13 @@ Changes after the freeze:
 ## Open items
 
 - Hold buffers: release 1.1 held 2,605 at the top and 3,328 in the lane ([runs/hold_buffers.rst](runs/hold_buffers.rst)).
-  Release 1.2 holds 1,641 and 972 (`release-7`); on the second pass's layout the link-layer inputs were the top's
+  Release 1.2 holds 1,676 and 972 (`release-8`); on the second pass's layout the link-layer inputs were the top's
   largest named class (464), and 474 of the top's hold buffers led into logic gates and were not traced further.
 - Lanes against the top: the lane's own tree scales 1.54 times from FF to SS and the top's registers 1.82 times, so a
-  lane's path to its pin must scale more steeply than a buffer does. The pin driver above each lane's pin, sized on
-  extracted parasitics, brought the four lanes within 8.4 ps at SS and 6.5 ps at FF in flat timing on the second
-  pass's layout and within 12.9 ps and 6.4 ps on the release's (`top-own-10`); with the last trunk segment driving
-  the pin directly they were 24 to 27 ps late at FF ([runs/clock_recovery.rst](runs/clock_recovery.rst)).
+  lane's path to its pin must scale more steeply than a buffer does. The ECO chooses each lane's pin driver and the
+  Vt of its trunk repeaters on extracted parasitics and the midpoints of early and late, as flat timing takes them,
+  which put the lanes within 5.0 ps at SS and 8.2 ps at FF in flat timing (`top-own-12`), against 12.9 ps and 6.4 ps
+  in `release-7` ([runs/eco_lane_balance.rst](runs/eco_lane_balance.rst)).
 - OpenSTA's model writer picks a clock port's extreme sinks with each lane's own tree but writes the lane pin's
   arrival alone, which put release 1.0's slow `clk_lane` maximum below its minimum. The top's views now have those
   arcs written again from every sink (`flow/empoli_pcs/views.tcl`); the lane's views have no partition inside and
@@ -234,11 +235,11 @@ kit of that installation.
 |---|---|
 | `make ci` | the test command: model self-test, four-state start-up check, the unit benches (`tests/unit/run_all.sh`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, both levels through global placement with their checks, `signoff run --early` at both levels, floorplan and scan checks, the Vt census and the scan shift simulation; it ends on `N passed, M failed` |
 | `make signoff` | both levels from RTL to GDS (the lane first), the lane's views, the full `signoff run` of each level and the own checks (`make own-checks`); it takes hours |
-| `make release` | the release run (`scripts/release.sh`): the stages of `make signoff` one by one with their wall times, each level's sign-off run with `--record` and then with `--release`, the own checks and `make handoff`; from a clean checkout, 2 h 45 min on 15 cores in `release-7` |
+| `make release` | the release run (`scripts/release.sh`): the stages of `make signoff` one by one with their wall times, each level's sign-off run with `--record` and then with `--release`, the own checks and `make handoff`; from a clean checkout, 2 h 47 min on 15 cores in `release-8` |
 | `make platform` | the run-time copy of the kit without SLVT under `build/` |
 | `make pcs_lane-place`, `make empoli_pcs-place` | each level through global placement |
 | `make pcs_lane-final`, `make pcs_lane-views`, `make pcs_lane-signoff` | the lane to GDS, its hand-off views, its full sign-off run |
-| `make empoli_pcs-final`, `make empoli_pcs-eco`, `make empoli_pcs-signoff` | the top to GDS on the lane's views, the ECO on its routed database (slew, lane pin drivers, FIFO clock window, hold) and its check (the router's check, a hold and slew round on the extracted layout, the markers' nets routed again with it), with its own GDS, and the full sign-off run of that |
+| `make empoli_pcs-final`, `make empoli_pcs-eco`, `make empoli_pcs-signoff` | the top to GDS on the lane's views, the ECO on its routed database (slew, lane pin drivers and trunk Vt, FIFO clock window, hold) and its check (the router's check, a hold and slew round on the extracted layout, the markers' nets routed again with it), with its own GDS, and the full sign-off run of that |
 | `make check-flat-timing`, `make check-ir-share`, `make check-dormant-power`, `make check-lane-balance` | timing and `clk_lane` skew flat across both levels, the drop of both levels on one rail, the dormant power ratio at SS and typical, each lane's registers against the top's from its views |
 | `make check-xprop`, `make check-scan`, `make check-scan-final`, `make check-floorplan`, `make vt-census`, `make vt-census-final` | the other own checks |
 | `make handoff` | what chip integration receives, in `build/handoff/`: both levels' GDS, abstracts, Liberty views at three corners, netlists with and without physical-only cells, SPEF, constraints of both modes, Vt census, idle power and a manifest, from the final databases (the top's after its ECO); it runs no flow stage and stops on a missing input |

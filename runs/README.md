@@ -141,6 +141,16 @@ without taps and macros.
 | `top-release-3` | empoli_pcs | same | `signoff run --release` (1,176 s): **SIGNOFF PASS**, 30 passed (the lane's release verdict and the record included) | +141.9 | 0 | +5.1 fast | 0 | 0 | 27,508 | 4,213.4 |
 | `top-own-10` | both | `top-signoff-11` and `lane-signoff-13` | own checks in `release-7`, 1,057 s: `make check-flat-timing` **3 passed, 3 failed**: skew 82.1 ps SS (target 75; earliest `u_tx_stripe.in_block0[61]` 411.6 ps, latest `u_rx_deskew.write_address[3][0]` 493.7 ps), 63.3 ps FF; lanes -10.7, -7.0, -12.9, -10.4 ps SS (target 10 ps) and +3.5, +6.4, +2.9, +3.1 ps FF; hold +14.9 ps SS, **+2.9 ps FF** (target +5; `u_rx_deskew.in_block[4]` from lane 0) in both modes; setup +151.6 ps SS (`func`), +680.9 ps (`shift`). Passed: four-state 28/28, scan shift 24/24, Vt census RVT and LVT only, drop share 2.353%, dormant 3.88% SS (1.99 of 51.30 mW; lanes 2.64%, top 9.56%) and 1.31% typical, lane balance (views) -4.5 to -9.7 ps SS and +4.7 to +8.0 ps FF, hold count lane 972 (limit 1,200) and top 1,641 (limit 1,700) | +151.6 flat | 0 | +2.9 flat FF | | | | |
 | `handoff-6` | both | `25ae2eb`, layouts of `release-7` | `make handoff` in `release-7`: 33 files of both levels in 189 s; `clk_lane` register mean 449.8 / 338.0 / 274.3 ps (SS / typical / FF), slow arcs 370.1 to 473.5 ps; `clk_fabric` 152.9 / 116.1 / 95.8 ps | | | | | | 27,508 top, 28,132 lane | |
+| `top-eco-7` | empoli_pcs | `a7d28f3`, routed top of `release-7` (a copy of its build) | ECO and ECO check with the lanes balanced on the midpoints of early and late at each corner and aimed 5.8 ps (SS) and 4.0 ps (FF) after the top, trunk repeaters' Vt among the choices, the lanes' view arcs derated to 0.90 early in both hold repairs: ECO 28 min (pin drivers BUFx6f RVT on lanes 0, 1 and 3, BUFx12f LVT and one RVT repeater on lane 2; lanes +2.3, +2.2, -0.2, +2.9 ps SS and +9.3, +8.7, +10.7, +8.9 ps FF on its own figures; 380 hold buffers), check 24 min (387 markers on 130 nets, 47 hold buffers, 8 slew sizings, 6,468 nets routed again) | +143.3 | 0 | +6.0 fast | 0 | 0 | | 4,215.8 |
+| `top-signoff-12` | empoli_pcs | `a7d28f3`, layout of `top-eco-7` | full `signoff run` without `--record` (about 29 min beside `release-8`): **SIGNOFF PASS**, 30 passed; setup +143.3 ps SS, hold +6.0 ps FF, 79.913 mW, cell area 4,215.8 um2, worst slew 309.4 ps, drop 1.47% VDD and 2.02% VSS | +143.3 | 0 | +6.0 fast | 0 | 0 | | 4,215.8 |
+| `top-own-11` | both | `top-signoff-12` and `lane-signoff-13` | `make check-flat-timing` only: **5 passed, 1 failed**: skew 80.9 ps SS (target 75), 63.5 ps FF; lanes -3.5, -1.7, -5.0, -2.6 ps SS and +5.2, +6.4, +8.2, +5.0 ps FF (target 10); hold +20.4 ps SS, +6.0 ps FF (`u_rx_deskew.u_fifo3.u_macro/wdata_in[48]`); setup +148.2 ps SS (`func`), +674.7 ps (`shift`) | +148.2 flat | 0 | +6.0 flat FF | | | | |
+| `release-8` | both | `a7d28f3`, clean clone with an empty `build/` | release run, **release 1.2**, 2 h 46 min 32 s (21:02:18 to 23:48:50 UTC), every flow step and sign-off run passed, the own checks failed on one flat timing item (skew): lane synthesis 85 s, placement 233, tree 107, global route 230, detailed route 1,225 (8 threads), final 89, views 70 (netlists and views equal to `release-7`'s); top synthesis 40 and placement 427 beside the lane; top tree 474, global route 266, detailed route 1,519, final 146, ECO and check 3,050 (the same choices, 380 and 47 hold buffers as `top-eco-7`) | +143.3 | 0 | +6.0 fast | 0 | 0 | | 4,215.8 |
+| `lane-signoff-14` | pcs_lane | `a7d28f3`, in `release-8` | full `signoff run --record` (980 s): **SIGNOFF PASS**, 28 passed, no record row changed | +139.0 | 0 | +6.7 fast | 0 | 0 | 28,132 | 4,351.4 |
+| `lane-release-6` | pcs_lane | same | `signoff run --release` (1,131 s): **SIGNOFF PASS**, 29 passed (record 16 of 16 figures) | +139.0 | 0 | +6.7 fast | 0 | 0 | 28,132 | 4,351.4 |
+| `top-signoff-13` | empoli_pcs | `a7d28f3`, layout of `release-8` after its ECO check | full `signoff run --record` (1,117 s): **SIGNOFF PASS**, 29 passed; setup +143.3 ps SS, hold +6.0 ps FF, 79.913 mW typical, cell area 4,215.8 um2, 197,746 um of wire, drop 1.47% VDD and 2.02% VSS, worst slew 309.4 ps; `clk_fabric` setup +411.9 ps SS, hold +11.1 ps FF. Five record rows changed (committed) | +143.3 | 0 | +6.0 fast | 0 | 0 | 27,543 | 4,215.8 |
+| `top-release-4` | empoli_pcs | same | `signoff run --release` (1,190 s, beside the own checks): **SIGNOFF PASS**, 30 passed (record 17 of 17 figures) | +143.3 | 0 | +6.0 fast | 0 | 0 | 27,543 | 4,215.8 |
+| `top-own-12` | both | `top-signoff-13` and `lane-signoff-14` | own checks in `release-8`, 1,096 s: `make check-flat-timing` **5 passed, 1 failed**: skew 80.9 ps SS (target 75; earliest `u_tx_stripe.in_block0[61]` 413.0 ps, latest `u_rx_deskew.write_address[3][0]` 493.8 ps), 63.5 ps FF; lanes -3.5, -1.7, -5.0, -2.6 ps SS and +5.2, +6.4, +8.2, +5.0 ps FF (target 10 ps); hold +20.4 ps SS, +6.0 ps FF (target +5) in both modes; setup +148.2 ps SS (`func`), +674.7 ps (`shift`). Passed: four-state 28/28, scan shift 24/24, Vt census RVT and LVT only, drop share 2.320%, dormant 3.88% SS (1.99 of 51.30 mW; lanes 2.64%, top 9.55%) and 1.31% typical, lane balance (views) -2.7 to +1.6 ps SS and +7.3 to +9.7 ps FF, hold count lane 972 (limit 1,200) and top 1,676 (limit 1,700) | +148.2 flat | 0 | +6.0 flat FF | | | | |
+| `handoff-7` | both | `a7d28f3`, layouts of `release-8` | `make handoff` in `release-8`: 33 files of both levels in 190 s; `clk_lane` register mean 449.6 / 337.9 / 274.2 ps (SS / typical / FF), slow arcs 371.4 to 473.6 ps; `clk_fabric` 152.9 / 116.2 / 95.8 ps, slow arcs 135.5 to 158.3 ps | | | | | | 27,543 top, 28,132 lane | |
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
@@ -171,7 +181,10 @@ Records of runs that decided something:
   corner, their cause in the clock skew of scan links across clock gate groups and late FIFO clocks, and the fixes
   ranked by buffers saved.
 - [handoff.rst](handoff.rst): the first hand-off run, its files and what it could not build.
-- [release.rst](release.rst): the release runs `release-7` (release 1.2, with the runs of it that did not finish),
+- [eco_lane_balance.rst](eco_lane_balance.rst): the lanes' balance on true midpoints and the views' hold error, in
+  the top's ECO, tried on `release-7`'s routed top (`top-eco-7`).
+- [release.rst](release.rst): the release runs `release-8` (release 1.2) and `release-7` (its first run, which
+  missed three flat timing targets, with the runs before it that did not finish),
   `release-2` (release 1.1, signed off) and `release-1` (release 1.0, with the flat misses it left): commit, threads,
   wall time per stage, verdicts.
 - [flat_timing_eco.rst](flat_timing_eco.rst): the third attempt at flat timing, in the top's ECO: lane 3's clock
@@ -180,7 +193,7 @@ Records of runs that decided something:
 
 Pictures: [pcs_lane_place.png](pcs_lane_place.png) (`lane-place-2`), [pcs_lane_route.png](pcs_lane_route.png)
 (`lane-route-2`), [empoli_pcs_place.png](empoli_pcs_place.png) (`top-place-2`),
-[empoli_pcs_route.png](empoli_pcs_route.png) (`release-7` after its ECO check). Report excerpts of `lane-route-2`:
+[empoli_pcs_route.png](empoli_pcs_route.png) (`release-8` after its ECO check). Report excerpts of `lane-route-2`:
 [pcs_lane_route_paths.txt](pcs_lane_route_paths.txt), [pcs_lane_route_congestion.txt](pcs_lane_route_congestion.txt);
 of `top-grt-1`: [empoli_pcs_grt_congestion.txt](empoli_pcs_grt_congestion.txt); of `top-grt-3`:
 [empoli_pcs_route_congestion.txt](empoli_pcs_route_congestion.txt); of `top-signoff-7` and the flat timing of
