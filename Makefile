@@ -30,6 +30,9 @@ help:
 	@echo "ci                the test command (scripts/ci.sh)"
 	@echo "signoff           both levels to GDS, both sign-off runs and the own checks"
 	@echo "own-checks        the project's own checks on the final netlists"
+	@echo "pcs_lane-eco, empoli_pcs-lane-eco  the functional ECO of release 1.3 at each level"
+	@echo "pcs_lane-eco-signoff, empoli_pcs-eco-signoff  sign-off runs of the ECO configurations"
+	@echo "own-checks-eco    the project's own checks on the edited design"
 	@echo "handoff           views, netlists, parasitics and constraints of both levels for chip integration"
 	@echo "release           the release run: the stages of signoff with release sign-off runs, then handoff"
 FORCE:
@@ -198,6 +201,9 @@ clean-pcs_lane:
 # TOP
 -include flow/empoli_pcs/block.mk
 
+# FUNCTIONAL ECO
+include flow/eco.mk
+
 # MODEL, OWN CHECKS AND CI
 include model/model.mk
 include tests/checks.mk
@@ -211,14 +217,26 @@ include flow/ci.mk
 # manifest (for example top-eco-2).
 HANDOFF_POWER ?= $(DORMANT_POWER_BUILD)/final
 
-.PHONY: handoff release
-# The release run (scripts/release.sh): the stages of 'make signoff' one by one with their wall
-# times, each level's sign-off run with --record and then with --release, the own checks and the
-# hand-off. From a clean checkout.
+.PHONY: handoff handoff-frozen release
+# The release run (scripts/release.sh): release 1.2's stages from a clean checkout, their netlists
+# against the released ones, the functional ECO of release 1.3 at both levels, each ECO
+# configuration's sign-off run with --record and then with --release, the own checks of the
+# edited design and the hand-off.
 release:
 	scripts/release.sh
 
+# The hand-off of release 1.3: the edited lane and the top on its views
 handoff:
+	$(MAKE) --no-print-directory -f flow/handoff.mk BUILD=$(BUILD) \
+	  HANDOFF_LANE_ORFS='$(LANE_ECO_BACKEND_ORFS)' HANDOFF_TOP_ORFS='$(TOP_LANE_ECO_ORFS)' \
+	  HANDOFF_POWER=$(BUILD)/dormant_power_eco/final LANE_RUN=$(LANE_RUN) TOP_RUN=$(TOP_RUN) \
+	  LANE_VIEWS=$(LANE_ECO_VIEWS) LANE_VIEWS_STAGE=$(LANE)/eco_views.done \
+	  FINAL_pcs_lane=$(LANE_ECO_RESULTS) STAGE_pcs_lane=$(LANE)/eco.done \
+	  FINAL_empoli_pcs=$(TOP_LANE_ECO_RESULTS) STAGE_empoli_pcs=$(TOP)/lane_eco.done \
+	  MANIFEST_STAGES="pcs_lane/views=eco_views pcs_lane/final=eco empoli_pcs/eco_check=lane_eco"
+
+# The hand-off of release 1.2's databases
+handoff-frozen:
 	$(MAKE) --no-print-directory -f flow/handoff.mk BUILD=$(BUILD) \
 	  HANDOFF_LANE_ORFS='$(LANE_BACKEND_ORFS)' HANDOFF_TOP_ORFS='$(TOP_BACKEND_ORFS) FLOW_VARIANT=eco' \
 	  HANDOFF_POWER=$(HANDOFF_POWER) LANE_RUN=$(LANE_RUN) TOP_RUN=$(TOP_RUN)

@@ -278,3 +278,73 @@ with them. It worked the delays, lengths and corners of the section through by h
      - Kept one-sided (no later than the writers plus 2 ps); the rest of the 50 ps hold is left to hold repair.
        Without the tolerance one file went a second level up, 43 ps ahead of its writers (``lane-cts-5``).
      - lane tree stage log (``lane-cts-6``); hold at FF
+
+Release 1.3 codeword lock
+-------------------------
+
+The plan of the ECO that lets verify and lock accept a marker with up to 3 differing ``SYNC`` bits was read against
+the requirements and the specification's receive path before its RTL was written, working through the verdict's
+latency against the miss count, a ``MARKER_PERIOD`` write or a retrain during a check, a lane reset in mid-check, 1x,
+the hunt with an error in the first marker, marker lock and BIP, the cancelled codeword, scan and the four-state check.
+The recomputed figures that were found right are 1.28e-3 and 2.1e-9 for the exact compare, 4.6 days and 46 minutes at
+the reset period, 1.0e-13 and 1e-39 for the tolerant compare, 2.4e-15 for a random word near ``SYNC`` and 5.4e-20 for
+an exact match. No fault was found in a check overlapping another (the verdict takes 5 cycles against at least 660 to
+the next marker), in a write or a retrain during a check (either restarts the lane with a 16-cycle reset), in 1x, in
+the hunt, or in marker lock and BIP, which see ``cw_lock`` about 400 cycles before the marker codeword arrives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan ended the cancel when the stream's valid fell at the gearbox's input, while the gearbox still held
+       two valid words, so beat 2 of a cancelled codeword reached the decoder.
+     - high
+     - The cancel blocks the beat of the verdict's cycle and a discard flag then blocks every beat until the
+       gearbox's last stage holds no valid word.
+     - bench runs ``cw_acquire`` and ``cw_drop`` (a failed verify and a lost lock, then a relock with no corrupt
+       block at ``ll_rx``), on RTL and both ECO netlists
+   * - E2
+     - A new flop on a leaf behind one of the lane's 30 enable gates would miss the cycles in which its gate is off,
+       and a discard flag that never clears would drop every beat after it.
+     - medium
+     - The ECO clocks each new flop from the leaf of its nearest flop on the ungated tree, found by tracing that
+       flop's clock net back to the port through buffers only.
+     - ECO log (the leaf of every new flop); gate simulation of the edited netlist in the sign-off run
+   * - E3
+     - The plan reset the check, the count and the discard only, so the verdict's strobe and the provisional flag
+       would be unknown after reset in a four-state simulation.
+     - medium
+     - The check, the provisional flag, the verdict's strobe and the discard take a synchronous reset; the count and
+       the verdict's value need none, since only the strobe qualifies them.
+     - the four-state check on the patched RTL (``make own-checks-eco``)
+   * - E4
+     - The plan gave 0.39 s as the mean time to a loss at the shortest marker period; it is about 391 s.
+     - low
+     - Corrected in the specification (6.5 minutes).
+     - none needed
+   * - E5
+     - The two halves of ``SYNC`` differ in 20 bits, not 16, and one verdict flop cannot tell "no verdict yet" from
+       "miss".
+     - low
+     - The compare takes the halves as written, and a strobe flop qualifies the verdict.
+     - the ECO's record of added cells
+   * - E6
+     - Stitching new flops into chains lengthens them, and a chain description of the frozen lane would then expect
+       the old length; the new links need hold repair in shift mode.
+     - low
+     - The scan shift simulation traces the chains afresh from the edited netlist, and the ECO repairs hold with
+       the flow's constraints of both modes.
+     - scan shift through every chain of the ECO netlists; hold in ``shift`` in the ECO's sign-off runs
+   * - E7
+     - The sentence that no data passes without codeword lock no longer holds while provisional words pass in
+       verify.
+     - low
+     - Reworded: no codeword enters the decoder unless its marker was found, or it follows a found marker within
+       the lock.
+     - bench runs ``cw_acquire`` and ``cw_drop``

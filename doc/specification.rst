@@ -189,14 +189,61 @@ Codeword lock
 ``pcs_rx_cw_lock`` compares the 64 bits at each of the 32 bit offsets of the incoming stream with ``SYNC`` every
 cycle. The received stream may start at any bit offset.
 
-- Hunt: a match at some bit position ``P`` makes ``P`` the candidate.
-- Verify: if ``SYNC`` is found again exactly ``marker_period * 5280`` bits after the candidate, the lane is in
-  codeword lock. Otherwise the search returns to hunt.
-- Locked: ``SYNC`` is expected every ``marker_period * 5280`` bits. A hit clears the miss count. Three misses in a row
-  drop the lock and the search returns to hunt.
+- Hunt: an exact match of all 64 bits at some bit position ``P`` makes ``P`` the candidate.
+- Verify: the marker exactly ``marker_period * 5280`` bits after the candidate is found when at most 3 of its 64
+  ``SYNC`` bits differ from ``SYNC``. Then the lane is in codeword lock. Otherwise the search returns to hunt.
+- Locked: a marker is expected every ``marker_period * 5280`` bits. One with at most 3 differing bits is a hit and
+  clears the miss count. One with 4 or more is a miss, and three misses in a row drop the lock and return the search
+  to hunt.
 
 While locked, codewords start every 5280 bits from the locked marker, and the first codeword after every expected
-marker position is flagged as a marker codeword. The receive path passes no data while codeword lock is not held.
+marker position is flagged as a marker codeword. No codeword enters the decoder unless its marker was found in verify
+or in lock, or it follows such a marker within the lock.
+
+The compare is made on the line before correction, so a line bit error in ``SYNC`` is an error of the compare. We
+allow 3 of them because release 1.2's exact compare lost lock on errors that the code corrects. At a line bit error
+ratio of 2e-5, where RS(528,514) still keeps the codeword error ratio near 3.3e-13 (8 or more of 528 symbols), the figures are these.
+
+======================================================  ====================  ====================
+figure                                                  exact compare (1.2)   at most 3 bits (1.3)
+======================================================  ====================  ====================
+a marker missed                                         1.28e-3               1.0e-13
+three markers missed in a row                           2.1e-9                1.0e-39
+mean time to a loss, one lane, ``marker_period`` 4096   4.6 days              2.5e28 years
+mean time to a loss, 144 lanes of a 36-port switch      46 minutes            1.8e26 years
+mean time to a loss, one lane, ``marker_period`` 4      6.5 minutes           2.5e25 years
+======================================================  ====================  ====================
+
+A marker arrives every ``marker_period`` x 165 cycles, 838.9 us at the reset value and 819 ns at the shortest period
+of 4. The hunt keeps its exact compare, so a false candidate in random data is as rare as before (2^-64, 5.4e-20 at a
+bit position). A random 64-bit word lies within 3 bits of ``SYNC`` with probability
+(1 + 64 + 2016 + 41664) / 2^64 = 2.4e-15, so a false lock needs a false candidate and then such a word at its verify
+position. Every shift of ``SYNC`` by 1 to 8 bits differs from it in at least 26 bits, so a bit slip is not taken for
+a marker at the old offset.
+
+The receive gearbox already aligns the raw words to the codeword's bit offset, so it makes the compare, on the first
+two aligned 32-bit words of each marker codeword at the expected position. Cycle t0 is the cycle in which the
+marker codeword's first raw word stands at the expected position in ``pcs_rx_cw_lock``.
+
+=====  ==========================================================================================================
+cycle  step
+=====  ==========================================================================================================
+t0     expected marker position. In verify or in lock a check starts.
+t1     the marker codeword's first raw word leaves ``pcs_rx_cw_lock``
+t3     the gearbox holds codeword bits 31:0, whose differing bits are counted and kept saturated at 4
+t4     the gearbox holds bits 63:32, and the two counts give the verdict
+t5     the verdict reaches ``pcs_rx_cw_lock``, which updates verify, lock and the miss count
+t6     ``cw_lock`` shows the new state, and from a lost lock or a failed verify the stream carries no more words
+=====  ==========================================================================================================
+
+The marker codeword's first five raw words cannot wait for the verdict, so they pass on as if the marker were found.
+In verify they are marked provisional. When the verdict is a miss that ends the stream (in verify, or in lock with two
+misses already counted), the gearbox cancels the marker codeword at t4, before its first beat, and drops every later
+word of it until no valid word is left in the gearbox. The decoder and all that follows therefore see no part of such
+a codeword. ``cw_lock`` rises at t6 on a found marker in verify and falls at t6 on the third miss, five cycles later
+than in release 1.2. A hunt that follows a failed verify or a lost lock starts with the raw word of t6, so an exact
+``SYNC`` that starts in one of the five words after t0 is not a candidate. A reset of the lane clears the check, the
+count and the cancel with the lock state.
 
 RS decoder
 ~~~~~~~~~~

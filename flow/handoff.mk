@@ -17,19 +17,22 @@ MODES := func shift
 RECORD = mkdir -p $(WORK) && echo "$$(git describe --always --dirty) $$(date -u '+%Y-%m-%d %H:%M') UTC" > $@
 
 LANE := $(BUILD)/pcs_lane
-LANE_VIEWS := $(LANE)/views
 TOP := $(BUILD)/empoli_pcs
 
 # Each level's final database, the stamp of the stage that wrote it, the ORFS command that reads
-# it, and the layer where the next level takes the supply
-FINAL_pcs_lane := $(LANE)/results/asap7/pcs_lane/base
-STAGE_pcs_lane := $(LANE)/final.done
+# it, and the layer where the next level takes the supply. A functional ECO's hand-off names its
+# own stages (flow/eco.mk).
+LANE_VIEWS ?= $(LANE)/views
+LANE_VIEWS_STAGE ?= $(LANE)/views.done
+FINAL_pcs_lane ?= $(LANE)/results/asap7/pcs_lane/base
+STAGE_pcs_lane ?= $(LANE)/final.done
 ORFS_pcs_lane = $(HANDOFF_LANE_ORFS)
 SUPPLY_pcs_lane := M5
 CLOCKS_pcs_lane := clk
 
-FINAL_empoli_pcs := $(TOP)/results/asap7/empoli_pcs/eco
-STAGE_empoli_pcs := $(TOP)/eco_check.done
+FINAL_empoli_pcs ?= $(TOP)/results/asap7/empoli_pcs/eco
+STAGE_empoli_pcs ?= $(TOP)/eco_check.done
+MANIFEST_STAGES ?=
 ORFS_empoli_pcs = $(HANDOFF_TOP_ORFS)
 SUPPLY_empoli_pcs := M9
 CLOCKS_empoli_pcs := clk_lane clk_fabric
@@ -48,14 +51,8 @@ all: $(HANDOFF)/manifest.txt
 FORCE:
 
 # MISSING INPUTS
-$(LANE)/final.done:
-	@echo "handoff: $@ is missing: run make pcs_lane-final first" >&2; exit 1
-
-$(LANE)/views.done:
-	@echo "handoff: $@ is missing: run make pcs_lane-views first" >&2; exit 1
-
-$(TOP)/eco_check.done:
-	@echo "handoff: $@ is missing: run make empoli_pcs-eco first" >&2; exit 1
+$(STAGE_pcs_lane) $(LANE_VIEWS_STAGE) $(STAGE_empoli_pcs):
+	@echo "handoff: $@ is missing: run the stage that writes it first" >&2; exit 1
 
 $(FINAL_pcs_lane)/% $(FINAL_empoli_pcs)/% $(LANE_VIEWS)/%:
 	@echo "handoff: $@ is missing: run the stage that writes it again" >&2; exit 1
@@ -65,7 +62,7 @@ $(POWER_REPORTS):
 
 # LANE VIEWS
 # The files that the top's flow reads, copied as they stand
-$(WORK)/pcs_lane-views: $(LANE)/views.done $(addprefix $(LANE_VIEWS)/,$(LANE_VIEW_FILES))
+$(WORK)/pcs_lane-views: $(LANE_VIEWS_STAGE) $(addprefix $(LANE_VIEWS)/,$(LANE_VIEW_FILES))
 	mkdir -p $(HANDOFF)/pcs_lane
 	for file in $(LANE_VIEW_FILES); do \
 	  cp $(LANE_VIEWS)/$$file $(HANDOFF)/pcs_lane/$$file; \
@@ -76,7 +73,7 @@ $(WORK)/pcs_lane-views: $(LANE)/views.done $(addprefix $(LANE_VIEWS)/,$(LANE_VIE
 # TOP VIEWS
 # One Liberty view a corner, each in a session of its own and from the two clocks alone. The
 # abstract comes from the slow corner's session.
-$(WORK)/empoli_pcs-views: $(TOP)/eco_check.done $(addprefix $(FINAL_empoli_pcs)/,6_final.odb 6_final.spef 6_final.gds) \
+$(WORK)/empoli_pcs-views: $(STAGE_empoli_pcs) $(addprefix $(FINAL_empoli_pcs)/,6_final.odb 6_final.spef 6_final.gds) \
   $(WORK)/pcs_lane-views flow/empoli_pcs/views.tcl flow/empoli_pcs/views.sdc flow/common/liberty_note.tcl
 	mkdir -p $(HANDOFF)/empoli_pcs
 	for corner in $(CORNERS); do \
@@ -134,4 +131,5 @@ $(WORK)/%-check: $$(call LEVEL_STEPS,$$*) scripts/handoff.py
 
 $(HANDOFF)/manifest.txt: $(WORK)/pcs_lane-check $(WORK)/empoli_pcs-check $(WORK)/empoli_pcs-power
 	python3 scripts/handoff.py manifest --build $(BUILD) --handoff $(HANDOFF) --work $(WORK) \
-	  --run pcs_lane/final=$(LANE_RUN) --run empoli_pcs/eco_check=$(TOP_RUN) --out $@
+	  --run pcs_lane/$(notdir $(basename $(STAGE_pcs_lane)))=$(LANE_RUN) \
+	  --run empoli_pcs/$(notdir $(basename $(STAGE_empoli_pcs)))=$(TOP_RUN) $(addprefix --stage ,$(MANIFEST_STAGES)) --out $@

@@ -40,6 +40,18 @@ step function_pcs_lane function_run "$out/signoff_pcs_lane" signoff/pcs_lane.tom
 step function_empoli_pcs function_run "$out/signoff_empoli_pcs" signoff/empoli_pcs.toml \
   --only lock,design,bench,coverage,mutants -j 4 &
 
+# FUNCTIONAL ECO
+# The release's change is a patch on a copy of the sources: the patched model's self-test, the new
+# bench runs on the patched RTL, and both ECO configurations with the locked bench.
+eco_function() {
+  make --no-print-directory eco-source || return 1
+  (cd build/eco/source && python3 model/selftest.py) || return 1
+  make --no-print-directory eco-bench || return 1
+  function_run "$out/signoff_pcs_lane_eco" signoff/pcs_lane_eco.toml --only lock,design,bench -j 4 || return 1
+  function_run "$out/signoff_empoli_pcs_eco" signoff/empoli_pcs_eco.toml --only lock,design,bench -j 4
+}
+step function_eco eco_function &
+
 # FLOW
 # The lane through global placement with its checks, the top placed on the lane's views, the
 # floorplan and scan checks, the Vt census, sign-off's early run at both levels, and a shift
@@ -61,7 +73,7 @@ for result in "$out"/*.result; do
     tail -n 25 "$out/$name.log" | sed 's/^/    /'
   fi
 done
-if [ $((passed + failed)) -ne 6 ]; then
+if [ $((passed + failed)) -ne 7 ]; then
   echo "a CI step left no result" >&2
   failed=$((failed + 1))
 fi

@@ -282,6 +282,13 @@ def stage_run(build, level, stage, labels):
 
 def manifest(options):
     labels = dict(option.split("=", 1) for option in options.run)
+    # A hand-off of an ECO names the ECO's stages in place of the release's
+    for option in options.stage:
+        key, name = option.split("=", 1)
+        level, stage = key.split("/", 1)
+        STAGE_FILES[level] = [(pattern, name if found == stage else found) for pattern, found in STAGE_FILES[level]]
+        if SOURCE_STAGE[level] == stage:
+            SOURCE_STAGE[level] = name
     rows = []
     for level in sorted(os.listdir(options.handoff)):
         folder = os.path.join(options.handoff, level)
@@ -343,6 +350,7 @@ def main():
     listing.add_argument("--handoff", required=True)
     listing.add_argument("--work", required=True)
     listing.add_argument("--run", action="append", default=[], help="LEVEL/STAGE=RUN, the name of a stage's run in the run records")
+    listing.add_argument("--stage", action="append", default=[], help="LEVEL/STAGE=NAME, a stage of an ECO that takes the release stage's place")
     listing.add_argument("--out", required=True)
 
     options = parser.parse_args()

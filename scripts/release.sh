@@ -1,20 +1,22 @@
 #!/usr/bin/env bash
-# Release run: both levels from RTL to GDS, the top's ECO and its check, the full sign-off run of
-# each level with --record, then with --release, the project's own checks and the hand-off views,
-# from this checkout. Start it from a clean checkout with an empty build/. Each step's wall time
-# and status go to build/release/steps.txt, its output to build/release/STEP.log.
+# Release run of release 1.3: release 1.2's databases rebuilt from this checkout by the frozen
+# scripts, their netlists compared with the released ones, the functional ECO at both levels,
+# each ECO configuration's sign-off run with --record and then with --release, the own checks of
+# the edited design and the hand-off. Start it from a clean checkout with an empty build/. Each
+# step's wall time and status go to build/release/steps.txt, its output to build/release/STEP.log.
 # signoff refuses --release and --record in one run, since a release run compares its figures with
 # the record: each level's release run follows its record run, in a folder of its own. The lane's
-# two runs go on beside the top's flow, which reads only the lane's views, and the top's release
-# run beside the own checks, which read the top's record run. A failed flow step ends the run,
-# since every later step reads its result; a failed check or sign-off run does not, and the run
-# then ends with status 1. The top's synthesis and placement go on beside the lane's later stages.
+# ECO and its two runs go on beside the top's flow, which reads only the release's lane views, and
+# the top's release run beside the own checks, which read the top's record run. A failed flow step
+# ends the run, since every later step reads its result; a failed check or sign-off run does not,
+# and the run then ends with status 1. The top's synthesis and placement go on beside the lane's
+# later stages.
 set -u
 cd "$(dirname "$0")/.."
 run=${RELEASE_RUN:-release-1}
 out=build/release
 mkdir -p "$out"
-rm -f "$out/top_place.ok"
+rm -f "$out/top_place.ok" "$out/lane_eco.ok"
 steps=$out/steps.txt
 commit=$(git describe --always --dirty)
 {
@@ -61,21 +63,39 @@ for stage in cts grt route final views; do
 done
 wait $top_place
 [ -e "$out/top_place.ok" ] || { echo "flow step empoli_pcs-place failed: the release run ends here" >> "$steps"; exit 1; }
+# The lane's ECO reads only the lane's release database, so it and its sign-off runs go on beside the
+# top's flow.
 {
-  step pcs_lane-signoff $M pcs_lane-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4
-  step pcs_lane-release signoff run signoff/pcs_lane.toml -j 4 --release --out build/signoff/pcs_lane_release
+  step eco-source $M eco-source && step pcs_lane-eco-synth $M pcs_lane-eco-synth \
+    && step pcs_lane-eco $M pcs_lane-eco && step pcs_lane-eco-views $M pcs_lane-eco-views \
+    && touch "$out/lane_eco.ok" \
+    && step pcs_lane-eco-signoff $M pcs_lane-eco-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4 \
+    && step pcs_lane-eco-release signoff run signoff/pcs_lane_eco.toml -j 4 --release \
+      --out build/signoff/pcs_lane_eco_release
 } &
-lane_signoff=$!
+lane_eco=$!
 for stage in cts grt route final eco; do
   flow "empoli_pcs-$stage" $M "empoli_pcs-$stage"
 done
-step empoli_pcs-signoff $M empoli_pcs-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8
-step empoli_pcs-release signoff run signoff/empoli_pcs.toml -j 8 --release --out build/signoff/empoli_pcs_release &
+
+# Release 1.2's netlists of both levels, rebuilt by the frozen scripts, against the released ones
+step frozen-netlists bash -c 'grep -v "^#" runs/release_1_2_netlists.sha256 | sha256sum -c -'
+
+while [ ! -e "$out/lane_eco.ok" ] && kill -0 $lane_eco 2> /dev/null; do
+  sleep 30
+done
+[ -e "$out/lane_eco.ok" ] || { echo "flow step pcs_lane-eco failed: the release run ends here" >> "$steps"; exit 1; }
+flow empoli_pcs-lane-eco $M empoli_pcs-lane-eco
+step empoli_pcs-eco-signoff $M empoli_pcs-eco-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8
+step empoli_pcs-eco-release signoff run signoff/empoli_pcs_eco.toml -j 8 --release \
+  --out build/signoff/empoli_pcs_eco_release &
 top_release=$!
-step own-checks $M own-checks
-wait $lane_signoff $top_release
+wait $lane_eco
+step own-checks-eco $M own-checks-eco
+wait $top_release
 # The steps in the background wrote their lines themselves: their status decides here too.
-for name in pcs_lane-signoff pcs_lane-release empoli_pcs-release; do
+for name in eco-source pcs_lane-eco-synth pcs_lane-eco pcs_lane-eco-views pcs_lane-eco-signoff \
+  pcs_lane-eco-release empoli_pcs-eco-release; do
   grep -q "^$name .* PASS" "$steps" || failed=1
 done
 # The sign-off runs' rows leave the checkout for build/release, so that the hand-off's manifest

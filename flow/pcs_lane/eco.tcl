@@ -1,0 +1,447 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# ROUTED LANE WITH ITS EXTRACTED PARASITICS
+# The functional ECO starts from the release's routed lane as the frozen scripts rebuild it, with
+# the parasitics that its final report extracted. New nets have none until they are routed, so the
+# repairs below see them without wire, which is the pessimistic side for hold.
+file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR)
+set base $::env(ECO_BASE)
+read_db $base/6_final.odb
+read_sdc $base/6_final.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef -corner slow $base/6_final.spef
+read_spef -corner fast $base/6_final.spef
+set_dont_use $::env(DONT_USE_CELLS)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+report_worst_slack -max
+report_worst_slack -min
+
+# The edit list from the frozen and the patched synthesis netlists (eco_cones.py)
+source $::env(ECO_EDITS)
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+source $::env(PROJECT_ROOT)/flow/pcs_lane/route_layers.tcl
+global_route -start_incremental
+
+# NETS OF THE EDIT LIST
+# A reference is a new net, an existing register's output, a port, or a constant from a tie cell
+# of the ECO's own.
+proc odb_name { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc eco_net { reference } {
+  set block [ord::get_db_block]
+  lassign $reference kind name pin
+  switch $kind {
+    new {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        set net [odb::dbNet_create $block $name]
+      }
+      return $net
+    }
+    register {
+      set inst [$block findInst [odb_name $name]]
+      if { $inst eq "NULL" } {
+        utl::error FLW 1001 "ECO: register $name is not in the routed lane."
+      }
+      set net [[$inst findITerm $pin] getNet]
+      if { $net eq "NULL" } {
+        utl::error FLW 1002 "ECO: $name/$pin has no net."
+      }
+      return $net
+    }
+    port {
+      set bterm [$block findBTerm $name]
+      if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
+        utl::error FLW 1003 "ECO: no net on port $name."
+      }
+      return [$bterm getNet]
+    }
+    constant {
+      set cell [expr { $name ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R" }]
+      set tie_name eco_tie_$name
+      set net [$block findNet $tie_name]
+      if { $net eq "NULL" } {
+        set net [odb::dbNet_create $block $tie_name]
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $tie_name]
+        [$tie findITerm [expr { $name ? "H" : "L" }]] connect $net
+      }
+      return $net
+    }
+  }
+  utl::error FLW 1004 "ECO: reference $reference not understood."
+}
+
+# OLD LOGIC OF THE CHANGED REGISTERS
+# Each changed register's input leaves its old net for the new cone's. What then drives nothing is
+# removed, back to the first cell that still has another load: the old cone and its buffers.
+set removed {}
+set orphans {}
+foreach entry $eco_rewired {
+  lassign $entry name pin reference
+  set inst [$block findInst [odb_name $name]]
+  if { $inst eq "NULL" } {
+    utl::error FLW 1005 "ECO: register $name is not in the routed lane."
+  }
+  set iterm [$inst findITerm $pin]
+  lappend orphans [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [eco_net $reference]
+}
+foreach name $eco_removed_flops {
+  set inst [$block findInst [odb_name $name]]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL" } {
+      lappend orphans [$iterm getNet]
+    }
+  }
+  lappend removed $name
+  odb::dbInst_destroy $inst
+}
+
+proc load_count { net } {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Nets are kept by name, since a net may come up twice and a destroyed one must not be touched.
+set orphans [lsort -unique [lmap net $orphans { $net getName }]]
+while { [llength $orphans] } {
+  set net [$block findNet [lindex $orphans 0]]
+  set orphans [lrange $orphans 1 end]
+  if { $net eq "NULL" || [load_count $net] } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver ne "NULL" } {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [[$inst getMaster] isBlock] || [regexp {^(SDFH|DFF|ICG)} $master] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend orphans [[$iterm getNet] getName]
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+    odb::dbNet_destroy $net
+  }
+}
+
+# NEW CELLS
+set added {}
+foreach entry $eco_cells {
+  lassign $entry name cell connections
+  set master [$db findMaster $cell]
+  if { $master eq "NULL" } {
+    utl::error FLW 1006 "ECO: no cell $cell."
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin reference} $connections {
+    [$inst findITerm $pin] connect [eco_net $reference]
+  }
+  lappend added $inst
+}
+
+# New registers are scan flops of their synthesized drive and Vt, as the scan stage makes them
+set new_flops {}
+foreach entry $eco_new_flops {
+  lassign $entry name cell data output
+  if { ![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w)$} $cell -> drive vt] } {
+    utl::error FLW 1007 "ECO: new register $name is a $cell."
+  }
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [odb_name $name]]
+  [$flop findITerm D] connect [eco_net $data]
+  [$flop findITerm QN] connect [eco_net $output]
+  lappend added $flop
+  lappend new_flops $flop
+}
+foreach inst [$block getInsts] {
+  if { [string match eco_tie_* [$inst getName]] } {
+    lappend added $inst
+  }
+}
+utl::info FLW 1010 "ECO: [llength $added] cells added, [llength $removed] removed."
+
+# FIRST PLACES
+# Each new cell starts at the mean place of the placed cells that it connects to. Cells joined
+# only to other new cells take theirs over a few rounds.
+proc connected_places { inst } {
+  set places {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if { $other_inst ne $inst && [$other_inst isPlaced] } {
+        lappend places [$other_inst getLocation]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend places [list [$box xMin] [$box yMin]]
+    }
+  }
+  return $places
+}
+
+for { set round 0 } { $round < 4 } { incr round } {
+  foreach inst $added {
+    set places [connected_places $inst]
+    if { [llength $places] == 0 } {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach place $places {
+      incr sum_x [lindex $place 0]
+      incr sum_y [lindex $place 1]
+    }
+    $inst setLocation [expr { $sum_x / [llength $places] }] [expr { $sum_y / [llength $places] }]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# CLOCK AND SCAN OF THE NEW FLOPS
+# A new flop joins the leaf of the nearest flop on the ungated clock, and enters the scan chains
+# just ahead of that flop, on its scan enable: the leaf's arrival then serves the link's hold too.
+proc ungated { net } {
+  while { 1 } {
+    if { [llength [$net getBTerms]] } {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# A flop at the head of a chain is passed over, so that no port's net gains a load.
+proc from_port { net } {
+  while { 1 } {
+    if { [llength [$net getBTerms]] } {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return 1
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set ungated_flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $new_flops $inst] < 0 } {
+    set clock [[$inst findITerm CLK] getNet]
+    set chain [[$inst findITerm SI] getNet]
+    if { $clock ne "NULL" && [ungated $clock] && $chain ne "NULL" && ![from_port $chain] } {
+      lappend ungated_flops $inst
+    }
+  }
+}
+
+foreach flop $new_flops {
+  lassign [$flop getLocation] x y
+  set nearest ""
+  set best 0
+  foreach other $ungated_flops {
+    lassign [$other getLocation] other_x other_y
+    set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+    if { $nearest eq "" || $distance < $best } {
+      set nearest $other
+      set best $distance
+    }
+  }
+  [$flop findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
+  set scan_in [$nearest findITerm SI]
+  set chain_net [$scan_in getNet]
+  $scan_in disconnect
+  [$flop findITerm SI] connect $chain_net
+  $scan_in connect [[$flop findITerm QN] getNet]
+  lappend ungated_flops $flop
+  utl::info FLW 1011 "ECO: [$flop getName] on [[[$flop findITerm CLK] getNet] getName], ahead of [$nearest getName] in its chain."
+}
+
+# TIMING OF THE NEW LOGIC
+# Only new nets and cells may change: every cell and net of the routed lane is held as it is, so
+# that the repairs act on the ECO's own paths alone. Old endpoints keep the slack that the release
+# signed off, some of them under the repair margin.
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if { ![string match eco_* [$net getName]] } {
+    $net setDoNotTouch 1
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -format end
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# PLACEMENT
+# The cells of the routed lane are locked while the new ones are legalized among them, a site
+# apart from their neighbours: on the first try a new cell that abutted a flop left its D pin
+# without an access point for the router (DRT-1231).
+set new_cells {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    lappend new_cells $inst
+  }
+}
+set_placement_padding -instances [get_cells [lmap inst $new_cells { $inst getName }]] -left 1 -right 1
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# WIRES OF THE CHANGED NETS
+# Only the nets of new cells lose their wires and are routed again: the old nets that gained a
+# load, the new cones' nets, and the leaves and scan nets of the new flops. In the first tries the
+# nets of every cell within 2 or 5 um of a new one were routed again too, nearly 5,000 long nets
+# among them, and the router then found pins far from any new cell without an access point
+# (DRT-1231) and ended on 462 spacing violations.
+set changed_nets {}
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 1012 "ECO: [dict size $changed_nets] nets to route again."
+
+global_route -end_incremental
+
+# A pin that the router finds without an access point (DRT-1231) has the wires of its cell's nets
+# taken up too, and the route is run again, at most three times. The router names the pins only in
+# its messages, so they are read back from this run's log.
+set handled {}
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 } message] } {
+    break
+  }
+  set log [open $::env(LOG_DIR)/7_eco.log]
+  set pins [regexp -all -inline {Pin (\S+)/\S+ does not have access point} [read $log]]
+  close $log
+  set insts {}
+  foreach {line inst_name} $pins {
+    if { ![dict exists $handled $inst_name] } {
+      dict set handled $inst_name 1
+      lappend insts $inst_name
+    }
+  }
+  if { $attempt == 3 || [llength $insts] == 0 } {
+    utl::error FLW 1013 "ECO: detailed route failed: $message"
+  }
+  foreach inst_name $insts {
+    utl::warn FLW 1014 "ECO: a pin of $inst_name had no access point, its cell's nets are routed again."
+    foreach iterm [[$block findInst $inst_name] getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# CHANGES FOR THE RECORD
+set report [open $::env(REPORTS_DIR)/eco_changes.txt w]
+puts $report "removed [llength $removed]"
+foreach name [lsort $removed] {
+  puts $report "  $name"
+}
+set new_names {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] && ![string match FILLER* [$inst getName]]
+       && ![string match *TAPCELL* [$inst getName]] } {
+    lappend new_names "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+puts $report "added [llength $new_names]"
+foreach line [lsort $new_names] {
+  puts $report "  $line"
+}
+close $report
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+# The database is written for a look at the layout, and the stage still fails on any violation left.
+set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+if { $violations } {
+  utl::error FLW 1015 "ECO: $violations routing violations left (eco_route_drc.rpt)."
+}
