@@ -13,6 +13,22 @@ Every target of the specification is met. Of the project's own checks, every one
 skew at SS against this release's tighter target of 75 ps (80.9 ps, ``top-own-12``), which is listed under
 Known limits.
 
+Release 1.3
+-----------
+
+Release 1.3 changes one rule of the lane's receive path by a functional ECO on release 1.2's layout: codeword lock
+takes a marker with up to 3 differing ``SYNC`` bits in verify and in lock, where release 1.2 needed all 64
+(specification, codeword lock). For chip integration:
+
+- Pins, pin order, outline, the LEF abstract and the constraints of both levels do not change, and neither do the
+  top's own cells, wires and clock tree.
+- The lane's GDS, netlists, parasitics and Liberty views are the edited lane's. ``make handoff`` delivers them with the
+  top's GDS, which holds the edited lane.
+- The lane's ``cw_lock`` output rises or falls five lane clock cycles later than in release 1.2 and still comes from a
+  flop. No other port of either level changes its function or its cycle timing.
+- The edit adds and removes cells only in the receive gearbox and ``pcs_rx_cw_lock``, and takes the new flops onto
+  existing leaves of the lane's clock tree and into existing scan chains, so the chains are longer by their count.
+
 Outline and pins
 ----------------
 

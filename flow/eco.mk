@@ -11,7 +11,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 eco-source: $(ECO)/source.done
 
 $(ECO)/source.sha: FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) design.json $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv model/*.py tests/cases/*))
+	@$(STAMP) $@ $(ECO_PATCHES) design.json $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv model/*.py)) $(shell find tests/cases -type f | sort)
 
 $(ECO)/source.done: $(ECO)/source.sha
 	rm -rf $(ECO_SOURCE)

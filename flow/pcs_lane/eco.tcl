@@ -88,9 +88,11 @@ proc eco_net { reference } {
 # removed, back to the first cell that still has another load: the old cone and its buffers.
 set removed {}
 set orphans {}
+set rewired {}
 foreach entry $eco_rewired {
   lassign $entry name pin reference
   set inst [$block findInst [odb_name $name]]
+  dict set rewired [$inst getName] 1
   if { $inst eq "NULL" } {
     utl::error FLW 1005 "ECO: register $name is not in the routed lane."
   }
@@ -150,6 +152,7 @@ while { [llength $orphans] } {
 
 # NEW CELLS
 set added {}
+set port_loads {}
 foreach entry $eco_cells {
   lassign $entry name cell connections
   set master [$db findMaster $cell]
@@ -159,6 +162,9 @@ foreach entry $eco_cells {
   set inst [odb::dbInst_create $block $master $name]
   foreach {pin reference} $connections {
     [$inst findITerm $pin] connect [eco_net $reference]
+    if { [lindex $reference 0] eq "port" } {
+      lappend port_loads [$inst findITerm $pin]
+    }
   }
   lappend added $inst
 }
@@ -224,9 +230,29 @@ for { set round 0 } { $round < 4 } { incr round } {
   }
 }
 
+# SPREAD
+# The new cells mostly connect to one another, so their first places fall on a few spots: in the
+# first routed try 255 of the 603 violations left lay in one 5 um square of the gearbox, where 101
+# new cells stood. With every cell of the routed lane locked, the global placer spreads the new
+# ones into the free area around those spots.
+set new_cells_all $added
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_placement -skip_initial_place -skip_io -density 0.70 -pad_left 2 -pad_right 2
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # CLOCK AND SCAN OF THE NEW FLOPS
 # A new flop joins the leaf of the nearest flop on the ungated clock, and enters the scan chains
-# just ahead of that flop, on its scan enable: the leaf's arrival then serves the link's hold too.
+# just ahead of that flop, so that the leaf's arrival serves the link's hold too. Its scan enable
+# is the port's own net, whose other pins are the enable tree's first buffers, so that no net of
+# that tree, each of which reaches 30 to 50 flops, is routed again.
 proc ungated { net } {
   while { 1 } {
     if { [llength [$net getBTerms]] } {
@@ -287,7 +313,8 @@ foreach flop $new_flops {
     }
   }
   [$flop findITerm CLK] connect [[$nearest findITerm CLK] getNet]
-  [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
+  [$flop findITerm SE] connect [[$block findBTerm scan_en] getNet]
+  dict set rewired [$nearest getName] 1
   set scan_in [$nearest findITerm SI]
   set chain_net [$scan_in getNet]
   $scan_in disconnect
@@ -297,12 +324,57 @@ foreach flop $new_flops {
   utl::info FLW 1011 "ECO: [$flop getName] on [[[$flop findITerm CLK] getNet] getName], ahead of [$nearest getName] in its chain."
 }
 
+# PORT LOADS
+# A new cone's pin that takes an input port (the reset) moves from the port's own net to the
+# nearest net of the port's buffer tree. In the first tries the port's net was routed again from
+# the north edge to the gearbox, through the key-equation solver, and the router found a pin there
+# without an access point (DRT-1231) on each try.
+proc buffer_tree_nets { net } {
+  set nets [list $net]
+  for { set index 0 } { $index < [llength $nets] } { incr index } {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output ne "NULL" && [lsearch -exact $nets $output] < 0 } {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+foreach iterm $port_loads {
+  set port_net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest ""
+  set best 0
+  foreach net [buffer_tree_nets $port_net] {
+    foreach other [$net getITerms] {
+      if { ![$other isInputSignal] || [lsearch -exact $new_cells_all [$other getInst]] >= 0 } {
+        continue
+      }
+      lassign [[$other getInst] getLocation] other_x other_y
+      set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+      if { $nearest eq "" || $distance < $best } {
+        set nearest $net
+        set best $distance
+      }
+    }
+  }
+  $iterm disconnect
+  $iterm connect $nearest
+  utl::info FLW 1016 "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName], [format %.1f [ord::dbu_to_microns $best]] um from a load of it."
+}
+
 # TIMING OF THE NEW LOGIC
 # Only new nets and cells may change: every cell and net of the routed lane is held as it is, so
 # that the repairs act on the ECO's own paths alone. Old endpoints keep the slack that the release
-# signed off, some of them under the repair margin.
+# signed off, some of them under the repair margin. The old flops whose input moved to a new net
+# stay free, so that a hold buffer can be put in front of that input.
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] } {
+  if { [dict exists $before [$inst getName]] && ![dict exists $rewired [$inst getName]] } {
     $inst setDoNotTouch 1
   }
 }
@@ -326,8 +398,7 @@ foreach net [$block getNets] {
 
 # PLACEMENT
 # The cells of the routed lane are locked while the new ones are legalized among them, a site
-# apart from their neighbours: on the first try a new cell that abutted a flop left its D pin
-# without an access point for the router (DRT-1231).
+# apart from their neighbours, which leaves their pins room.
 set new_cells {}
 foreach inst [$block getInsts] {
   if { ![dict exists $before [$inst getName]] } {
@@ -374,40 +445,80 @@ dict for {name net} $changed_nets {
 }
 utl::info FLW 1012 "ECO: [dict size $changed_nets] nets to route again."
 
-global_route -end_incremental
-
-# A pin that the router finds without an access point (DRT-1231) has the wires of its cell's nets
-# taken up too, and the route is run again, at most three times. The router names the pins only in
-# its messages, so they are read back from this run's log.
-set handled {}
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 } message] } {
-    break
+# The router checks its markers across the whole lane in its later passes and rips up nets there,
+# far from the ECO, whose pins it then finds without an access point: it stopped on each try at a
+# pin of u_decoder.u_kes.theta[6][6], then of u_rx_gearbox.beat_data[24] and
+# u_decoder.u_correct.window[289] (DRT-1231), each within a few um of a marker that the router's
+# own check finds on the release's layout (377 of them, most at the edges of its tiles, which
+# sign-off does not count). Running the route again in the same session left 462 and 603
+# violations. The signal nets of every cell within 2 um of such a marker are routed again from the
+# start, clock nets aside, so that the router has their pins' access points.
+drt::check_drc -output_file $::env(REPORTS_DIR)/eco_markers_before.rpt -marker_name eco_before
+set tile [ord::microns_to_dbu 2.0]
+set cells_by_tile {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || [string match FILL* [$inst getName]] } {
+    continue
   }
-  set log [open $::env(LOG_DIR)/7_eco.log]
-  set pins [regexp -all -inline {Pin (\S+)/\S+ does not have access point} [read $log]]
-  close $log
-  set insts {}
-  foreach {line inst_name} $pins {
-    if { ![dict exists $handled $inst_name] } {
-      dict set handled $inst_name 1
-      lappend insts $inst_name
+  set box [$inst getBBox]
+  for { set x [expr { [$box xMin] / $tile }] } { $x <= [$box xMax] / $tile } { incr x } {
+    for { set y [expr { [$box yMin] / $tile }] } { $y <= [$box yMax] / $tile } { incr y } {
+      dict lappend cells_by_tile $x,$y $inst
     }
   }
-  if { $attempt == 3 || [llength $insts] == 0 } {
-    utl::error FLW 1013 "ECO: detailed route failed: $message"
+}
+set report [open $::env(REPORTS_DIR)/eco_markers_before.rpt]
+set marker_count 0
+set marker_cells {}
+foreach line [split [read $report] "\n"] {
+  if { ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1] } {
+    continue
   }
-  foreach inst_name $insts {
-    utl::warn FLW 1014 "ECO: a pin of $inst_name had no access point, its cell's nets are routed again."
-    foreach iterm [[$block findInst $inst_name] getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
+  incr marker_count
+  set column [expr { [ord::microns_to_dbu $x0] / $tile }]
+  set row [expr { [ord::microns_to_dbu $y0] / $tile }]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr { $column + $dx }],[expr { $row + $dy }]
+      if { [dict exists $cells_by_tile $key] } {
+        foreach inst [dict get $cells_by_tile $key] {
+          dict set marker_cells [$inst getName] $inst
+        }
       }
     }
   }
-  global_route -start_incremental
-  global_route -end_incremental
+}
+close $report
+
+proc clock_net { net } {
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getName] in {CLK GCLK} } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set marker_nets {}
+dict for {name inst} $marker_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" && ![clock_net $net] } {
+      dict set marker_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $marker_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 1017 "ECO: $marker_count router markers on the layout, [dict size $marker_nets] nets of [dict size $marker_cells] cells near them routed again."
+global_route -end_incremental
+
+if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 } message] } {
+  set log [open $::env(LOG_DIR)/7_eco.log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  utl::error FLW 1013 "ECO: detailed route stopped ($message) at [lmap {line pin} $pins { set pin }]."
 }
 
 # FILL AND SUPPLIES

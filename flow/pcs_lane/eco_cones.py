@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Finds the registers whose logic a functional change alters, from the frozen and the patched
-synthesis netlists, and writes their fan-in cones as a Tcl edit list for the routed database."""
-
 import argparse
 import gzip
 import hashlib
@@ -184,7 +181,6 @@ def read_functions(liberty_paths):
 # STRUCTURE
 
 REGISTER = re.compile(r"^(DFFHQN|SDFH|DFFHQ|DFFLQN)")
-CLOCK_GATE = re.compile(r"^ICG")
 SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 
 

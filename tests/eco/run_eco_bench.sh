@@ -1,8 +1,6 @@
 #!/usr/bin/env bash
-# Runs bench runs of a bench file on the final netlists of both levels, with the kit's cell models.
-# Usage: run_eco_bench.sh BENCH LANE_NETLIST TOP_NETLIST BUILD TEST... ; ends on 'N passed, M failed'.
 set -uo pipefail
-bench=$1
+bench=${1:?usage: run_eco_bench.sh BENCH LANE_NETLIST TOP_NETLIST BUILD TEST...}
 lane_netlist=$2
 top_netlist=$3
 build=$4

@@ -1,0 +1,103 @@
+Functional ECO of the codeword lock (release 1.3)
+=================================================
+
+Release 1.3 lets codeword lock accept a marker with up to 3 differing ``SYNC`` bits in verify and in lock, as the
+specification's codeword lock section states. The change is a patch in ``eco/`` on release 1.2's RTL (commit
+``a7d28f3``) and its bench and model. ``make pcs_lane-eco`` applies it to a copy of the sources, synthesizes the
+patched lane with the frozen settings, and edits the release's routed lane from the two synthesis netlists. The
+trials below ran on a copy of ``release-8``'s build, whose netlists are the release's.
+
+Bench and model
+---------------
+
+The new runs were written from the plan and the specification, without the RTL. All four fail on release 1.2's RTL
+and pass on the patched RTL, and the twelve runs of the locked bench pass on both.
+
+=================  =====================================================  ==========================================
+run                what it shows                                          release 1.2 RTL
+=================  =====================================================  ==========================================
+``cw_errors``      4x, five markers in a row per lane with 1, 2, 3 bits   ``BENCH FAIL ll_rx_link_up fell (test
+                   and bursts over bits 9 to 11 and 31 to 33: no lock     cw_errors, 5094.684 ns)``
+                   falls, no block lost, 5 codewords corrected per lane
+``cw_errors_x1``   the same on lane 0 in 1x                               ``BENCH FAIL ll_rx_link_up fell (test
+                                                                          cw_errors_x1, 5277.258 ns)``
+``cw_acquire``     1-bit marker refused by the hunt, 3-bit marker taken   ``BENCH FAIL codeword lock: receive lane 0
+                   by verify: lock at the marker of codeword 8            at the marker of codeword 16, not 8``
+``cw_drop``        3 errors three times keep lock, 4 errors three times   ``BENCH FAIL ll_rx_link_up fell (test
+                   drop it at the third, a 4-bit verify fails, and        cw_drop, three markers in a row with 3
+                   exactly 8 codewords are corrected (no cancelled one    SYNC bit errors, 5094.684 ns)``
+                   reaches the decoder)
+=================  =====================================================  ==========================================
+
+The same four runs fail with the same lines on release 1.2's final netlists of both levels
+(``make check-eco-bench-netlists`` with ``ECO_BENCH_LANE`` and ``ECO_BENCH_TOP`` naming them), which shows that the
+netlist check fails on a bad input. The patched model passes its self-test (5,458 checks), and its planted fault
+``sync_exact`` (the release 1.2 rule) fails six of the new checks. The vectors in ``tests/cases`` do not change.
+
+One step of the locked bench's ``skew_max`` run ("both lanes miss a marker, the late lane the second one") flips only 2
+``SYNC`` bits of a verify marker, which the new rule accepts, so the step no longer exercises a failed verify. The run
+still passes. A failed verify is exercised by ``cw_drop``. The locked bench cannot be changed here, so this stands as
+a known weakness of the locked bench against the new rule.
+
+The edit list
+-------------
+
+``flow/pcs_lane/eco_cones.py`` reads both synthesis netlists. Synthesis maps the whole lane at once, so logic whose
+RTL did not change comes out in another structure (other pin orders, Vt, buffers, and other gate choices in the
+key-equation solver's enables). The script therefore takes only endpoints inside the patched modules, compares their
+cones structurally, then on 4,096 random assignments of registers, ports and constants, and copies the cones of the
+endpoints that differ. Synthesis merges the lock state, ``cw_lock`` and the stream's valid into one flop in both
+netlists and named it ``stream_valid`` in the frozen one and ``cw_lock`` in the patched one, so the routed lane's
+flop serves as the patched one (``--renamed``).
+
+============================================  ======
+figure                                        value
+============================================  ======
+changed register pins                         23
+new registers                                 8
+cells in the copied cones                     356
+cells added by the edits (cones, ties)        364
+old cells swept (old cones and buffers)       78
+============================================  ======
+
+Layout trials
+-------------
+
+=============  ===============================================================  ==========================================
+trial          result                                                           cause and fix
+=============  ===============================================================  ==========================================
+lane-eco-1     crash in ``dbNet`` destroy                                       a net came up twice in the sweep: nets
+                                                                                are now kept by name
+lane-eco-2, 3  ``RSZ-3009`` insert_buffer failed on ``scan_in[3]``              a new flop entered a chain at its head, so
+                                                                                a port's net gained a load: heads are
+                                                                                passed over
+lane-eco-4     the same                                                         hold repair took old endpoints under the
+                                                                                10 ps margin: every old cell and net is
+                                                                                now held (dont_touch)
+lane-eco-5     9,318 nets routed again, ``DRT-1231`` at ``u_kes.theta[6][6]/D``  the nets of every cell within 5 um were
+                                                                                taken up
+lane-eco-6, 7  4,945 nets, the same stop; a second route in the session left    within 2 um, with a site of padding
+               462 violations
+lane-eco-8     473 nets, the same stop, then 603 violations, 255 of them in     only the new cells' nets are taken up; the
+               one 5 um square where 101 new cells stood                        new cells now spread by the global placer
+lane-eco-9     ``RSZ-3009`` at a rewired flop's D pin                           the rewired flops stay free of dont_touch
+lane-eco-10    474 nets, the same stop at theta[6][6]                           the reset's and the scan enable's new loads
+                                                                                went to the port's own nets, routed from
+                                                                                the north edge: they now take the nearest
+                                                                                net of the port's buffer tree
+lane-eco-12    467 nets, the same stop                                          the router checks markers across the whole
+                                                                                lane in its later passes (a drt check of
+                                                                                the release's layout finds 377 false
+                                                                                markers at its tile edges) and rips up nets
+                                                                                far from the ECO
+lane-eco-13    ``pin_access`` for the whole lane first: the same stop           the two cells' nets are now taken up from
+                                                                                the start
+lane-eco-14    theta passes; ``DRT-1231`` at the scan-enable pins of            the new flops' scan enables now take the
+               ``u_rx_gearbox.beat_data[24]`` and                               port's own net, so that no net of the
+               ``u_decoder.u_correct.window[289]``                              enable tree is routed again
+lane-eco-15    the same two pins stop it                                        not the enable tree, then: each failing pin
+                                                                                lies within a few um of a marker of the
+                                                                                router's own check. The signal nets of
+                                                                                every cell within 2 um of such a marker are
+                                                                                routed again from the start
+=============  ===============================================================  ==========================================
