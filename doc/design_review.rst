@@ -348,3 +348,11 @@ the hunt, or in marker lock and BIP, which see ``cw_lock`` about 400 cycles befo
      - Reworded: no codeword enters the decoder unless its marker was found, or it follows a found marker within
        the lock.
      - bench runs ``cw_acquire`` and ``cw_drop``
+   * - E8
+     - Found after the review, by the ECO sign-off's gate simulation from random starts: the gearbox's flags of the
+       last aligned word have no reset and load only with a valid word, so from a random start they could mark the
+       verify marker's first word as its second, and the early verdict failed the verify. The link then came up one
+       or two marker periods late (``fec`` from three of eight starts).
+     - high
+     - The second marker word also needs the word before it to have been valid, kept in a new flop with a reset.
+     - gate simulation of the ECO configurations from random and all-ones starts

@@ -167,7 +167,7 @@ diff -ruN a/rtl/pcs_rx_cw_lock.sv b/rtl/pcs_rx_cw_lock.sv
      end
 diff -ruN a/rtl/pcs_rx_gearbox.sv b/rtl/pcs_rx_gearbox.sv
 --- a/rtl/pcs_rx_gearbox.sv	2026-12-23 00:55:15.251867336 +0000
-+++ b/rtl/pcs_rx_gearbox.sv	2026-12-23 01:04:15.576893515 +0000
++++ b/rtl/pcs_rx_gearbox.sv	2026-12-23 05:33:55.681383172 +0000
 @@ -4,9 +4,13 @@
    input  logic        rst,
    input  logic [31:0] stream_data,
@@ -215,7 +215,7 @@ diff -ruN a/rtl/pcs_rx_gearbox.sv b/rtl/pcs_rx_gearbox.sv
        if (aligned_valid) begin
          phase <= word_phase == 3'd4 ? 3'd0 : word_phase + 3'd1;
        end
-@@ -89,4 +97,61 @@
+@@ -89,4 +97,66 @@
      endcase
    end
  
@@ -232,6 +232,7 @@ diff -ruN a/rtl/pcs_rx_gearbox.sv b/rtl/pcs_rx_gearbox.sv
 +  logic [5:0]  word_errors;
 +  logic [2:0]  first_errors;
 +  logic [6:0]  marker_errors;
++  logic        last_valid;             // the word before the aligned one was valid
 +  logic        second_marker_word;
 +  logic        marker_miss;
 +
@@ -254,7 +255,9 @@ diff -ruN a/rtl/pcs_rx_gearbox.sv b/rtl/pcs_rx_gearbox.sv
 +    first_errors <= word_errors > 6'd3 ? 3'd4 : word_errors[2:0];
 +  end
 +
-+  assign second_marker_word = aligned_valid && last_first && last_marker;
++  // The last word's flags have no reset, so they count only once a valid word has loaded them: from a
++  // random start they could otherwise take the verify marker's first word for its second.
++  assign second_marker_word = aligned_valid && last_valid && last_first && last_marker;
 +  assign marker_errors = {4'b0, first_errors} + {1'b0, word_errors};
 +  assign marker_miss = marker_errors > 7'd3;
 +
@@ -264,9 +267,11 @@ diff -ruN a/rtl/pcs_rx_gearbox.sv b/rtl/pcs_rx_gearbox.sv
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
++      last_valid <= 1'b0;
 +      marker_checked <= 1'b0;
 +      discard <= 1'b0;
 +    end else begin
++      last_valid <= aligned_valid;
 +      marker_checked <= second_marker_word;
 +      discard <= (cancel || discard) && aligned_valid;
 +    end

@@ -50,54 +50,107 @@ endpoints that differ. Synthesis merges the lock state, ``cw_lock`` and the stre
 netlists and named it ``stream_valid`` in the frozen one and ``cw_lock`` in the patched one, so the routed lane's
 flop serves as the patched one (``--renamed``).
 
-============================================  ======
-figure                                        value
-============================================  ======
-changed register pins                         23
-new registers                                 8
-cells in the copied cones                     356
-cells added by the edits (cones, ties)        364
-old cells swept (old cones and buffers)       78
-============================================  ======
+=========================================  =================  ===========================
+figure                                     first patch        patch with ``last_valid``
+                                           (lane-eco-16)      (probe of the edit list)
+=========================================  =================  ===========================
+changed register pins                      23                 25
+new registers                              8                  9
+cells in the copied cones                  356                256
+cells added by the edits (cones, ties)     364                265
+old cells swept (old cones and buffers)    78                 78
+=========================================  =================  ===========================
 
 Layout trials
 -------------
 
-=============  ===============================================================  ==========================================
-trial          result                                                           cause and fix
-=============  ===============================================================  ==========================================
-lane-eco-1     crash in ``dbNet`` destroy                                       a net came up twice in the sweep: nets
-                                                                                are now kept by name
-lane-eco-2, 3  ``RSZ-3009`` insert_buffer failed on ``scan_in[3]``              a new flop entered a chain at its head, so
-                                                                                a port's net gained a load: heads are
-                                                                                passed over
-lane-eco-4     the same                                                         hold repair took old endpoints under the
-                                                                                10 ps margin: every old cell and net is
-                                                                                now held (dont_touch)
-lane-eco-5     9,318 nets routed again, ``DRT-1231`` at ``u_kes.theta[6][6]/D``  the nets of every cell within 5 um were
-                                                                                taken up
-lane-eco-6, 7  4,945 nets, the same stop; a second route in the session left    within 2 um, with a site of padding
-               462 violations
-lane-eco-8     473 nets, the same stop, then 603 violations, 255 of them in     only the new cells' nets are taken up; the
-               one 5 um square where 101 new cells stood                        new cells now spread by the global placer
-lane-eco-9     ``RSZ-3009`` at a rewired flop's D pin                           the rewired flops stay free of dont_touch
-lane-eco-10    474 nets, the same stop at theta[6][6]                           the reset's and the scan enable's new loads
-                                                                                went to the port's own nets, routed from
-                                                                                the north edge: they now take the nearest
-                                                                                net of the port's buffer tree
-lane-eco-12    467 nets, the same stop                                          the router checks markers across the whole
-                                                                                lane in its later passes (a drt check of
-                                                                                the release's layout finds 377 false
-                                                                                markers at its tile edges) and rips up nets
-                                                                                far from the ECO
-lane-eco-13    ``pin_access`` for the whole lane first: the same stop           the two cells' nets are now taken up from
-                                                                                the start
-lane-eco-14    theta passes; ``DRT-1231`` at the scan-enable pins of            the new flops' scan enables now take the
-               ``u_rx_gearbox.beat_data[24]`` and                               port's own net, so that no net of the
-               ``u_decoder.u_correct.window[289]``                              enable tree is routed again
-lane-eco-15    the same two pins stop it                                        not the enable tree, then: each failing pin
-                                                                                lies within a few um of a marker of the
-                                                                                router's own check. The signal nets of
-                                                                                every cell within 2 um of such a marker are
-                                                                                routed again from the start
-=============  ===============================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - trial
+     - result
+     - cause and fix
+   * - lane-eco-1
+     - crash in ``dbNet`` destroy
+     - a net came up twice in the sweep: nets are now kept by name
+   * - lane-eco-2, 3
+     - ``RSZ-3009`` insert_buffer failed on ``scan_in[3]``
+     - a new flop entered a chain at its head, so a port's net gained a load: heads are passed over
+   * - lane-eco-4
+     - the same
+     - hold repair took old endpoints under the 10 ps margin: every old cell and net is now held (dont_touch)
+   * - lane-eco-5
+     - 9,318 nets routed again, ``DRT-1231`` at ``u_kes.theta[6][6]/D``
+     - the nets of every cell within 5 um were taken up
+   * - lane-eco-6, 7
+     - 4,945 nets, the same stop; a second route in the session left 462 violations
+     - within 2 um, with a site of padding
+   * - lane-eco-8
+     - 473 nets, the same stop, then 603 violations, 255 of them in one 5 um square where 101 new cells stood
+     - only the new cells' nets are taken up; the new cells now spread by the global placer
+   * - lane-eco-9
+     - ``RSZ-3009`` at a rewired flop's D pin
+     - the rewired flops stay free of dont_touch
+   * - lane-eco-10
+     - 474 nets, the same stop at theta[6][6]
+     - the reset's and the scan enable's new loads went to the port's own nets, routed from the north edge: they now take the nearest net of the port's buffer tree
+   * - lane-eco-12
+     - 467 nets, the same stop
+     - the router checks markers across the whole lane in its later passes (a drt check of the release's layout finds 377 false markers at its tile edges) and rips up nets far from the ECO
+   * - lane-eco-13
+     - ``pin_access`` for the whole lane first: the same stop
+     - the two cells' nets are now taken up from the start
+   * - lane-eco-14
+     - theta passes; ``DRT-1231`` at the scan-enable pins of ``u_rx_gearbox.beat_data[24]`` and ``u_decoder.u_correct.window[289]``
+     - the new flops' scan enables now take the port's own net, so that no net of the enable tree is routed again
+   * - lane-eco-15
+     - the same two pins stop it
+     - not the enable tree, then: each failing pin lies within a few um of a marker of the router's own check. The signal nets of every cell within 2 um of such a marker are routed again from the start
+   * - lane-eco-16
+     - routed with 0 violations (13,766 nets of 11,851 cells near 471 markers routed again)
+     - the first routed ECO, judged by sign-off below
+
+The trials ran on ``2149bed`` and the work tree before it. After lane-eco-16 the scripts changed again (below), and
+no ECO has been routed with them yet.
+
+Sign-off of the first routed ECO
+--------------------------------
+
+``lane-eco-signoff-1`` (``signoff run signoff/pcs_lane_eco.toml``, on lane-eco-16) and ``top-eco-signoff-1`` (on the
+release's top, put on lane-eco-16's views by ``make empoli_pcs-lane-eco``, which found no miss and added no cell:
+worst setup +146.9 ps, hold +6.0 ps with the lanes' early derate) ended on SIGNOFF FAIL. Neither was recorded.
+
+================================  ============================  ================================================
+figure                            release 1.2 (``release-8``)   lane-eco-16 (``lane-eco-signoff-1``)
+================================  ============================  ================================================
+lane setup at SS                  +139.0 ps                     +50.0 ps (target +100 ps): **missed**
+lane hold at FF                   +6.7 ps                       +6.5 ps
+cells added, removed              0, 0                          366, 78 (target at most 1,000)
+cells resized, moved              0, 0                          0, 0
+nets routed again                 none                          11,226
+placed cells                      28,132                        28,420
+lane power (typical)              15.66 mW                      15.76 mW
+lane drop                         0.30%                         0.30%
+coverage (lines, branches)        99.7%, 98.9%                  100%, 99.2%
+mutants (all, control)            100%, 95%                     100%, 95%
+================================  ============================  ================================================
+
+What failed, and the change made for the next run:
+
+- ``goals``: setup +50.0 ps at SS on ``rst`` to ``u_rx_gearbox.beat_first``. The reset's new loads had gone to the
+  nearest net of the reset's buffer tree, four buffer levels down (``place2532``, arrival 1.153 ns). The ECO now
+  weighs each net of the tree below the port by its arrival plus 1.5 ps per um; in a probe of the new edit list the
+  reset's loads take the tree's first level (``net188``, weighed 846 ps).
+- ``gatesim``: ``fec`` failed on the patched synthesis netlist and on the final netlist from three of the eight starts
+  (``BENCH FAIL link up only after codeword 16``, link up after 3,100 or 3,760 cycles against 1,780). The gearbox's
+  last-word flags have no reset, and from a random start they made the verify marker's first word look like its
+  second. The patch now qualifies the second word by a new reset flop (``last_valid``); design review E8.
+- ``equiv``: 14 registers of the Forney pass (``u_decoder.u_chien_forney.search_omega[3][*]`` and others) undecided
+  against the patched synthesis, whose mapping of that unchanged logic differs from the release's. The configuration
+  now gives the equivalence check four times the time (``patience = 4``); whether that decides them is not known yet.
+- ``top-eco-signoff-1``: ``frozen`` could not run, since the top's database equals its start (the table is removed
+  from the top's configuration, with the reason); ``electrical`` read 321.9 ps of slew against 320 ps at seven
+  ``u_tx_stripe`` scan-enable pins, because the new flops' scan enables sat on the lane's ``scan_en`` port net and
+  lengthened the lane's input; they now take the enable's buffer tree below the port. ``gatesim`` failed on ``fec``
+  as at the lane. Every other check passed, equivalence among them.

@@ -1,5 +1,8 @@
 include = "signoff/pcs_lane.limits.toml"
 design = "designs/pcs_lane_eco.json"
+# The edited lane keeps release 1.2's mapping of the logic that the patch leaves alone, while the patched
+# synthesis maps some of it otherwise (the Forney pass's GF products): equivalence needs more time there.
+patience = 4
 
 # The functional ECO of release 1.3 on the release's routed lane: the patched RTL's synthesis is the
 # netlist that equivalence compares with, and the edited lane is judged against the frozen one.
@@ -13,8 +16,21 @@ gds = "build/pcs_lane/results/asap7/pcs_lane/eco/6_final.gds"
 [frozen]
 start = "build/pcs_lane/results/asap7/pcs_lane/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the cells of the old cones of the changed registers are removed, and the new flops of the compare and the lock state are added to the tree's leaves"
+except = [
+  "_40042_", "_40043_", "_40044_", "_40045_", "_40047_", "_40048_", "_40049_", "_40050_", "_40052_", "_40053_",
+  "_40054_", "_40055_", "_40056_", "_40057_", "_40058_", "_40059_", "_40060_", "_40061_", "_40062_", "_40063_",
+  "_40064_", "_40065_", "_40066_", "_40067_", "_40068_", "_40069_", "_40070_", "_40071_", "_40072_", "_40073_",
+  "_40074_", "_40075_", "_40076_", "_40077_", "_40078_", "_40079_", "_40080_", "_40081_", "_40082_", "_40083_",
+  "_40084_", "_40085_", "_40086_", "_40087_", "_40088_", "_40089_", "_40090_", "_40091_", "_40092_", "_40093_",
+  "_40094_", "_40095_", "_40096_", "_40097_", "_40098_", "_40099_", "_40100_", "_40101_", "_40102_", "_40103_",
+  "_40104_", "_40106_", "_48021_", "_48022_", "_48024_", "_48025_", "_48026_", "_48027_", "_48028_", "_48029_",
+  "_48030_", "_48031_", "_48041_", "_48042_", "_48043_", "_48044_", "hold3087", "place2147",
+  "u_rx_cw_lock.check_pending$_SDFFE_PP0P_", "u_rx_cw_lock.stream_provisional$_SDFF_PP0_",
+  "u_rx_gearbox.discard$_SDFF_PP0_", "u_rx_gearbox.first_errors[0]$_SDFF_PN0_",
+  "u_rx_gearbox.first_errors[1]$_SDFF_PN0_", "u_rx_gearbox.first_errors[2]$_SDFF_PN1_", "u_rx_gearbox.last_valid$_SDFF_PP0_",
+  "u_rx_gearbox.marker_checked$_SDFF_PP0_", "u_rx_gearbox.marker_found$_DFF_P_"
+]
+reason = "the 78 cells of the changed registers' old cones and their buffers are removed by the ECO's sweep, and the 9 new flops of the compare and the lock state join leaves of the tree"
 
 # Targets of the ECO
 [[goal]]

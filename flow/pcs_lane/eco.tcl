@@ -27,6 +27,7 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set ::eco_before $before
 
 remove_fillers
 source $::env(PROJECT_ROOT)/flow/pcs_lane/route_layers.tcl
@@ -251,8 +252,9 @@ foreach inst [$block getInsts] {
 # CLOCK AND SCAN OF THE NEW FLOPS
 # A new flop joins the leaf of the nearest flop on the ungated clock, and enters the scan chains
 # just ahead of that flop, so that the leaf's arrival serves the link's hold too. Its scan enable
-# is the port's own net, whose other pins are the enable tree's first buffers, so that no net of
-# that tree, each of which reaches 30 to 50 flops, is routed again.
+# is taken from the enable's buffer tree below (PORT LOADS). On the port's own net it lengthened the
+# lane's scan_en input, and the top's sign-off read 321.9 ps of slew against 320 on the top's
+# scan-enable net that also drives the lanes' pins.
 proc ungated { net } {
   while { 1 } {
     if { [llength [$net getBTerms]] } {
@@ -314,6 +316,7 @@ foreach flop $new_flops {
   }
   [$flop findITerm CLK] connect [[$nearest findITerm CLK] getNet]
   [$flop findITerm SE] connect [[$block findBTerm scan_en] getNet]
+  lappend port_loads [$flop findITerm SE]
   dict set rewired [$nearest getName] 1
   set scan_in [$nearest findITerm SI]
   set chain_net [$scan_in getNet]
@@ -325,10 +328,12 @@ foreach flop $new_flops {
 }
 
 # PORT LOADS
-# A new cone's pin that takes an input port (the reset) moves from the port's own net to the
-# nearest net of the port's buffer tree. In the first tries the port's net was routed again from
-# the north edge to the gearbox, through the key-equation solver, and the router found a pin there
-# without an access point (DRT-1231) on each try.
+# A new pin that takes an input port (the reset, the new flops' scan enable) moves from the port's
+# own net to a net of the port's buffer tree. In the first tries the port's net was routed again from the north edge
+# to the gearbox. The nearest net then put four levels of the tree in front of the new logic, and
+# sign-off read +50 ps from rst to u_rx_gearbox.beat_first at SS (the port has 40% of the period).
+# Each net below the port's own is now weighed by its late arrival at SS plus 1.5 ps for each um to
+# the pin.
 proc buffer_tree_nets { net } {
   set nets [list $net]
   for { set index 0 } { $index < [llength $nets] } { incr index } {
@@ -345,27 +350,46 @@ proc buffer_tree_nets { net } {
   return $nets
 }
 
+# The late arrival at the net's first old load, since a port has no arrival of its own in OpenSTA
+proc net_arrival { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [dict exists $::eco_before [[$iterm getInst] getName]] } {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      return [get_property $pin arrival_max_rise]
+    }
+  }
+  return 1e9
+}
+
 foreach iterm $port_loads {
   set port_net [$iterm getNet]
   lassign [[$iterm getInst] getLocation] x y
-  set nearest ""
+  set chosen ""
   set best 0
-  foreach net [buffer_tree_nets $port_net] {
+  foreach net [lrange [buffer_tree_nets $port_net] 1 end] {
+    set nearest ""
     foreach other [$net getITerms] {
       if { ![$other isInputSignal] || [lsearch -exact $new_cells_all [$other getInst]] >= 0 } {
         continue
       }
       lassign [[$other getInst] getLocation] other_x other_y
-      set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
-      if { $nearest eq "" || $distance < $best } {
-        set nearest $net
-        set best $distance
+      set distance [ord::dbu_to_microns [expr { abs($other_x - $x) + abs($other_y - $y) }]]
+      if { $nearest eq "" || $distance < $nearest } {
+        set nearest $distance
       }
+    }
+    if { $nearest eq "" } {
+      continue
+    }
+    set cost [expr { [net_arrival $net] + 1.5 * $nearest }]
+    if { $chosen eq "" || $cost < $best } {
+      set chosen $net
+      set best $cost
     }
   }
   $iterm disconnect
-  $iterm connect $nearest
-  utl::info FLW 1016 "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName], [format %.1f [ord::dbu_to_microns $best]] um from a load of it."
+  $iterm connect $chosen
+  utl::info FLW 1016 "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$chosen getName], weighed [format %.1f $best] ps."
 }
 
 # TIMING OF THE NEW LOGIC

@@ -24,6 +24,63 @@ attempts, so release 1.2 is not signed off against its own targets. The lanes ag
 the release's first run (`release-7`, `25ae2eb`) missed, are met. Release 1.1 (`release-2`) and that first run stay
 in the history below, so that the releases can be compared.
 
+Release 1.3 is in work and not released: its change, the ECO's scripts and its sign-off configurations have landed,
+the first routed ECO failed three sign-off checks whose causes are mended in the scripts, and its release run has not
+been made (see below). The figures of this README's other sections are release 1.2's.
+
+## Release 1.3 (in work)
+
+Release 1.3 changes one rule of the lane by a functional ECO on release 1.2's layout. Codeword lock compared the
+64 bits of `SYNC` at the expected marker position exactly, before correction, so a single line bit error there was
+a miss, and at a line bit error ratio of 2e-5 a lane lost lock about once in 4.6 days at the reset marker period
+(every 46 minutes over the 144 lanes of a 36-port switch), each loss retraining the port on errors that the FEC
+corrects. Verify and lock now take a marker with up to 3 differing bits; the hunt stays exact
+([doc/specification.rst](doc/specification.rst), codeword lock). The receive gearbox, which already aligns the
+words to the codeword, counts the differing bits of the marker's first two words and returns its verdict five cycles
+later; a marker codeword whose verdict ends the stream is cancelled in the gearbox before its first beat, so the
+decoder sees exactly release 1.2's stream under the new rule.
+
+How it is built, with the frozen RTL and scripts untouched:
+
+- `eco/cw_lock_tolerance_rtl.patch` and `eco/cw_lock_tolerance_tests.patch` change `pcs_rx_cw_lock`,
+  `pcs_rx_gearbox` and `pcs_lane` (wiring only), and add the bench runs `cw_errors`, `cw_errors_x1`, `cw_acquire` and
+  `cw_drop` and the model's new rule. `make eco-source` applies them to a copy under `build/eco/source`.
+- `make pcs_lane-eco` synthesizes the patched lane with the frozen settings, finds the changed registers
+  (`flow/pcs_lane/eco_cones.py`) and copies their cones into the release's routed lane (`flow/pcs_lane/eco.tcl`):
+  old cones swept, new cells spread and legalized with every old cell locked, new flops on leaves of the ungated
+  tree and in the scan chains, hold repaired on the new paths only, incremental routing, fill, final report and GDS.
+- `make empoli_pcs-lane-eco` puts the top's release database, after its ECO and check, on the edited lane's views and
+  GDS, and repairs only a miss that the lane's new arcs leave (at most 50 cells).
+- `signoff/pcs_lane_eco.toml` and `signoff/empoli_pcs_eco.toml` carry the locked limits, a `[frozen]` table against
+  the release's databases and the ECO's targets; `make own-checks-eco` runs the own checks on the edited design,
+  the new runs on both levels' netlists among them.
+
+What stands, from runs on a copy of `release-8`'s build ([runs/eco_codeword_lock.rst](runs/eco_codeword_lock.rst)):
+
+- The four new runs fail on release 1.2's RTL and on its final netlists, and pass on the patched RTL; the twelve runs
+  of the locked bench pass on the patched RTL (`signoff run signoff/pcs_lane_eco.toml --only lock,design,bench`:
+  PASS). The patched model's self-test passes 5,458 checks, and the four-state check of the patched RTL passes 28.
+- The first routed lane ECO (`lane-eco-16`, on `2149bed`) has 0 routing violations after fifteen trials that stopped
+  in the router. Its sign-off run `lane-eco-signoff-1` passed 26 checks (frozen, routing, DRC, LVS, drop, coverage
+  100% of lines and 99.2% of branches, mutants 100% and 95%) with 366 cells added, 78 removed, none moved or resized,
+  hold +6.5 ps at FF, and failed three: setup +50.0 ps at SS against the ECO's +100 ps (a reset path through four
+  levels of the reset's tree), gate simulation of `fec` from three of eight random starts (a flag without reset in
+  the patched gearbox, design review E8), and 14 undecided registers in equivalence. `top-eco-signoff-1` on that lane
+  failed on the same gate simulation and on 1.9 ps of slew over the limit at the top, from the new flops' scan
+  enables on the lane's port net. Neither run was recorded.
+- The patch and the ECO were changed for each of those causes (the patch's `last_valid` flop, the reset's and the
+  scan enable's new loads weighed over the port's buffer tree, four times the time for equivalence) and have not
+  been routed and signed off since.
+
+Open for release 1.3: a routed lane ECO of the current patch and scripts, both ECO configurations' full sign-off
+runs with `--record` and `--release`, the own checks of the edited design, the hand-off, and the release run
+(`release-9`) from a clean checkout. The lane's `[frozen]` `except` list names the 78 cells that `lane-eco-16` swept and the
+current patch's 9 new flops; the probe of the current edit list swept 78 cells too, and the list is to be checked
+again on its routed ECO. One step of the locked bench's `skew_max` run
+no longer exercises a failed verify under the new rule (its marker has 2 errors, which the rule accepts); `cw_drop`
+does. The specification's mean time to a loss at the shortest marker period is 6.5 minutes; the figure of 0.39 s
+that this change was first planned with was wrong by a factor of 1,000.
+
 ## Release 1.2
 
 Release 1.2 is commit `a7d28f3`, made by `release-8` ([runs/release.rst](runs/release.rst)): `make release` on a
@@ -233,16 +290,18 @@ kit of that installation.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, four-state start-up check, the unit benches (`tests/unit/run_all.sh`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, both levels through global placement with their checks, `signoff run --early` at both levels, floorplan and scan checks, the Vt census and the scan shift simulation; it ends on `N passed, M failed` |
-| `make signoff` | both levels from RTL to GDS (the lane first), the lane's views, the full `signoff run` of each level and the own checks (`make own-checks`); it takes hours |
-| `make release` | the release run (`scripts/release.sh`): the stages of `make signoff` one by one with their wall times, each level's sign-off run with `--record` and then with `--release`, the own checks and `make handoff`; from a clean checkout, 2 h 47 min on 15 cores in `release-8` |
+| `make ci` | the test command: model self-test, four-state start-up check, the unit benches (`tests/unit/run_all.sh`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the patch applied to a copy with the patched model's self-test, the new bench runs and `signoff run --only lock,design,bench` of both ECO configurations, both levels through global placement with their checks, `signoff run --early` at both levels, floorplan and scan checks, the Vt census and the scan shift simulation; it ends on `N passed, M failed` |
+| `make signoff` | both levels from RTL to GDS (the lane first), the functional ECO of release 1.3 at both levels, the full `signoff run` of each ECO configuration and the own checks on the edited design (`make own-checks-eco`); release 1.2's own runs stay as `make pcs_lane-signoff`, `make empoli_pcs-signoff` and `make own-checks`; it takes hours |
+| `make release` | the release run (`scripts/release.sh`): release 1.2's stages from a clean checkout, their netlists against `release-8`'s (`runs/release_1_2_netlists.sha256`), the ECO at both levels, each ECO configuration's sign-off run with `--record` and then with `--release`, the own checks of the edited design and `make handoff`; release 1.2's run took 2 h 47 min on 15 cores in `release-8` |
 | `make platform` | the run-time copy of the kit without SLVT under `build/` |
 | `make pcs_lane-place`, `make empoli_pcs-place` | each level through global placement |
 | `make pcs_lane-final`, `make pcs_lane-views`, `make pcs_lane-signoff` | the lane to GDS, its hand-off views, its full sign-off run |
 | `make empoli_pcs-final`, `make empoli_pcs-eco`, `make empoli_pcs-signoff` | the top to GDS on the lane's views, the ECO on its routed database (slew, lane pin drivers and trunk Vt, FIFO clock window, hold) and its check (the router's check, a hold and slew round on the extracted layout, the markers' nets routed again with it), with its own GDS, and the full sign-off run of that |
 | `make check-flat-timing`, `make check-ir-share`, `make check-dormant-power`, `make check-lane-balance` | timing and `clk_lane` skew flat across both levels, the drop of both levels on one rail, the dormant power ratio at SS and typical, each lane's registers against the top's from its views |
 | `make check-xprop`, `make check-scan`, `make check-scan-final`, `make check-floorplan`, `make vt-census`, `make vt-census-final` | the other own checks |
-| `make handoff` | what chip integration receives, in `build/handoff/`: both levels' GDS, abstracts, Liberty views at three corners, netlists with and without physical-only cells, SPEF, constraints of both modes, Vt census, idle power and a manifest, from the final databases (the top's after its ECO); it runs no flow stage and stops on a missing input |
+| `make handoff` | what chip integration receives, in `build/handoff/`: both levels' GDS, abstracts, Liberty views at three corners, netlists with and without physical-only cells, SPEF, constraints of both modes, Vt census, idle power and a manifest, from the edited lane and the top on its views (`make handoff-frozen` gives release 1.2's); it runs no flow stage and stops on a missing input |
+| `make eco-source`, `make eco-bench`, `make pcs_lane-eco`, `make pcs_lane-eco-views`, `make empoli_pcs-lane-eco` | the patched copy of the sources, the new bench runs on it, the lane's ECO on its routed database, the edited lane's views, the top on them |
+| `make pcs_lane-eco-signoff`, `make empoli_pcs-eco-signoff`, `make own-checks-eco` | the ECO configurations' full sign-off runs and the own checks of the edited design, the new runs on both levels' netlists among them (`make check-eco-bench-netlists`) |
 | `make -f tb/bench.mk bench` | every bench run, without the sign-off command |
 | `make model-selftest`, `make vectors` | the reference model's self-test and the bench vectors |
 
@@ -257,8 +316,10 @@ kit of that installation.
 | `model/` | the bit-exact reference model, its self-test and the vector generator |
 | `tests/` | bad inputs and vectors (`cases/`), unit benches, and the own checks (`xprop/`, `scan/`, `flat/`, `power/`) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the Tcl flow library: common set-up and one folder per level |
+| `eco/` | the patches of release 1.3's functional ECO (RTL, bench and model) |
+| `flow/` | the Tcl flow library: common set-up, one folder per level and the ECO's make file (`flow/eco.mk`) |
 | `scripts/` | CI steps, the flat timing script, the drop sum, the floorplan check and the Vt census |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations (release 1.2's and the ECO's), the locked limits and the pending list |
+| `designs/` | the design descriptions of the lane and of the ECO configurations |
 | `doc/` | specification, interface, design review, integration notes with the hand-off |
 | `runs/` | run table, run records, layout pictures, report excerpts, sign-off record |

@@ -154,6 +154,13 @@ without taps and macros.
 | `lane-release-trial-1` | pcs_lane | `7993b4b`, layout of `lane-route-3` | `signoff run --release` as a trial of the release bars, not a release: SIGNOFF PASS, 29 checks | +126 | 0 | +5.5 fast | 0 | 0 router, 0 deck | 30,479 | 4,528 |
 | `handoff-1` | both | `5b5b13f`, layouts of `lane-route-3` and `top-eco-2` | `make handoff`: 32 files of both levels written and checked in 5 min 40 s on two threads; stopped at the idle power, which has no SS report yet | | | | | | 35,983 top, 30,479 lane | |
 | `handoff-2` | both | `fef3fb1` and later commits of this round, layouts of `lane-route-3` and `top-eco-3` after its ECO check | `make handoff`: 33 files of both levels written and checked in about 4 minutes, idle power 3.84% at SS from the own check on `top-eco-3`; run names in the manifest left empty | | | | | | 27,850 top, 30,479 lane | |
+| `lane-eco-synth-1` | pcs_lane | `0b4f4cf`, patched RTL on a copy of `release-8`'s build | synthesis of the patched lane with the frozen settings | | | | | | 27,261 | 4,329 with macros |
+| `eco-bench-1` | both | `0b4f4cf` and its patches | the four new runs: fail on release 1.2's RTL and final netlists, pass on the patched RTL; the locked bench's twelve runs pass on the patched RTL (`signoff run signoff/pcs_lane_eco.toml --only lock,design,bench`: PASS) | | | | | | | |
+| `lane-eco-1` to `lane-eco-4` | pcs_lane | `0b4f4cf` and the work tree | ECO edits: a crash in the sweep, then `RSZ-3009` at `scan_in[3]` in repair; 364 cells added, 78 swept | +109.1 (flow) | 0 | -10.6 before repair | | | | |
+| `lane-eco-5` to `lane-eco-15` | pcs_lane | the work tree to `2149bed` | ECO through detailed route: each stopped on `DRT-1231` or ended with 462 and 603 routing violations | +109.1 (flow) | 0 | -17.3 before repair | | 462, 603 | | |
+| `lane-eco-16` | pcs_lane | `2149bed` and the work tree (the nets near the router's markers routed again) | ECO to GDS: 0 routing violations | | | | | 0 | 28,420 | |
+| `lane-eco-signoff-1` | pcs_lane | same, layout of `lane-eco-16` | full `signoff run signoff/pcs_lane_eco.toml`: SIGNOFF FAIL, 26 passed, failed goals (setup), gatesim (`fec`), equiv (14 undecided); not recorded | +50.0 | 0 | +6.5 fast | 0 | 0 router, 0 deck | 28,420 | 4,385 |
+| `top-eco-signoff-1` | empoli_pcs | same, release top on `lane-eco-16`'s views (no cell added) | full `signoff run signoff/empoli_pcs_eco.toml`: SIGNOFF FAIL, failed frozen (start equals final), electrical (slew 321.9 ps), gatesim (`fec`); not recorded | +146.9 (flow) | | +6.0 (flow) | | | | |
 
 Note on the top's setup figures after the tree: the flow's copy of the constraints loses the endpoints of the
 configuration bus's exception once the scan swap replaces those flops, and the exception then bounds every path from
@@ -181,6 +188,8 @@ Records of runs that decided something:
   corner, their cause in the clock skew of scan links across clock gate groups and late FIFO clocks, and the fixes
   ranked by buffers saved.
 - [handoff.rst](handoff.rst): the first hand-off run, its files and what it could not build.
+- [eco_codeword_lock.rst](eco_codeword_lock.rst): release 1.3's functional ECO of the codeword lock: the new runs and
+  their failing lines on release 1.2, the edit list, and the lane's layout trials.
 - [eco_lane_balance.rst](eco_lane_balance.rst): the lanes' balance on true midpoints and the views' hold error, in
   the top's ECO, tried on `release-7`'s routed top (`top-eco-7`).
 - [release.rst](release.rst): the release runs `release-8` (release 1.2) and `release-7` (its first run, which
