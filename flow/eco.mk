@@ -127,7 +127,7 @@ $(TOP)/lane_eco.done: $(TOP)/lane_eco.sha
 ECO_SIGNOFF_LANE := $(BUILD)/signoff/pcs_lane_eco
 ECO_SIGNOFF_TOP := $(BUILD)/signoff/empoli_pcs_eco
 
-.PHONY: own-checks-eco check-hold-count-eco vt-census-eco check-eco-bench-netlists
+.PHONY: own-checks-eco check-hold-count-eco vt-census-eco check-eco-bench-netlists check-eco-equiv
 # The new runs on the final netlists of both levels. ECO_BENCH_LANE and ECO_BENCH_TOP may name
 # release 1.2's netlists instead, on which the runs must fail.
 ECO_BENCH_LANE ?= $(LANE_ECO_RESULTS)/6_final.v
@@ -149,7 +149,7 @@ own-checks-eco: $(ECO)/source.done
 	    DORMANT_POWER_TOP_SPEF=$(ECO_SIGNOFF_TOP)/parasitics/SS.spef \
 	    DORMANT_POWER_LANE=$(ECO_SIGNOFF_LANE)/layout/final.v \
 	    DORMANT_POWER_LANE_SPEF=$(ECO_SIGNOFF_LANE)/parasitics/SS.spef DORMANT_POWER_BUILD=$(BUILD)/dormant_power_eco \
-	  check-hold-count-eco vt-census-eco check-eco-bench-netlists
+	  check-hold-count-eco vt-census-eco check-eco-bench-netlists check-eco-equiv
 
 check-hold-count-eco:
 	status=0; \
@@ -160,3 +160,10 @@ check-hold-count-eco:
 vt-census-eco:
 	scripts/vt_census.py $(LANE_ECO_RESULTS)/6_final.v
 	scripts/vt_census.py $(TOP_LANE_ECO_RESULTS)/6_final.v
+
+# Sign-off's equivalence stops at a fixed conflict limit whatever the patience, and leaves some
+# registers of the unchanged GF and BIP logic undecided, since the patched synthesis maps that
+# logic otherwise than the release's. Each register that it lists as undecided is proved here.
+check-eco-equiv:
+	tests/equiv/prove_registers.sh $(LANE_ECO_RESULTS)/1_2_yosys.v $(LANE_ECO_RESULTS)/6_final.v \
+	  $(ECO_SIGNOFF_LANE)/equiv/points.txt $(BUILD)/equiv_eco

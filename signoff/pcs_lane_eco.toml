@@ -1,7 +1,9 @@
 include = "signoff/pcs_lane.limits.toml"
 design = "designs/pcs_lane_eco.json"
 # The edited lane keeps release 1.2's mapping of the logic that the patch leaves alone, while the patched
-# synthesis maps some of it otherwise (the Forney pass's GF products): equivalence needs more time there.
+# synthesis maps some of it otherwise (the Forney pass's GF products and the BIP). Equivalence then leaves
+# some of those registers undecided at its fixed conflict limit, which patience does not raise
+# (signoff/pending); the random runs of the rtl check take 23 minutes of the edited lane's run.
 patience = 4
 
 # The functional ECO of release 1.3 on the release's routed lane: the patched RTL's synthesis is the

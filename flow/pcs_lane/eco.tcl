@@ -292,6 +292,7 @@ proc from_port { net } {
 }
 
 set ungated_flops {}
+set enable_pins {}
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $new_flops $inst] < 0 } {
     set clock [[$inst findITerm CLK] getNet]
@@ -316,7 +317,7 @@ foreach flop $new_flops {
   }
   [$flop findITerm CLK] connect [[$nearest findITerm CLK] getNet]
   [$flop findITerm SE] connect [[$block findBTerm scan_en] getNet]
-  lappend port_loads [$flop findITerm SE]
+  lappend enable_pins [$flop findITerm SE]
   dict set rewired [$nearest getName] 1
   set scan_in [$nearest findITerm SI]
   set chain_net [$scan_in getNet]
@@ -361,15 +362,13 @@ proc net_arrival { net } {
   return 1e9
 }
 
-foreach iterm $port_loads {
-  set port_net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
+proc tree_net { port_net x y } {
   set chosen ""
   set best 0
   foreach net [lrange [buffer_tree_nets $port_net] 1 end] {
     set nearest ""
     foreach other [$net getITerms] {
-      if { ![$other isInputSignal] || [lsearch -exact $new_cells_all [$other getInst]] >= 0 } {
+      if { ![$other isInputSignal] || [lsearch -exact $::new_cells_all [$other getInst]] >= 0 } {
         continue
       }
       lassign [[$other getInst] getLocation] other_x other_y
@@ -387,10 +386,41 @@ foreach iterm $port_loads {
       set best $cost
     }
   }
+  return [list $chosen $best]
+}
+
+foreach iterm $port_loads {
+  lassign [[$iterm getInst] getLocation] x y
+  lassign [tree_net [$iterm getNet] $x $y] chosen best
   $iterm disconnect
   $iterm connect $chosen
   utl::info FLW 1016 "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$chosen getName], weighed [format %.1f $best] ps."
 }
+
+# The new flops' scan enables share a buffer of their own on the enable's tree. Taken straight from
+# a net of the tree, which is held below, they stood 4 to 11 ps under hold in lane-eco-17, and the
+# hold repair had no net of theirs to buffer.
+set sum_x 0
+set sum_y 0
+foreach iterm $enable_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set x [expr { $sum_x / [llength $enable_pins] }]
+set y [expr { $sum_y / [llength $enable_pins] }]
+lassign [tree_net [[lindex $enable_pins 0] getNet] $x $y] chosen best
+set enable_net [odb::dbNet_create $block eco_scan_enable]
+set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_scan_enable_buffer]
+[$enable_buffer findITerm A] connect $chosen
+[$enable_buffer findITerm Y] connect $enable_net
+$enable_buffer setLocation $x $y
+$enable_buffer setPlacementStatus PLACED
+foreach iterm $enable_pins {
+  $iterm disconnect
+  $iterm connect $enable_net
+}
+utl::info FLW 1016 "ECO: eco_scan_enable_buffer/A on [$chosen getName], weighed [format %.1f $best] ps, for [llength $enable_pins] scan enables."
 
 # TIMING OF THE NEW LOGIC
 # Only new nets and cells may change: every cell and net of the routed lane is held as it is, so
