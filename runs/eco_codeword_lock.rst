@@ -154,3 +154,80 @@ What failed, and the change made for the next run:
   ``u_tx_stripe`` scan-enable pins, because the new flops' scan enables sat on the lane's ``scan_en`` port net and
   lengthened the lane's input; they now take the enable's buffer tree below the port. ``gatesim`` failed on ``fec``
   as at the lane. Every other check passed, equivalence among them.
+
+Release run release-9 and the second routed ECO
+-----------------------------------------------
+
+``release-9`` (``make release`` on a clean clone of ``488dfe9`` with an empty ``build/``) started at 06:40 UTC on a
+host whose cores run at 2.0 GHz. Every stage took about 2.3 times as long as in ``release-8``: the lane's detailed
+route 2,837 s against 1,225, the top's 3,515 against 1,519, and the top's ECO and check 7,003 against 3,050. The run
+passed every flow step up to the top on the edited lane's views (``empoli_pcs-lane-eco``, 11:25 UTC), and the
+``frozen-netlists`` step showed both levels' synthesis and final netlists equal to ``release-8``'s. It could not
+reach ``--release`` and the hand-off within the session, and the lane's sign-off run ended on SIGNOFF FAIL, so
+``release-9`` is not a release. Its lane ECO is ``lane-eco-17``, its lane sign-off run ``lane-eco-signoff-2``.
+
+``lane-eco-17`` added 265 cells and swept 78, exactly the cells of the ``[frozen]`` ``except`` list, and routed to 0
+violations (13,748 nets of 11,756 cells near 501 router markers routed again). ``lane-eco-signoff-2`` passed 28
+checks and failed one:
+
+================================  ============================  =====================  =====================
+figure                            release 1.2 (``release-8``)   lane-eco-16            lane-eco-17
+================================  ============================  =====================  =====================
+lane setup at SS                  +139.0 ps                     +50.0 ps               +149.2 ps (target +100)
+lane hold at FF                   +6.7 ps                       +6.5 ps                +6.6 ps
+cells added, removed              0, 0                          366, 78                267, 78 (target 1,000)
+cells resized, moved              0, 0                          0, 0                   0, 0
+nets routed again                 none                          11,226                 11,035
+placed cells                      28,132                        28,420                 28,321
+lane power (typical)              15.66 mW                      15.76 mW               15.73 mW
+gate simulation                   pass                          ``fec`` failed         24 of 24 passed
+equivalence                       pass                          14 undecided           11 undecided
+================================  ============================  =====================  =====================
+
+The setup path is now ``rst`` to ``u_rx_cw_lock.offset[0]``, an old path, with the reset's new loads on ``net188``.
+Frozen, coverage (100% of lines, 99.2% of branches), mutants (100% and 95%), DRC, LVS, drop (0.30%) and every
+timing item passed.
+
+Equivalence
+~~~~~~~~~~~
+
+``equiv`` left 11 of 4,518 registers undecided: five bits of ``u_decoder.u_chien_forney.search_omega[3]`` and six
+of ``u_rx_marker.bip``. Their logic is release 1.2's. The patched lane's synthesis maps it otherwise, and ABC's
+miter stops at a fixed conflict limit::
+
+    yosys-abc -s -c '&r abc.aig; &st; &fraig -x -C 50000; &sat -a -z -C 50000; ...'
+
+A run of the check alone with ``patience = 16`` gave the same command and the same 11 registers, and a run with only
+``equiv`` on release 1.2's netlist used ``-C 100`` and left 58 undecided. Patience does not raise the limit, so the
+item stands in ``signoff/pending`` as a 'tool:' row, and ``make check-eco-equiv`` stands in for it.
+``tests/equiv/prove_registers.sh`` reads both netlists with the cells' functions, cuts every register into a shared
+input (its state) and an output (its next state, with the clock gate's enable and ``scan_en`` held at 0), pairs the
+registers by name, and proves each listed register's next state by a BDD and then by SAT without a conflict limit.
+On ``lane-eco-17`` it proved the 11 registers equal in 42 s. Its failing runs are in ``own_checks.rst``.
+
+Scan enables of the new flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow times ``scan_en`` as a free input, which sign-off holds constant. In ``lane-eco-17`` the nine new scan
+enables hung straight on ``net189`` of the enable's tree, which the ECO holds, and the hold repair could not reach
+them::
+
+    u_rx_gearbox.marker_checked$_SDFF_PP0_/SE (SDFHx1_ASAP7_75t_L)  177.56  166.45  -11.11 (VIOLATED)
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+
+The ECO now gives them a buffer of their own (``eco_scan_enable_buffer`` on ``net189``). In ``lane-eco-18``, on a
+copy of ``release-9``'s lane, the worst hold before repair was +2.7 ps at ``u_rx_gearbox.marker_checked`` D and the
+new paths met the 10 ps margin after 2 hold buffers; the worst endpoint left, +6.1 ps at
+``u_decoder.u_correct.mask[26]`` SI, is an old one that the release signed off. It added 266 cells and routed to 0
+violations.
+
+The padding command before legalization does not find the three new flops whose names hold brackets
+(``u_rx_gearbox.first_errors[0]`` to ``[2]``, ``STA-0349``), so they are legalized without the site of padding. Routing
+was clean in both runs.
+
+``top-eco-signoff-2`` (in ``release-9``, the release top after its ECO and check on ``lane-eco-17``'s views, to
+which ``make empoli_pcs-lane-eco`` added no cell) passed 28 checks and failed ``levels`` alone, since the lane's
+report says FAIL. Setup +143.3 ps at SS, hold +6.0 ps at FF, worst slew 309.4 ps (``top-eco-signoff-1`` read 321.9
+ps with the scan enables on the lane's port net), 80.22 mW typical, drop 2.02% VSS, gate simulation 24 of 24.
+Flat timing, the own checks of the edited design and the hand-off were not run.

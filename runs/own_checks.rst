@@ -289,3 +289,23 @@ On the release run
 - dormant power: ``PASS dormant standard-cell power 2.0110 mW is 3.83% of full load 52.5366 mW at SS (limit 12%)``;
   1.27% typical; dormant ``clk_lane`` network 0.68 mW at SS.
 - lane balance from the views: pass at SS and FF (limit 30 ps), lane 3 -19.7 ps at SS and +3.6 ps at FF.
+
+Equivalence of the registers that sign-off leaves undecided
+-----------------------------------------------------------
+
+``make check-eco-equiv`` (``tests/equiv/prove_registers.sh``) proves each register that the edited lane's ``equiv``
+lists as undecided. It was run on the patched synthesis against release 1.2's final lane, which lacks the change,
+with ``tests/cases/equiv_points_changed.txt`` (the 16 registers that the patch changes or adds)::
+
+    differ u_rx_cw_lock.miss_count[0]
+    ...
+    differ cw_lock
+    missing u_rx_cw_lock.check_pending
+    ...
+    prove_registers: 0 of 16 registers equal      (exit 1)
+
+On a hand-edited copy of that netlist (the D inputs of two ``search_omega`` flops swapped, ``search_omega[2][0]``
+moved off its gated clock, one AND3 in the cone of ``bip[5]`` made an OR3) it found exactly those four registers
+different among the 49 it was given (``prove_registers: 45 of 49 registers equal``, exit 1). An empty list, a list
+with no register of either netlist, a missing netlist, a cell without a model and a run cut off by its time-out
+each failed with a ``prove_registers: FAIL`` line.

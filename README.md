@@ -24,9 +24,12 @@ attempts, so release 1.2 is not signed off against its own targets. The lanes ag
 the release's first run (`release-7`, `25ae2eb`) missed, are met. Release 1.1 (`release-2`) and that first run stay
 in the history below, so that the releases can be compared.
 
-Release 1.3 is in work and not released: its change, the ECO's scripts and its sign-off configurations have landed,
-the first routed ECO failed three sign-off checks whose causes are mended in the scripts, and its release run has not
-been made (see below). The figures of this README's other sections are release 1.2's.
+Release 1.3 is in work and not released. Its release run `release-9` on `488dfe9` passed every flow step up to the
+top on the edited lane's views, and its netlists of release 1.2 compare equal to `release-8`'s, but it ran on a host
+that took about 2.3 times as long for each stage and could not reach `--release` and the hand-off within the session.
+The edited lane passes every sign-off check but equivalence, where the command leaves 11 registers of unchanged logic
+undecided, which is now a 'tool:' row in `signoff/pending` with an own proof in its place (see below). The figures of
+this README's other sections are release 1.2's.
 
 ## Release 1.3 (in work)
 
@@ -55,31 +58,56 @@ How it is built, with the frozen RTL and scripts untouched:
   the release's databases and the ECO's targets; `make own-checks-eco` runs the own checks on the edited design,
   the new runs on both levels' netlists among them.
 
-What stands, from runs on a copy of `release-8`'s build ([runs/eco_codeword_lock.rst](runs/eco_codeword_lock.rst)):
+What stands (records in [runs/eco_codeword_lock.rst](runs/eco_codeword_lock.rst)):
 
 - The four new runs fail on release 1.2's RTL and on its final netlists, and pass on the patched RTL; the twelve runs
-  of the locked bench pass on the patched RTL (`signoff run signoff/pcs_lane_eco.toml --only lock,design,bench`:
-  PASS). The patched model's self-test passes 5,458 checks, and the four-state check of the patched RTL passes 28.
-- The first routed lane ECO (`lane-eco-16`, on `2149bed`) has 0 routing violations after fifteen trials that stopped
-  in the router. Its sign-off run `lane-eco-signoff-1` passed 26 checks (frozen, routing, DRC, LVS, drop, coverage
-  100% of lines and 99.2% of branches, mutants 100% and 95%) with 366 cells added, 78 removed, none moved or resized,
-  hold +6.5 ps at FF, and failed three: setup +50.0 ps at SS against the ECO's +100 ps (a reset path through four
-  levels of the reset's tree), gate simulation of `fec` from three of eight random starts (a flag without reset in
-  the patched gearbox, design review E8), and 14 undecided registers in equivalence. `top-eco-signoff-1` on that lane
-  failed on the same gate simulation and on 1.9 ps of slew over the limit at the top, from the new flops' scan
-  enables on the lane's port net. Neither run was recorded.
-- The patch and the ECO were changed for each of those causes (the patch's `last_valid` flop, the reset's and the
-  scan enable's new loads weighed over the port's buffer tree, four times the time for equivalence) and have not
-  been routed and signed off since.
+  of the locked bench pass on the patched RTL. The patched model's self-test passes 5,458 checks, and the four-state
+  check of the patched RTL passes 28.
+- `release-9` (`488dfe9`, clean clone) rebuilt both levels of release 1.2 with netlists equal to `release-8`'s, made
+  the lane ECO `lane-eco-17` (265 cells added and 78 swept by the edits, 2 hold buffers, 0 routing violations) and put
+  the release's top on its views with no cell added.
+- `lane-eco-signoff-2` on `lane-eco-17`: 28 checks passed and `equiv` failed with 11 registers undecided
+  (`u_decoder.u_chien_forney.search_omega[3]` and `u_rx_marker.bip` bits, logic that the patch does not touch).
 
-Open for release 1.3: a routed lane ECO of the current patch and scripts, both ECO configurations' full sign-off
-runs with `--record` and `--release`, the own checks of the edited design, the hand-off, and the release run
-(`release-9`) from a clean checkout. The lane's `[frozen]` `except` list names the 78 cells that `lane-eco-16` swept and the
-current patch's 9 new flops; the probe of the current edit list swept 78 cells too, and the list is to be checked
-again on its routed ECO. One step of the locked bench's `skew_max` run
-no longer exercises a failed verify under the new rule (its marker has 2 errors, which the rule accepts); `cw_drop`
-does. The specification's mean time to a loss at the shortest marker period is 6.5 minutes; the figure of 0.39 s
-that this change was first planned with was wrong by a factor of 1,000.
+| figure | release 1.2 (`release-8`) | ECO (`lane-eco-17`) | run |
+|---|---|---|---|
+| lane cells added, removed, resized, moved | | 267, 78, 0, 0 (target at most 1,000 added) | `lane-eco-signoff-2` (`[frozen]`) |
+| lane nets routed again | | 11,035 | `lane-eco-signoff-2` |
+| lane placed cells | 28,132 | 28,321 | `lane-eco-signoff-2` |
+| lane setup at SS | +139.0 ps | +149.2 ps (target +100 ps) | `lane-signoff-14`, `lane-eco-signoff-2` |
+| lane hold at FF | +6.7 ps | +6.6 ps | same |
+| lane power (typical) | 15.66 mW | 15.73 mW | same |
+| lane drop | 0.30% | 0.30% | same |
+| lane register clock arrival (views, typical) | 169.0 ps | 169.4 ps | lane views, `lane-eco-18` |
+| lane coverage, mutants | 99.7% / 98.9%, 100% / 95% | 100% / 99.2%, 100% / 95% | same |
+
+- Equivalence: ABC's miter stops at 50,000 conflicts, and `patience = 16` gave the same limit and the same 11
+  registers, so the item is the 'tool:' row `pcs_lane_eco:equiv:registers`. `make check-eco-equiv`
+  (`tests/equiv/prove_registers.sh`) proves every register that the check lists as undecided by BDD and SAT without a
+  conflict limit: 11 of 11 equal on `lane-eco-17`, while on release 1.2's netlist the changed registers differ.
+- The new flops' scan enables hung on a held net of the enable's tree in `lane-eco-17` and stood 4 to 11 ps under
+  hold in the flow's view, where `scan_en` is free (sign-off holds it constant). They now share a buffer of their
+  own, and `lane-eco-18` (a copy of `release-9`'s lane) repaired them with the 10 ps margin and routed clean.
+- `top-eco-signoff-2` (in `release-9`, the release's top on `lane-eco-17`'s views, no cell added): 28 checks passed,
+  equivalence, gate simulation and slew among them (worst slew 309.4 ps, the release's), and `levels` failed only
+  because the lane's report says FAIL. Setup +143.3 ps at SS (target +100 ps), hold +6.0 ps at FF, 80.22 mW typical
+  against release 1.2's 79.91 mW, drop 2.02% VSS. The worst paths are in
+  [runs/empoli_pcs_release_paths.txt](runs/empoli_pcs_release_paths.txt). Neither sign-off run's record rows are
+  committed, since both ended on FAIL.
+
+Open for release 1.3:
+
+- The release run. On this session's host it needs about 6.5 hours (lane 74 minutes, top tree to ECO about
+  3.5 hours, then the top's two sign-off runs one after the other), more than a session allows. The next release run
+  needs either a host like `release-8`'s or a shorter critical path: the `--release` run beside the `--record` run
+  once the record rows are committed.
+- The lane's sign-off ends on SIGNOFF OPEN at best, with the 'tool:' row for equivalence; the ECO's target of
+  SIGNOFF PASS for the lane is therefore not met, and the row is to be tried again in each session.
+- Own checks of the edited design (`make own-checks-eco`), flat timing with the edited lanes, the hand-off and the
+  routed pictures of the edited design were not run in this session.
+- One step of the locked bench's `skew_max` run no longer exercises a failed verify under the new rule (its marker has
+  2 errors, which the rule accepts); `cw_drop` does. The specification's mean time to a loss at the shortest marker
+  period is 6.5 minutes; the figure of 0.39 s that this change was first planned with was wrong by a factor of 1,000.
 
 ## Release 1.2
 

@@ -161,6 +161,13 @@ without taps and macros.
 | `lane-eco-16` | pcs_lane | `2149bed` and the work tree (the nets near the router's markers routed again) | ECO to GDS: 0 routing violations | | | | | 0 | 28,420 | |
 | `lane-eco-signoff-1` | pcs_lane | same, layout of `lane-eco-16` | full `signoff run signoff/pcs_lane_eco.toml`: SIGNOFF FAIL, 26 passed, failed goals (setup), gatesim (`fec`), equiv (14 undecided); not recorded | +50.0 | 0 | +6.5 fast | 0 | 0 router, 0 deck | 28,420 | 4,385 |
 | `top-eco-signoff-1` | empoli_pcs | same, release top on `lane-eco-16`'s views (no cell added) | full `signoff run signoff/empoli_pcs_eco.toml`: SIGNOFF FAIL, failed frozen (start equals final), electrical (slew 321.9 ps), gatesim (`fec`); not recorded | +146.9 (flow) | | +6.0 (flow) | | | | |
+| `release-9` | both | `488dfe9`, clean clone with an empty `build/` | release run, not finished in the session: every flow step passed to the top on the edited lane's views; lane synthesis 162 s, placement 537, tree 214, global route 470, detailed route 2,837 (8 threads), final 138, views 89; top tree 881, global route 608, detailed route 3,515, final 337, ECO and check 7,003, on the edited lane's views 292 (no cell added); `frozen-netlists` passed (both levels' netlists equal to `release-8`'s); the host ran each stage about 2.3 times as long as `release-8`'s | | | | | | | |
+| `lane-eco-17` | pcs_lane | `488dfe9`, in `release-9` | ECO to GDS in 3,957 s: 265 cells added, 78 swept (the `except` list), 2 hold buffers, 0 routing violations; the new flops' scan enables 4 to 11 ps under hold in the flow's view, not repaired | +78.0 (flow, before route) | | -11.1 (flow, SE) | | 0 | 28,321 | |
+| `lane-eco-signoff-2` | pcs_lane | `488dfe9`, layout of `lane-eco-17` | full `signoff run --record` (2,052 s): SIGNOFF FAIL, 28 passed, failed equiv (11 undecided); record rows not committed | +149.2 | 0 | +6.6 fast | 0 | 0 router, 0 deck | 28,321 | 4,375.8 |
+| `equiv-probe-1`, `-2` | pcs_lane | work tree | `--only equiv`: patched synthesis against release 1.2's lane, `-C 100`, 58 undecided; against `lane-eco-17` with `patience = 16`, `-C 50000`, the same 11 undecided | | | | | | | |
+| `eco-equiv-1` | pcs_lane | `9b2af40`, layout of `lane-eco-17` | `make check-eco-equiv`: 11 of 11 registers equal in 42 s; on release 1.2's lane the 16 changed registers differ or are missing (exit 1) | | | | | | | |
+| `lane-eco-18` | pcs_lane | `9b2af40` before its commit, a copy of `release-9`'s lane | ECO to GDS: the scan enables on `eco_scan_enable_buffer`, worst hold before repair +2.7 ps, 2 hold buffers, 0 routing violations | +78.0 (flow, before route) | | +6.1 (flow, an old endpoint) | | 0 | | |
+| `top-eco-signoff-2` | empoli_pcs | `488dfe9`, in `release-9`: release top after its ECO and check on `lane-eco-17`'s views (no cell added) | full `signoff run --record` (2,296 s): SIGNOFF FAIL, 28 passed, failed levels only (the lane's report says FAIL); slew 309.4 ps, drop 2.02%, 80.22 mW; record rows not committed | +143.3 | 0 | +6.0 fast | 0 | 0 | 27,543 | 4,215.8 |
 
 Note on the top's setup figures after the tree: the flow's copy of the constraints loses the endpoints of the
 configuration bus's exception once the scan swap replaces those flops, and the exception then bounds every path from
@@ -189,7 +196,8 @@ Records of runs that decided something:
   ranked by buffers saved.
 - [handoff.rst](handoff.rst): the first hand-off run, its files and what it could not build.
 - [eco_codeword_lock.rst](eco_codeword_lock.rst): release 1.3's functional ECO of the codeword lock: the new runs and
-  their failing lines on release 1.2, the edit list, and the lane's layout trials.
+  their failing lines on release 1.2, the edit list, the lane's layout trials, and the unfinished release run
+  `release-9` with its sign-off runs.
 - [eco_lane_balance.rst](eco_lane_balance.rst): the lanes' balance on true midpoints and the views' hold error, in
   the top's ECO, tried on `release-7`'s routed top (`top-eco-7`).
 - [release.rst](release.rst): the release runs `release-8` (release 1.2) and `release-7` (its first run, which
