@@ -287,6 +287,10 @@ Changes after the freeze:
 
 ## Open items
 
+- `signoff/pending` holds one 'tool:' row, `pcs_lane_eco:equiv:registers`: sign-off's equivalence leaves 11 registers
+  of the edited lane undecided at a conflict limit that patience does not raise, and `make check-eco-equiv` proves
+  them in its place. The row is to be tried again in each session; with it the lane's ECO sign-off can reach SIGNOFF
+  OPEN, not PASS.
 - Hold buffers: release 1.1 held 2,605 at the top and 3,328 in the lane ([runs/hold_buffers.rst](runs/hold_buffers.rst)).
   Release 1.2 holds 1,676 and 972 (`release-8`); on the second pass's layout the link-layer inputs were the top's
   largest named class (464), and 474 of the top's hold buffers led into logic gates and were not traced further.
