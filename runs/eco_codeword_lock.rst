@@ -219,8 +219,10 @@ them::
 The ECO now gives them a buffer of their own (``eco_scan_enable_buffer`` on ``net189``). In ``lane-eco-18``, on a
 copy of ``release-9``'s lane, the worst hold before repair was +2.7 ps at ``u_rx_gearbox.marker_checked`` D and the
 new paths met the 10 ps margin after 2 hold buffers; the worst endpoint left, +6.1 ps at
-``u_decoder.u_correct.mask[26]`` SI, is an old one that the release signed off. It added 266 cells and routed to 0
-violations.
+``u_decoder.u_correct.mask[26]`` SI, is an old one that the release signed off. It routed to 0 violations.
+``lane-eco-signoff-3`` on it ended on SIGNOFF OPEN: 28 checks passed, equivalence open on its 'tool:' row with the
+same 11 registers (``make check-eco-equiv``: 11 of 11 equal), 268 cells added, 78 removed, 11,062 nets routed
+again, setup +139.7 ps at SS, hold +6.5 ps at FF, 15.74 mW. Its record rows are committed.
 
 The padding command before legalization does not find the three new flops whose names hold brackets
 (``u_rx_gearbox.first_errors[0]`` to ``[2]``, ``STA-0349``), so they are legalized without the site of padding. Routing

@@ -28,3 +28,17 @@ pcs_lane,setup_slack_ns,0.139031
 pcs_lane,synth_cells,27271
 pcs_lane,timed_endpoints,18626
 pcs_lane,wire_length_um,157938
+pcs_lane_eco,bench_rx_blocks_per_33_cycles,64
+pcs_lane_eco,bench_tx_blocks_per_33_cycles,64
+pcs_lane_eco,cell_area_um2,4375.9
+pcs_lane_eco,core_area_um2,8357.96
+pcs_lane_eco,die_area_um2,8767.6
+pcs_lane_eco,excepted_endpoints,0
+pcs_lane_eco,exceptions,2
+pcs_lane_eco,hold_slack_ns,0.006485
+pcs_lane_eco,period_ns,1.2412
+pcs_lane_eco,power_mw,15.7354
+pcs_lane_eco,setup_slack_ns,0.139706
+pcs_lane_eco,synth_cells,27241
+pcs_lane_eco,timed_endpoints,18662
+pcs_lane_eco,wire_length_um,158338

@@ -88,6 +88,10 @@ What stands (records in [runs/eco_codeword_lock.rst](runs/eco_codeword_lock.rst)
 - The new flops' scan enables hung on a held net of the enable's tree in `lane-eco-17` and stood 4 to 11 ps under
   hold in the flow's view, where `scan_en` is free (sign-off holds it constant). They now share a buffer of their
   own, and `lane-eco-18` (a copy of `release-9`'s lane) repaired them with the 10 ps margin and routed clean.
+- `lane-eco-signoff-3` on `lane-eco-18` (commit `9b2af40`, the current ECO): **SIGNOFF OPEN**, 28 checks passed and
+  equivalence open on its 'tool:' row; 268 cells added (the scan-enable buffer and 2 hold buffers among them), 78
+  removed, none resized or moved, 11,062 nets routed again; setup +139.7 ps at SS (target +100 ps), hold +6.5 ps at
+  FF, 15.74 mW, drop 0.30%; `make check-eco-equiv` 11 of 11 equal. Its record rows are committed.
 - `top-eco-signoff-2` (in `release-9`, the release's top on `lane-eco-17`'s views, no cell added): 28 checks passed,
   equivalence, gate simulation and slew among them (worst slew 309.4 ps, the release's), and `levels` failed only
   because the lane's report says FAIL. Setup +143.3 ps at SS (target +100 ps), hold +6.0 ps at FF, 80.22 mW typical

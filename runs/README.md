@@ -168,6 +168,7 @@ without taps and macros.
 | `eco-equiv-1` | pcs_lane | `9b2af40`, layout of `lane-eco-17` | `make check-eco-equiv`: 11 of 11 registers equal in 42 s; on release 1.2's lane the 16 changed registers differ or are missing (exit 1) | | | | | | | |
 | `lane-eco-18` | pcs_lane | `9b2af40` before its commit, a copy of `release-9`'s lane | ECO to GDS: the scan enables on `eco_scan_enable_buffer`, worst hold before repair +2.7 ps, 2 hold buffers, 0 routing violations | +78.0 (flow, before route) | | +6.1 (flow, an old endpoint) | | 0 | | |
 | `top-eco-signoff-2` | empoli_pcs | `488dfe9`, in `release-9`: release top after its ECO and check on `lane-eco-17`'s views (no cell added) | full `signoff run --record` (2,296 s): SIGNOFF FAIL, 28 passed, failed levels only (the lane's report says FAIL); slew 309.4 ps, drop 2.02%, 80.22 mW; record rows not committed | +143.3 | 0 | +6.0 fast | 0 | 0 | 27,543 | 4,215.8 |
+| `lane-eco-signoff-3` | pcs_lane | `9b2af40`, layout of `lane-eco-18` | full `signoff run --record` (about 36 min beside the top's run): **SIGNOFF OPEN**, 28 passed, equiv open on its 'tool:' row (the same 11 registers); 268 cells added, 78 removed, 0 resized or moved, 11,062 nets routed again; record rows committed; `make check-eco-equiv` on it: 11 of 11 equal | +139.7 | 0 | +6.5 fast | 0 | 0 router, 0 deck | 28,322 | 4,375.9 |
 
 Note on the top's setup figures after the tree: the flow's copy of the constraints loses the endpoints of the
 configuration bus's exception once the scan swap replaces those flops, and the exception then bounds every path from
