@@ -135,11 +135,12 @@ The port is dormant after reset. Software brings it up in this order:
    skew in codewords).
 2. Write ``CONTROL`` with 4'b1111 (4x) or 4'b0001 (1x). The port retrains and ``ll_tx_ready`` rises during the first
    codeword.
-3. Poll ``STATUS`` until ``link_up`` is set. Codeword lock needs two markers and marker lock two more, so this takes
-   up to about four marker periods: a few thousand lane cycles at the smallest period, about 3.4 ms at the default
-   (0.84 ms a period).
+3. Poll ``STATUS`` until ``link_up`` is set. Codeword lock needs two markers and marker lock one more, since the
+   verify marker is the first of its two good markers. This takes up to about three marker periods and the decode
+   latency: a few thousand lane cycles at the smallest period, about 2.5 ms at the default (0.84 ms a period).
 
-Any later write to ``CONTROL`` or ``MARKER_PERIOD`` retrains the port and drops the blocks in flight.
+Any later write that changes ``CONTROL`` or ``MARKER_PERIOD`` retrains the port and drops the blocks in flight. A write
+of the value held does not retrain it.
 
 Port budgets
 ------------

@@ -38,13 +38,14 @@ port                   dir    bits   clock         meaning
 =====================  =====  =====  ============  ==========================================================
 
 A transfer on ``ll_tx`` takes place in a cycle where ``ll_tx_valid`` and ``ll_tx_ready`` are both 1. ``ll_tx_ready``
-does not depend on ``ll_tx_valid`` in the same cycle.
+does not depend on ``ll_tx_valid`` in the same cycle. An offer that has not been taken may be changed or withdrawn.
 
 Registers
 ---------
 
 The slave answers every access with zero wait states and OKAY. Read data is driven in the data phase from the
-address registered in the address phase. Unmapped addresses read 0 and ignore writes.
+address registered in the address phase. Unmapped addresses read 0 and ignore writes. Bits that the table does not
+list read 0 and ignore writes, and a ``MARKER_PERIOD`` write is judged on bits 15:0.
 
 ==========  =================  =====  ============  ===================================================
 address     name               reset  access        content
@@ -72,7 +73,8 @@ bits     field                     meaning
 [14]     ``config_loaded``         the lane domain holds a configuration loaded since its last reset
 =======  ========================  =========================================================================
 
-``STATUS`` bits 12:0 and 14 are synchronized from the lane domain and lag it by up to four fabric cycles.
+``STATUS`` bits 12:0 and 14 are synchronized from the lane domain and lag it by up to four fabric cycles. Bit 13 is
+kept in the fabric domain and shows a write in the next read.
 
 ``lane_enable`` values:
 
@@ -101,7 +103,8 @@ write to ``CONTROL`` during a retrain                  the new value is loaded w
                                                        changes ``lane_enable`` the retrain starts again with it
 two configuration writes in quick succession           the lane domain ends with the last written values; an
                                                        intermediate value may be skipped
-``MARKER_PERIOD`` written while running                the port retrains with the new period
+``MARKER_PERIOD`` written while running                the port retrains with the new period (a write of the
+                                                       running value does not retrain it)
 configuration write while the port is dormant          taken by the lane-side copy on the ungated clock
 configuration write during a lane reset, up to the     kept in the registers and loaded when the lane-in-reset
 fall of the lane-in-reset flag                         flag falls

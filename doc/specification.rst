@@ -150,9 +150,10 @@ bits                content
 ``BIP`` bit ``i`` is the even parity over every bit ``x[m]`` with ``m mod 8`` = ``i`` of every 257-bit block sent
 after scrambling since the previous marker, or since reset for the first marker. Markers are not included. The
 receiver computes the same over the corrected blocks ahead of its descrambler and compares it with the next marker's
-``BIP``. A mismatch is a BIP error event. The comparison is skipped for the first marker after marker lock is
-gained, for a marker in an uncorrectable codeword, and for a marker whose interval held an uncorrectable codeword
-(those codewords are counted as uncorrected instead).
+``BIP``. A mismatch is a BIP error event. A marker is compared only while marker lock is held, so the marker that
+gains it is not compared either. The comparison is skipped for the first marker after marker lock is gained, for a
+marker in an uncorrectable codeword, and for a marker whose interval held an uncorrectable codeword (those codewords
+are counted as uncorrected instead).
 
 RS(528,514) encoder
 ~~~~~~~~~~~~~~~~~~~
@@ -257,8 +258,8 @@ and values. A symbol error at index ``k`` (0 for the first symbol sent) has the 
 - If the locator has degree ``L`` of 1 to 7 and exactly ``L`` distinct roots among the 528 symbol positions, the
   ``L`` symbols are corrected and the codeword counts as corrected.
 - Otherwise the codeword is uncorrectable. It is passed uncorrected, every 66-bit block built from it carries header
-  2'b00, and it counts as uncorrected. So do the four blocks of the first 257-bit block after it, because the
-  descrambler state still holds bits of the bad codeword.
+  2'b00, and it counts as uncorrected. So do the four blocks of the first non-marker 257-bit block after it,
+  because the descrambler state still holds bits of the bad codeword.
 
 Because the search pass ends before the codeword leaves the delay buffer, an uncorrectable codeword is known before its
 first block leaves. A codeword with more than seven symbol errors can also decode to a wrong codeword and count as
@@ -285,7 +286,8 @@ flagged to the top.
 
 Block lock counts sync headers of the blocks that leave the lane, leaving out blocks marked as uncorrectable. It is
 gained after 64 valid headers in a row. While it is held, every 64 counted blocks form a window, and 16 or more invalid
-headers in a window lose it. Block lock is reported in the status register; it does not stop the data.
+headers in a window lose it. No block is counted while codeword lock is lost, so block lock keeps its value. Block
+lock is reported in the status register; it does not stop the data.
 
 Deskew and destriping
 ~~~~~~~~~~~~~~~~~~~~~

@@ -6,11 +6,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # M1 and M2 rails with M5 straps serve the band, the channels and the port strip. M8 and M9 carry
-# the supply over the whole die as meshes of VDD and VSS straps in turn, 1 um apart, which is the
-# deck's spacing for long M8 and M9 edges.
-# M9 straps are 2 um wide (M9.W.5) every 3 um, so each bump's 16 um pad covers two or three straps
-# of its net. The bumps stand 50 um apart with VDD and VSS 25 um apart, and the VDD straps are
-# centred on the VDD bumps.
+# the supply over the whole die as meshes of VDD and VSS straps in turn, at least 1 um apart, which
+# is the deck's spacing for long M8 and M9 edges (M8.S.8, M9.S.8).
+# M9 straps are 1.76 um wide with 1.018 um between them, a pitch of 5.556 um for each net, so that
+# the 50 um bump pitch is nine periods and each bump's 16 um pad covers three straps of its net.
+# The pitch and the 1 um spacing set the width, which stays under the 2 um maximum (M9.W.5). The
+# bumps stand 50 um apart with VDD and VSS 25 um apart, and the VDD straps are centred on the VDD
+# bumps.
 # M8 straps are 1 um wide every 2 um. Sign-off draws a lane's current at the middle of each of its
 # M5 straps (y 62.64 um), so a VDD strap and a VSS strap lie on either side of that line, 1 um
 # from it.
