@@ -110,14 +110,17 @@ Resets and bring-up
 
 ``rst_lane_n`` is asynchronous and active low. It enters a three-flop synchronizer of plain flops in the ungated lane
 domain and is then used synchronously, so it acts only while ``clk_lane`` runs. ``ahb_hresetn`` follows the AHB
-convention: it is asserted and released synchronously to ``clk_fabric`` and used directly. Either reset may be applied
-alone while the other domain runs (see the interface document for what each one clears).
+convention: it is asserted and released synchronously to ``clk_fabric`` and used directly. After the power-up reset,
+either reset may be applied alone while the other domain runs, ``rst_lane_n`` low for at least three ``clk_lane``
+cycles, the depth of its synchronizer, or ``ahb_hresetn`` low across at least one rising edge of ``clk_fabric`` (see
+the interface document for what each one clears).
 
 At power-up we bring the port up in this order:
 
 1. Power up with ``rst_lane_n`` and ``ahb_hresetn`` low and ``scan_en`` low.
-2. Start ``clk_lane`` and ``clk_fabric``. Keep ``rst_lane_n`` low for at least three ``clk_lane`` cycles, the depth
-   of its synchronizer, and ``ahb_hresetn`` low across at least one rising edge of ``clk_fabric``.
+2. Start ``clk_lane`` and ``clk_fabric``. Keep both resets low together for at least 64 ``clk_lane`` cycles and
+   32 ``clk_fabric`` cycles (80 ns at the nominal clocks). The reset sequencer's reset history and the fabric's event
+   synchronizers take no reset, and this first reset must fill them before either domain runs.
 3. Release both resets, in either order. The lane domain runs its reset sequence, and its "lane in reset" flag falls
    at least 34 lane cycles after the reset started and 10 after it ended. The fabric side then sends the
    configuration by itself, so the port is dormant (``lane_enable`` = 0) until software enables it.

@@ -119,8 +119,17 @@ start block in block 1 of a transfer                   block 0 goes to its lane,
 lane event in the last cycles before a lane reset      counted like any other event, and the reset adds none
 =====================================================  ================================================================
 
-Resets of one domain
---------------------
+Resets
+------
+
+At power-up both resets must be low together, with both clocks running, for at least 64 ``clk_lane`` cycles and
+32 ``clk_fabric`` cycles. They may then be released in either order. A shorter first reset can leave an event counter
+at 1 and the link-layer, SerDes and ``STATUS`` outputs unknown, because flops of the counter crossing and the reset
+sequencer take no reset and only the reset fills them. The link-layer outputs take their reset values within five
+``clk_lane`` cycles of the start of a reset.
+
+After the power-up reset, a reset of one domain needs ``rst_lane_n`` low for three ``clk_lane`` cycles or
+``ahb_hresetn`` low across one rising edge of ``clk_fabric``, while the other domain runs.
 
 ``rst_lane_n`` alone returns every lane-domain flop to its reset value, including the lane-side configuration copy
 and the counter toggles. The toggles are cleared only after every event that the lanes raised before the reset has

@@ -356,8 +356,14 @@ max(34, r + 10)        the flag and the hold are released
 - The eight cycles (9.9 ns) between the flag and the first clear, and between the last clear and the release,
   exceed the 6.24 ns in which a change reaches the first stage in the worst case. The fabric therefore sees the flag
   set whenever a toggle moves to 0.
-- Every reset runs the whole sequence, however short, so the flag lasts at least 17 lane cycles and the fabric always
-  sees it.
+- After the power-up reset, every reset runs the whole sequence, however short, so the flag lasts at least 17 lane
+  cycles and the fabric always sees it.
+- The reset history, the fabric's event synchronizers and its edge detectors take no reset. Until a reset has filled
+  them, their power-up values can start a clear with the flag low or count a change that no toggle made. The history
+  holds only reset values 37 lane cycles after ``rst_lane_n`` falls (three synchronizer stages and 34 cycles of
+  history), and the fabric then needs three of its own edges to take the flag and the cleared toggles. The
+  interface's power-up reset of 64 lane cycles and 32 fabric cycles, both resets together, covers this with about
+  25 ns to spare.
 
 The lane side takes no configuration load while the toggles are held. The fabric sends the configuration again when
 the flag falls, so no lane can start and raise an event that the hold would drop. A retrain leaves the toggles as
@@ -387,8 +393,9 @@ enables, the reset sequencer and the counter toggles.
   power either.
 - The top datapath is enabled whenever lane 0 is. Lanes 1 to 3 are enabled only in 4x.
 
-No port accepts a transfer while the logic behind it is in reset. ``ll_tx_ready`` is low throughout a reset and a
-retrain and rises no earlier than the second cycle after the top datapath leaves reset. ``ahb_hreadyout`` is 1 and
+No port accepts a transfer while the logic behind it is in reset. ``ll_tx_ready`` is low from the fifth lane cycle of a
+reset, which the synchronizer and the reset pulse take to reach it, through a retrain, and rises no earlier than the
+second cycle after the top datapath leaves reset. ``ahb_hreadyout`` is 1 and
 ``ahb_hresp`` is OKAY during ``ahb_hresetn``.
 
 The target for a dormant port is at most 12% of full-load standard-cell power at the slow corner (SS, 0.63 V,

@@ -3,7 +3,7 @@
 cd "$(dirname "$0")/../.."
 passed=0
 failed=0
-for bench in counter_reset deskew_relock top_units rx_chain tx_chain run_rs_decoder; do
+for bench in counter_reset power_up deskew_relock top_units rx_chain tx_chain run_rs_decoder; do
   log=build/unit_$bench.log
   mkdir -p build
   start=$(date +%s)

@@ -5,8 +5,10 @@ module empoli_pcs_xprop_tb;
   // CONSTANTS
   localparam real LANE_HALF_NS = 0.6206;
   localparam real FABRIC_HALF_NS = 1.25;
-  localparam int RESET_NS = 100;
-  localparam int SETTLE_NS = 100;
+  localparam int POWER_UP_LANE_CYCLES = 64;
+  localparam int POWER_UP_FABRIC_CYCLES = 32;
+  localparam int RELEASE_GAP_CYCLES = 4;
+  localparam int RESET_KNOWN_LANE_CYCLES = 5;
   localparam int ENABLED_LANE_CYCLES = 400;
   localparam int REGISTERS = 16;
 
@@ -230,9 +232,31 @@ module empoli_pcs_xprop_tb;
     end
   endtask
 
+  // RESET RELEASE
+  // Each domain's monitors take over from its reset monitor in the cycle of its release
+  task automatic release_lane();
+    rst_lane_n = 1'b1;
+    window[RESET_LL] = 1'b0;
+    window[TX_READY] = 1'b1;
+    window[RX_VALID] = 1'b1;
+    window[RX_LINK_UP] = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      window[TX_L0 + lane] = 1'b1;
+    end
+  endtask
+
+  task automatic release_fabric();
+    ahb_hresetn = 1'b1;
+    window[RESET_AHB] = 1'b0;
+    window[HREADYOUT] = 1'b1;
+    window[HRESP] = 1'b1;
+  endtask
+
   // SEQUENCE
   int passed = 0;
   int failed = 0;
+  int lane_reset_cycles;
+  int fabric_reset_cycles;
 
   initial begin
     rst_lane_n = 1'b0;
@@ -244,22 +268,45 @@ module empoli_pcs_xprop_tb;
     serdes_rx_data = 'x;
     ahb_idle();
 
-    // Resets held with both clocks running; the outputs are watched over the second half
-    #(RESET_NS / 2);
-    window[RESET_LL] = 1'b1;
-    window[RESET_AHB] = 1'b1;
-    #(RESET_NS / 2);
-    window[RESET_LL] = 1'b0;
-    window[RESET_AHB] = 1'b0;
-
-    // ahb_hresetn is released on the fabric clock, rst_lane_n at once
-    @(negedge clk_fabric);
-    ahb_hresetn = 1'b1;
-    rst_lane_n = 1'b1;
-    #(SETTLE_NS);
-    for (int m = TX_READY; m < MONITORS; m++) begin
-      window[m] = 1'b1;
+    // Power-up reset
+    // Both resets are held together for the interface's minimum, counted in edges of each clock from the
+    // start of both clocks, and released in the order that +fabric_first or +lane_first selects (both at
+    // once otherwise). The later one follows by RELEASE_GAP_CYCLES of its own clock. The link-layer
+    // outputs are watched from the fifth lane cycle of the reset and the AHB outputs from its start, each
+    // through its own release.
+    if (!$value$plusargs("lane_reset_cycles=%d", lane_reset_cycles)) begin
+      lane_reset_cycles = POWER_UP_LANE_CYCLES;
     end
+    if (!$value$plusargs("fabric_reset_cycles=%d", fabric_reset_cycles)) begin
+      fabric_reset_cycles = POWER_UP_FABRIC_CYCLES;
+    end
+    window[RESET_AHB] = 1'b1;
+    fork
+      begin
+        repeat (RESET_KNOWN_LANE_CYCLES) @(posedge clk_lane);
+        window[RESET_LL] = 1'b1;
+      end
+      repeat (lane_reset_cycles) @(posedge clk_lane);
+      repeat (fabric_reset_cycles) @(posedge clk_fabric);
+    join
+
+    if ($test$plusargs("fabric_first")) begin
+      @(negedge clk_fabric);
+      release_fabric();
+      repeat (RELEASE_GAP_CYCLES) @(negedge clk_lane);
+      release_lane();
+    end else if ($test$plusargs("lane_first")) begin
+      @(negedge clk_lane);
+      release_lane();
+      repeat (RELEASE_GAP_CYCLES) @(negedge clk_fabric);
+      release_fabric();
+    end else begin
+      @(negedge clk_fabric);
+      release_fabric();
+      release_lane();
+    end
+    $display("- lane reset %0d cycles, fabric reset %0d cycles, both released at %0.3f ns", lane_reset_cycles,
+             fabric_reset_cycles, $realtime);
 
     // Dormant port, then 4x with traffic
     read_every_register();

@@ -2,12 +2,10 @@
 set -uo pipefail
 root=$1
 build=$2
+shift 2
 mkdir -p "$build"
-log=$build/run.log
-: > "$log"
-
 fail() {
-  echo "FAIL $*" | tee -a "$log"
+  echo "FAIL $*"
   echo "0 passed, 1 failed"
   exit 1
 }
@@ -28,26 +26,33 @@ timeout 120 yosys -q -l "$build/elaborate.log" -p "read_slang --keep-hierarchy $
 timeout 120 iverilog -g2012 -o "$build/xprop.vvp" -s empoli_pcs_xprop_tb "$build/${top}_elaborated.v" \
   "$(dirname "$0")/empoli_pcs_xprop_tb.sv" > "$build/compile.log" 2>&1 \
   || fail "iverilog (exit $?), see $build/compile.log"
-timeout 100 vvp -n "$build/xprop.vvp" > "$log" 2>&1
-status=$?
-seconds=$(($(date +%s) - start))
+# One run for each release order of the power-up reset; further arguments go to every run as plusargs
+passed=0
+failed=0
+for order in both fabric_first lane_first; do
+  log=$build/$order.log
+  timeout 100 vvp -n "$build/xprop.vvp" "+$order" "$@" > "$log" 2>&1
+  status=$?
 
-# Anything else the simulator printed (an assertion, an error) is a failure of its own
-grep -E '^(pass|FAIL) ' "$log"
-passed=$(grep -c '^pass ' "$log")
-failed=$(grep -c '^FAIL ' "$log")
-other=$(grep -vE '^(pass|FAIL) |^[0-9]+ passed, [0-9]+ failed$|: \$finish called at ' "$log" | head -3)
-if [ $status -ne 0 ]; then
-  echo "FAIL vvp exit $status$([ $status -eq 124 ] && echo ', time-out after 100 s')"
-  failed=$((failed + 1))
-elif ! grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$log"; then
-  echo "FAIL the bench ended without its summary"
-  failed=$((failed + 1))
-fi
-if [ -n "$other" ]; then
-  echo "FAIL simulator messages: $other"
-  failed=$((failed + 1))
-fi
-echo "elaboration and run: $seconds s"
+  # Anything else the simulator printed (an assertion, an error) is a failure of its own
+  echo "release order $order: $(grep -m1 '^- ' "$log" | sed 's/^- //')"
+  grep -E '^(pass|FAIL) ' "$log" | sed "s/^\(pass\|FAIL\) /\1 $order /"
+  passed=$((passed + $(grep -c '^pass ' "$log")))
+  failed=$((failed + $(grep -c '^FAIL ' "$log")))
+  other=$(grep -vE '^(pass|FAIL) |^- |^[0-9]+ passed, [0-9]+ failed$|: \$finish called at ' "$log" | head -3)
+  if [ $status -ne 0 ]; then
+    echo "FAIL $order vvp exit $status$([ $status -eq 124 ] && echo ', time-out after 100 s')"
+    failed=$((failed + 1))
+  elif ! grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$log"; then
+    echo "FAIL $order the bench ended without its summary"
+    failed=$((failed + 1))
+  fi
+  if [ -n "$other" ]; then
+    echo "FAIL $order simulator messages: $other"
+    failed=$((failed + 1))
+  fi
+done
+seconds=$(($(date +%s) - start))
+echo "elaboration and runs: $seconds s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
