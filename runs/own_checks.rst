@@ -83,6 +83,15 @@ and a duplicated scoreboard entry, a missing uncorrectable block, a wrong marker
 out of lockstep, outputs left enabled while dormant, skew beyond 250 ns, a throughput figure below 63.9, wrong block
 lock and marker lock patterns, and a relock run without its BIP injections.
 
+Four-state start-up and power-up counters
+-----------------------------------------
+
+Both checks fail on the reset that the integration notes allowed before the power-up minimum was stated
+(``+lane_reset_cycles=3 +fabric_reset_cycles=1``), on commit ``6d3402b``: the four-state check ends on ``57 passed,
+27 failed`` and the power-up bench on ``98 passed, 4 failed`` with ``UNIT FAIL``. The lines and the runs at the
+minimum are in the run record "Power-up reset". A run of the power-up bench that prints no
+``UNIT PASS``, a crash or a time-out among them, counts as a failure, and so does a build that fails.
+
 Flat timing and lane-domain skew
 --------------------------------
 

@@ -24,14 +24,23 @@ attempts, so release 1.2 is not signed off against its own targets. The lanes ag
 the release's first run (`release-7`, `25ae2eb`) missed, are met. Release 1.1 (`release-2`) and that first run stay
 in the history below, so that the releases can be compared.
 
-Release 1.3 is in work and not released. Its release run `release-9` on `488dfe9` passed every flow step up to the
+The power-up reset is stated since `6d3402b`: both resets low together for at least 64 `clk_lane` cycles and
+32 `clk_fabric` cycles, then released in either order (the interface document, resets,
+[doc/interface.rst](doc/interface.rst)). The shorter reset that the bring-up order allowed before left flops of the
+counter crossing unfilled, so a counter could read 1 with no event and a four-state simulation kept outputs unknown.
+The RTL and both layouts are unchanged. The four-state check now runs at the new minimum in each release order
+(`xprop-power-up-1`: 84 passed), and the unit bench `power_up` reads every counter after power-up from two failing
+start states and 32 random ones (`unit-power-up-1`: 102 passed); both fail at the old minimum
+([runs/power_up_reset.rst](runs/power_up_reset.rst)).
+
+Release 1.3 is not released, and its work stands as it was at `d250dc6`. Its release run `release-9` on `488dfe9` passed every flow step up to the
 top on the edited lane's views, and its netlists of release 1.2 compare equal to `release-8`'s, but it ran on a host
 that took about 2.3 times as long for each stage and could not reach `--release` and the hand-off within the session.
 The edited lane passes every sign-off check but equivalence, where the command leaves 11 registers of unchanged logic
 undecided, which is now a 'tool:' row in `signoff/pending` with an own proof in its place (see below). The figures of
 this README's other sections are release 1.2's.
 
-## Release 1.3 (in work)
+## Release 1.3 (not released)
 
 Release 1.3 changes one rule of the lane by a functional ECO on release 1.2's layout. Codeword lock compared the
 64 bits of `SYNC` at the expected marker position exactly, before correction, so a single line bit error there was
@@ -62,7 +71,7 @@ What stands (records in [runs/eco_codeword_lock.rst](runs/eco_codeword_lock.rst)
 
 - The four new runs fail on release 1.2's RTL and on its final netlists, and pass on the patched RTL; the twelve runs
   of the locked bench pass on the patched RTL. The patched model's self-test passes 5,458 checks, and the four-state
-  check of the patched RTL passes 28.
+  check of the patched RTL passes 84 at the power-up reset (`6d3402b`).
 - `release-9` (`488dfe9`, clean clone) rebuilt both levels of release 1.2 with netlists equal to `release-8`'s, made
   the lane ECO `lane-eco-17` (265 cells added and 78 swept by the edits, 2 hold buffers, 0 routing violations) and put
   the release's top on its views with no cell added.
@@ -183,7 +192,8 @@ This release's own targets:
 | every target of release 1.1 | held, see below | `release-8` |
 
 Targets of the specification, from `release-8` (the lane's sign-off run `lane-signoff-14`, the top's
-`top-signoff-13` and the own checks on them, `top-own-12`, all on commit `a7d28f3`):
+`top-signoff-13` and the own checks on them, `top-own-12`, all on commit `a7d28f3`), but for the four-state check and
+the unit benches, which run on the same RTL at the power-up reset stated since:
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -203,10 +213,10 @@ Targets of the specification, from `release-8` (the lane's sign-off run `lane-si
 | bench | every run passes | every run on RTL and on both levels' netlists | CI, `lane-signoff-14`, `top-signoff-13` |
 | mutants | 26 of 30 and 14 of 20 | lane 30/30 and 19/20, top 28/30 and 19/20 | `lane-signoff-14`, `top-signoff-13` |
 | coverage | 90% lines and branches | lane 99.7% lines, 98.9% branches; top 99.8% lines, 98.8% branches | `lane-signoff-14`, `top-signoff-13`, CI |
-| four-state start-up | no control output unknown after reset | 28 passed, 0 failed | `make check-xprop` in `release-8`, CI |
+| four-state start-up | no control output unknown after reset | after the interface's power-up reset, in each of three release orders: 84 passed, 0 failed | `make check-xprop` (`xprop-power-up-1`, `6d3402b`), CI |
 | scan shift | every chain shifts its length | the top's 20 chains and the lane's 4, on both levels' final netlists: 24 passed | `make check-scan-final` in `release-8` |
 | floorplan and scan targets | utilization, channels, halos, pin sides, orientation, layers, chains | pass at both levels | `make check-floorplan`, CI |
-| unit benches | every bench passes | 6 of 6 | CI |
+| unit benches | every bench passes | 7 of 7 (the power-up counters among them) | CI, `unit-power-up-1` |
 
 Open in this release:
 
@@ -225,6 +235,10 @@ Open in this release:
   arcs. A chip that uses the lane's views alone must allow for it too.
 - The ECO check's hold round repeats the ECO's code that picks the nets to route again; one procedure for both is
   left for the next release.
+- The locked top-level bench holds `ahb_hresetn` for about five fabric cycles and `rst_lane_n` for about eight at its
+  start, less than the power-up reset now stated. Its runs start from zeroed flops, where that is enough, and the
+  bench is frozen. In the power-up bench the random starts alone do not find the fault at the old minimum (a random
+  reset history nearly always raises the lane-in-reset flag at once); its two named start states do.
 - The worst slew at SS is 309.4 ps at `_24164_/Y` against 320 ps. Four of the top's long-wire repeaters (`wire2190`
   to `wire2196`) already have the largest buffer.
 

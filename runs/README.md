@@ -169,6 +169,11 @@ without taps and macros.
 | `lane-eco-18` | pcs_lane | `9b2af40` before its commit, a copy of `release-9`'s lane | ECO to GDS: the scan enables on `eco_scan_enable_buffer`, worst hold before repair +2.7 ps, 2 hold buffers, 0 routing violations | +78.0 (flow, before route) | | +6.1 (flow, an old endpoint) | | 0 | | |
 | `top-eco-signoff-2` | empoli_pcs | `488dfe9`, in `release-9`: release top after its ECO and check on `lane-eco-17`'s views (no cell added) | full `signoff run --record` (2,296 s): SIGNOFF FAIL, 28 passed, failed levels only (the lane's report says FAIL); slew 309.4 ps, drop 2.02%, 80.22 mW; record rows not committed | +143.3 | 0 | +6.0 fast | 0 | 0 | 27,543 | 4,215.8 |
 | `lane-eco-signoff-3` | pcs_lane | `9b2af40`, layout of `lane-eco-18` | full `signoff run --record` (about 36 min beside the top's run): **SIGNOFF OPEN**, 28 passed, equiv open on its 'tool:' row (the same 11 registers); 268 cells added, 78 removed, 0 resized or moved, 11,062 nets routed again; record rows committed; `make check-eco-equiv` on it: 11 of 11 equal | +139.7 | 0 | +6.5 fast | 0 | 0 router, 0 deck | 28,322 | 4,375.9 |
+| `xprop-power-up-1` | both, RTL | `6d3402b` | `make check-xprop` at the power-up reset of 64 lane and 32 fabric cycles, released at once, fabric first and lane first: 84 passed, 0 failed | | | | | | | |
+| `xprop-power-up-old-1` | both, RTL | `6d3402b` | the same check at the old bring-up minimum (3 lane cycles, 1 fabric edge): 57 passed, 27 failed (link-layer, SerDes and `STATUS` outputs unknown in each order) | | | | | | | |
+| `xprop-sweep-1` | both, RTL | `6d3402b` | the check from 20 to 48 lane cycles with half as many fabric cycles: fails to 22 in every order and at 24 in two, passes from 26 | | | | | | | |
+| `unit-power-up-1` | top, RTL with lane stand-ins | `6d3402b` | `tests/unit/power_up.sh` at the power-up reset: two named start states and 32 random seeds, three release orders each, every counter 0: 102 passed, 0 failed | | | | | | | |
+| `unit-power-up-old-1` | top, RTL with lane stand-ins | `6d3402b` | the same at the old minimum: 98 passed, 4 failed (both named states, released at once and fabric first, every counter 1) | | | | | | | |
 
 Note on the top's setup figures after the tree: the flow's copy of the constraints loses the endpoints of the
 configuration bus's exception once the scan swap replaces those flops, and the exception then bounds every path from
@@ -208,6 +213,8 @@ Records of runs that decided something:
 - [flat_timing_eco.rst](flat_timing_eco.rst): the third attempt at flat timing, in the top's ECO: lane 3's clock
   repeaters, the FIFO clock window on extracted parasitics and the SerDes input hold margin, tried on `release-1`'s
   routed top.
+- [power_up_reset.rst](power_up_reset.rst): the power-up reset that fills the unreset flops of the counter
+  crossing, with the four-state check and the counter bench at the old and the new minimum.
 
 Pictures: [pcs_lane_place.png](pcs_lane_place.png) (`lane-place-2`), [pcs_lane_route.png](pcs_lane_route.png)
 (`lane-route-2`), [empoli_pcs_place.png](empoli_pcs_place.png) (`top-place-2`),
