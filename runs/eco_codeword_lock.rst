@@ -233,3 +233,15 @@ which ``make empoli_pcs-lane-eco`` added no cell) passed 28 checks and failed ``
 report says FAIL. Setup +143.3 ps at SS, hold +6.0 ps at FF, worst slew 309.4 ps (``top-eco-signoff-1`` read 321.9
 ps with the scan enables on the lane's port net), 80.22 mW typical, drop 2.02% VSS, gate simulation 24 of 24.
 Flat timing, the own checks of the edited design and the hand-off were not run.
+
+Equivalence tried again
+-----------------------
+
+On a new host we rebuilt the lane from its RTL and ran the ECO again (``lane-eco-19``, 62 minutes, 0 routing
+violations), then sign-off's equivalence alone with signoff 1.6d (``equiv-retry-1``)::
+
+   OPEN  equiv        5 of 6 items passed, 85 s
+           error registers: 11 of 4518 registers' next states are undecided: u_decoder.u_chien_forney.search_omega[3][0], ...
+
+The same 11 registers stay undecided, so the 'tool:' row stands. ``make check-eco-equiv`` on the same points
+(``eco-equiv-2``) proves 11 of 11 equal in 18 s. No other check of ``lane-eco-19`` was run.

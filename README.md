@@ -307,7 +307,9 @@ Changes after the freeze:
 
 - `signoff/pending` holds one 'tool:' row, `pcs_lane_eco:equiv:registers`: sign-off's equivalence leaves 11 registers
   of the edited lane undecided at a conflict limit that patience does not raise, and `make check-eco-equiv` proves
-  them in its place. The row is to be tried again in each session; with it the lane's ECO sign-off can reach SIGNOFF
+  them in its place. It was tried again with signoff 1.6d on a lane ECO rebuilt from RTL (`lane-eco-19`,
+  `equiv-retry-1`): the same 11 registers stay undecided, and `make check-eco-equiv` proves 11 of 11 equal
+  (`eco-equiv-2`). The row is to be tried again in each session; with it the lane's ECO sign-off can reach SIGNOFF
   OPEN, not PASS.
 - Hold buffers: release 1.1 held 2,605 at the top and 3,328 in the lane ([runs/hold_buffers.rst](runs/hold_buffers.rst)).
   Release 1.2 holds 1,676 and 972 (`release-8`); on the second pass's layout the link-layer inputs were the top's

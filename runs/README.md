@@ -174,6 +174,9 @@ without taps and macros.
 | `xprop-sweep-1` | both, RTL | `6d3402b` | the check from 20 to 48 lane cycles with half as many fabric cycles: fails to 22 in every order and at 24 in two, passes from 26 | | | | | | | |
 | `unit-power-up-1` | top, RTL with lane stand-ins | `6d3402b` | `tests/unit/power_up.sh` at the power-up reset: two named start states and 32 random seeds, three release orders each, every counter 0: 102 passed, 0 failed | | | | | | | |
 | `unit-power-up-old-1` | top, RTL with lane stand-ins | `6d3402b` | the same at the old minimum: 98 passed, 4 failed (both named states, released at once and fabric first, every counter 1) | | | | | | | |
+| `lane-eco-19` | pcs_lane | `bc4f401` (the lane's scripts as at `9b2af40`), lane rebuilt from RTL on a new host | `make pcs_lane-eco`: release 1.2's lane and the ECO to GDS in 62 min (route 31 min at 8 threads, ECO 28 min); 265 cells of the patch added and 78 swept, 501 router markers with 13,748 nets near them routed again, 0 routing violations | | | | | 0 | | |
+| `equiv-retry-1` | pcs_lane | `bc4f401`, layout of `lane-eco-19` | `signoff run --only equiv` with signoff 1.6d: OPEN on its 'tool:' row, the same 11 registers undecided | | | | | | | |
+| `eco-equiv-2` | pcs_lane | `bc4f401`, layout of `lane-eco-19`, points of `equiv-retry-1` | `make check-eco-equiv`: 11 of 11 registers equal in 18 s | | | | | | | |
 
 Note on the top's setup figures after the tree: the flow's copy of the constraints loses the endpoints of the
 configuration bus's exception once the scan swap replaces those flops, and the exception then bounds every path from
